@@ -1,0 +1,41 @@
+# Sandfish-SRA subband reference aligner
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+CONFIG := signoff/sra_aligner.toml
+SIGNOFF_JOBS ?= 8
+
+-include flow/flow.mk
+
+.PHONY: help coefficients cases-check unit bench function early ci signoff
+
+help:
+	@echo "make ci          the checks that CI runs"
+	@echo "make bench       the top-level testbench on the RTL"
+	@echo "make unit        the unit tests"
+	@echo "make function    signoff lock, design, bench and mutants"
+	@echo "make place       synthesis through detailed placement"
+	@echo "make signoff     the whole sign-off from a clean checkout"
+
+# generated sources
+coefficients:
+	python3 model/coefficients.py
+
+cases-check:
+	python3 model/scenarios.py --check
+
+# simulation
+unit:
+	bash tests/unit/run_front.sh
+	bash tests/unit/run_weight.sh
+	bash tests/unit/run_back.sh
+
+bench:
+	bash tb/run_bench.sh
+
+# sign-off
+function:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function
+
+early: $(PLACED_ODB)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_ODB) --out build/signoff/early

@@ -1,0 +1,183 @@
+Subband reference aligner: design review
+========================================
+
+The plan was read against the requirements by people who had no part in
+writing it, each working concrete cases through it: ordinary operation, limits
+and mode changes, and budgets. Every finding below comes with the case that
+shows it. A second reading of the plan and the requirements added R17 to R21.
+The table keeps the case, how serious it is, what changed, and the test or run
+that shows the fix. Bench runs are named as in the verification plan
+(Subband reference aligner: verification plan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - Residuals that arrive in index order meet bit-reversed slots, so some
+       subbands are consumed a frame later than others and no single loop delay
+       fits all eight. Content 31 MHz off centre sees about 89 degrees of
+       gradient error.
+     - serious
+     - Residuals are collected per core frame and all are used two frames
+       later, whatever their slot. Loop delay is a register per subband.
+     - bench run ``residuals``; ``workload`` sends residuals in an order
+       unlike the slot order
+   * - R2
+     - The second ring read for LMS runs off the ring: coarse 505 plus loop 10
+       reads a word already overwritten. Coarse 0 asks for a sample still in
+       the holding register.
+     - serious
+     - The cancellation read serves every coarse delay from 0 to 511 from the
+       SRAM, the holding register or the incoming sample. The LMS operand no
+       longer comes from the ring (see R18).
+     - bench run ``delays`` (coarse 0, 1, 2, 255, 256, 510, 511)
+   * - R3
+     - 16-bit weights lose slow drift. At a weight of 0.5 a 100 Hz drift turns
+       the weight by 0.08 LSB per visit, which rounds to zero.
+     - serious
+     - Weights carry 12 guard bits (28-bit I and Q), and the phase rate
+       resolves about 1.2 Hz.
+     - bench run ``drift``
+   * - R4
+     - Synthesis did not undo the analysis bank's odd-frame rotation, so odd
+       subbands came out 62.5 MHz off.
+     - minor
+     - The inverse FFT output of odd frames is rotated back by 4 before the
+       overlap-add.
+     - bench run ``tone``
+   * - R5
+     - Clock-gated registers never see the synchronous reset, because the
+       gate's enable is low during reset.
+     - serious
+     - ``clock_gate`` ORs the synchronized reset into the enable.
+     - four-state Icarus run after reset; gate-level runs from random starts
+   * - R6
+     - A ref reset alone clears the write pointer while the read side runs on,
+       and a Gray step from 1011 to 0000 changes three bits.
+     - serious
+     - Either reset clears both FIFO sides through synchronized copies. The
+       read side primes again and sets ``fifo_underflow``.
+     - bench runs ``resets_alone`` and ``resets_min``
+   * - R7
+     - After a core reset the rings hold stale words, and with coarse 300 and
+       loop 16 LMS correlates against them for 316 frames.
+     - serious
+     - A count of samples written since the reset makes older words read as
+       zero. The operand delay lines are cleared by the reset.
+     - bench run ``resets_alone``; four-state run
+   * - R8
+     - The platform's macro model ORs each write into the old word and reads X
+       after an idle cycle, so every read after the first wrap is wrong.
+     - serious
+     - The project's own macro model replaces the word and is used in every
+       simulation.
+     - bench run ``wrap``, which wraps every ring at least twice
+   * - R9
+     - With ``scan_en`` held by case analysis, gated banks are untimed through
+       their clock gates in shift mode, so shift hold at FF is not repaired.
+     - minor
+     - The flow's SDC leaves ``scan_en`` free. The ``func`` and ``shift``
+       sign-off modes set it by case analysis.
+     - sign-off timing, mode ``shift``, FF corner
+   * - R10
+     - A coarse delay written in mid-traffic gives loop-delay frames of wrong
+       gradient.
+     - minor
+     - The subband makes no update for ``7 + max(old, new loop delay)``
+       frames after such a write.
+     - bench run ``delays``
+   * - R11
+     - The band between the ring rows would hold the weight engine, residual
+       buffer, inverse FFT and synthesis filter, 85% full before scan, tree and
+       repair.
+     - serious
+     - Only the weight engine and the residual buffer sit between the rows.
+       The inverse FFT and synthesis filter go just west of them.
+     - placement: region utilization and global-route overflow
+   * - R12
+     - The 850 ps stage budget ignores scan flop clock-to-Q and clock derate,
+       and a 16 x 16 product with its adder does not fit one stage.
+     - serious
+     - The stage budget is 815 ps, and every product takes two stages.
+     - placed timing at SS with scan flops, gates, OCV and uncertainty
+   * - R13
+     - An early weight-bank clock helps only the short select stage, and a late
+       group would spend 40 ps of insertion delay at the far east.
+     - serious
+     - The loop group is the product operand registers, fed by the short
+       select and phase-rate stages. Only early offsets are used.
+     - placed timing of the loop stages with and without the group;
+       insertion delay measurement
+   * - R14
+     - A hand-built clock trunk leaves gated branches unbalanced (about 84 ps
+       of skew on ASAP7 with some 70 gates).
+     - serious
+     - The tree builder builds from the root, with clock wire RC on M5 and
+       above and a non-default rule.
+     - skew beyond the offsets, measured after the tree and after routing
+   * - R15
+     - One tree net for all eight macro clocks (about 233 fF) gives about
+       178 ps of slew and 90 ps of arrival spread.
+     - minor
+     - One driver per macro pair at the channel mouth, fed from a balanced
+       four-leaf net.
+     - clock slew at the macros; offset realization report
+   * - R16
+     - At FF the -60 ps macro offset shrinks to about -36 ps, leaving about
+       -22 ps of hold margin after tolerances.
+     - minor
+     - Two hold buffers per macro input are budgeted in the channels.
+     - hold-buffer area share
+   * - R17
+     - LMS has no correction for the phase that the outer loop adds. With 4
+       samples of loop latency modulo 8, a tone at the centre of subband 1
+       returns inverted, the update adds to the weight and the weight runs into
+       saturation. No loop delay helps, because every stored sample is equal.
+       A core reset can also change the frame parity against the channelizer.
+     - serious
+     - ``loop_phase`` per subband turns the correlation by multiples of -45
+       degrees, outside the 8-stage loop. The core reset clears ``enable``,
+       and the host calibrates ``loop_phase`` again before it sets it.
+     - bench run ``loop_phase``, bit-exact against the model with the wrong
+       and the right setting
+   * - R18
+     - The longest coarse delays never adapt. With loop 20 and coarse 500 the
+       LMS read needs a sample older than the ring holds, so the plan held the
+       weight, and with no weight write the subband stayed at its reset value.
+       Coarse delays from 492 to 511 were lost.
+     - serious
+     - The operands used for weighting go into a delay line per subband (8-bit
+       I and Q) that covers the largest loop delay, and LMS takes its operand
+       from there. Every coarse delay adapts with every loop delay, and the
+       WEIGHT register can also be written.
+     - bench run ``delays`` (coarse 511 with loop 31 adapting)
+   * - R19
+     - A one-cycle gap in ``ref_valid`` left the FIFO one word lower without
+       any status, so every later sample left 4 ns sooner, which is 180
+       degrees at the centre of subband 2.
+     - serious
+     - Once the stream has started, the write side writes a word in every
+       ``ref_clk`` cycle, zero in a gap, and ``ref_gap`` records it.
+     - bench run ``fifo``
+   * - R20
+     - At coarse plus loop delay of 511 the LMS read could meet the ring write
+       of the same word in the next frame, and the plan did not order them.
+     - serious for the plan
+     - The LMS no longer reads the ring (R18), so the case cannot occur. The
+       ring has one read and one write per frame in fixed slots.
+     - bench run ``delays``
+   * - R21
+     - A core reset during a register read could clear the read data that the
+       register port was about to capture, so ``cfg_ack`` came with cleared or
+       torn data.
+     - serious
+     - The held read data is outside the core reset and changes only for a new
+       request. A read that the core has completed may be acknowledged with its
+       value from before the reset.
+     - bench run ``read_reset``
