@@ -1,5 +1,5 @@
 // Simulation model of the ASAP7 integrated clock gate for the project's own
-// Verilator and Icarus runs: a latch open while the clock is low, then an AND.
+// simulations: a latch open while the clock is low, then an AND.
 module ICGx1_ASAP7_75t_R (
   output logic GCLK,
   input  logic ENA,
