@@ -217,7 +217,8 @@ with ``W4**-1 = W8**-2 = +j`` (``u * j = -b + ja``) and the rounded products::
     u * W8**-1 = rnd((a - b) * C, 15) + j rnd((a + b) * C, 15)
     u * W8**-3 = rnd(-(a + b) * C, 15) + j rnd((a - b) * C, 15)
 
-``Z`` keeps full width (19 bits). The odd-frame rotation is undone,
+``Z_f`` is saturated to 19 bits (``sat19``), a limit that only full-scale
+samples in most subbands at once can reach. The odd-frame rotation is undone,
 ``v'_f[b] = Z_f[(b - 4 * (f mod 2)) mod 8]``, and frame ``f`` is spread over the
 output positions ``b0 + i`` (``i = 0 .. 8*TAPS-1``) with the synthesis
 prototype ``g``. The four samples that frame ``f`` completes are::
@@ -248,7 +249,12 @@ the pass in core frame ``Q`` is::
     rot     = rnd(-phi_Q+1 * w16Q, 12) + j rnd(phi_Q+1 * w16I, 12)
     w_Q+1   = sat28(w_Q + rot + g)
 
-``c`` is exact: ``(eI*aI + eQ*aQ) + j(eQ*aI - eI*aQ)``. The loop-phase rotation
+``c`` is exact: ``(eI*aI + eQ*aQ) + j(eQ*aI - eI*aQ)``. The correlation
+does not depend on the weight, so ``c``, ``c'`` and ``g`` of the update in core
+frame ``Q`` are formed ahead, in core frame ``Q-1``, and use the
+``loop_delay``, ``loop_phase`` and ``step_shift`` in force in that frame. The
+rest of the pass uses ``rate_shift``, ``freeze`` and ``enable`` in force in
+core frame ``Q``. The loop-phase rotation
 is applied in two exact-or-rounded steps. For odd ``loop_phase`` the value is
 first multiplied by ``exp(-j*pi/4)``, ``u -> rnd((a + b) * C, 15) + j rnd((b - a) * C, 15)``.
 Then it is turned by ``-pi/2`` (``u -> b - ja``) ``floor(loop_phase / 2)``

@@ -90,18 +90,31 @@ module analysis_filter #(
     end
   end
 
-  // branch select, frame f is read in slots 6 and 7 of frame f + 1 and
-  // slots 0 to 5 of frame f + 2
-  logic [2:0]                column;
-  logic                      rotate;
+  // Branch select, frame f is read in slots 6 and 7 of frame f + 1 and
+  // slots 0 to 5 of frame f + 2. We work out the branch one cycle ahead, so
+  // the wide window multiplexers are driven from flops.
+  logic [2:0]                next_slot;
+  logic                      next_odd;
+  logic [2:0]                next_column;
+  logic                      next_rotate;
   logic [2:0]                branch;
   logic [23:0]               sample [TAPS];
   logic signed [15:0]        coeff [TAPS];
   logic signed [15:0]        coeff_negated [TAPS];
 
-  assign column = slot + 3'd2;
-  assign rotate = frame_odd ^ (slot[2] & slot[1]);
-  assign branch = {column[2] ^ rotate, column[1:0]};
+  assign next_slot = slot + 3'd1;
+  assign next_odd = frame_odd ^ (slot == 3'd7);
+  assign next_column = next_slot + 3'd2;
+  assign next_rotate = next_odd ^ (next_slot[2] & next_slot[1]);
+
+  // slot 0 of frame 0 follows the reset, column 2 without rotation
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      branch <= 3'd2;
+    end else begin
+      branch <= {next_column[2] ^ next_rotate, next_column[1:0]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int tap = 0; tap < TAPS; tap++) begin

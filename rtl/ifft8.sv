@@ -74,17 +74,40 @@ module ifft8 (
     .out_data (twiddled)
   );
 
-  // third stage, sample m in slot m + 3, and Z keeps 19 bits
+  // third stage, sample m in slot m + 3
+  logic [39:0] third_stage;
 
   ifft_butterfly #(
     .SPAN      (4),
     .IN_WIDTH  (19),
-    .OUT_WIDTH (19)
+    .OUT_WIDTH (20)
   ) u_third_stage (
     .clk         (clk),
     .position    (slot - 3'd3),
     .in_data     (twiddled),
-    .out_data    (ifft_data)
+    .out_data    (third_stage)
+  );
+
+  // Z saturates to 19 bits; only full-scale data in most subbands at once
+  // reach the limit
+  round_saturate #(
+    .IN_WIDTH  (20),
+    .SHIFT     (0),
+    .OUT_WIDTH (19)
+  ) u_limit_real (
+    .value   (third_stage[19:0]),
+    .result  (ifft_data[18:0]),
+    .clipped ()
+  );
+
+  round_saturate #(
+    .IN_WIDTH  (20),
+    .SHIFT     (0),
+    .OUT_WIDTH (19)
+  ) u_limit_imag (
+    .value   (third_stage[39:20]),
+    .result  (ifft_data[37:19]),
+    .clipped ()
   );
 
 endmodule

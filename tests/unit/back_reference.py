@@ -29,10 +29,6 @@ def sat(value, bits):
     return max(-(1 << (bits - 1)), min((1 << (bits - 1)) - 1, value))
 
 
-def wrap(value, bits):
-    value &= (1 << bits) - 1
-    return value - (1 << bits) if value >> (bits - 1) else value
-
 
 def pack(real, imag, bits):
     mask = (1 << bits) - 1
@@ -192,9 +188,9 @@ def synthesis_phase(rng, taps, g, frames, reset_cycles, lines, stats):
     rotated = {}
     for f, y in subbands.items():
         z = ifft(y)
-        wide = sum(1 for value in z for part in value if wrap(part, 19) != part)
-        stats["Z parts beyond 19 bits"] = stats.get("Z parts beyond 19 bits", 0) + wide
-        z_port[f] = [(wrap(re, 19), wrap(im, 19)) for re, im in z]
+        wide = sum(1 for value in z for part in value if sat(part, 19) != part)
+        stats["Z parts saturated to 19 bits"] = stats.get("Z parts saturated to 19 bits", 0) + wide
+        z_port[f] = [(sat(re, 19), sat(im, 19)) for re, im in z]
         if f >= 0:
             rotated[f] = [z_port[f][(b - 4 * (f % 2)) % 8] for b in range(8)]
     # block_valid also on the frames before the reset that are computed

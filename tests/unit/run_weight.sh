@@ -17,9 +17,7 @@ fi
 
 mkdir -p "$out"
 
-# The ICG model's second comment line begins with the word Verilator, which
-# Verilator reads as a malformed pragma.
-verilator --binary --timing -j 3 --build-jobs 3 -Wno-fatal -Wno-BADVLTPRAGMA \
+verilator --binary --timing -j 3 --build-jobs 3 -Wno-fatal \
   --x-assign unique --x-initial unique \
   --top-module weight_engine_tb -Mdir "$out/obj" -o weight_engine_tb \
   "$root/tb/models/ICGx1_ASAP7_75t_R.sv" \
