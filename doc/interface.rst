@@ -368,7 +368,12 @@ When requests meet
      - it may still be acknowledged with the value read before the reset,
        because the held read data is outside the core reset
    * - request during a cfg reset
-     - ignored; the host must raise ``cfg_req`` again after the reset
+     - not acknowledged during the reset. A ``cfg_req`` still high when the
+       reset ends is taken as a new request
+   * - core reset after the core acknowledged an access, before the host
+       finished the handshake
+     - the core may perform the access once more after the reset. Writes
+       leave the same value, and reads have no side effects
    * - write-1-to-clear of a status bit in the frame in which its event recurs
      - the bit stays set
    * - ``ref_valid`` low for some cycles after the stream has started

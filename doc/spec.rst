@@ -414,10 +414,13 @@ sticky ``ref_gap`` status bit.
 The read side primes first. At the start of each core frame with an even
 number it checks the level that it sees through the synchronized Gray write
 pointer, and when the level is 4 or more it starts reading at slot 0 of that
-frame. From then on it reads one word in slots 0 and 4 of every frame. If it
+frame, with the word four places behind the write pointer. Older words are
+dropped without status, so every priming leaves the same level. From then on
+it reads one word in slots 0 and 4 of every frame. If it
 finds the FIFO empty at a read, it sets ``fifo_underflow`` and primes again.
 If it sees a level of 7 or more at a read, it sets ``fifo_overflow``, drops
-words until the level is 4 and reads on. Starting on even frames keeps the
+words until the level is 4 and reads on. The write side never waits for the
+read side, so no read pointer crosses back to ``ref_clk``. Starting on even frames keeps the
 frame parity of the first sample fixed, so the output does not depend on how
 long priming took.
 
@@ -459,10 +462,6 @@ at 10 ns with ``scan_en`` held at 1.
    * - ``ref_clk``
      - ``core_clk``
      - FIFO write pointer (Gray)
-     - 2-flop ``cdc_sync`` per bit
-   * - ``core_clk``
-     - ``ref_clk``
-     - FIFO read pointer (Gray)
      - 2-flop ``cdc_sync`` per bit
    * - ``ref_clk``
      - ``core_clk``

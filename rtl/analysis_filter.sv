@@ -42,7 +42,17 @@ module analysis_filter #(
     return depth;
   endfunction
 
+  function automatic int levels_to(input int rows, input int limit);
+    int depth;
+    depth = 0;
+    while (rows_after(rows, depth) > limit) begin
+      depth++;
+    end
+    return depth;
+  endfunction
+
   localparam int TREE_DEPTH = tree_depth(TREE_ROWS);
+  localparam int SPLIT_LEVEL = levels_to(TREE_ROWS, 4);
 
   // first word of the frame waits for the second
   logic        hold_clk;
@@ -97,7 +107,9 @@ module analysis_filter #(
   logic                      next_odd;
   logic [2:0]                next_column;
   logic                      next_rotate;
+  logic [2:0]                next_branch;
   logic [2:0]                branch;
+  logic [7:0]                branch_select;
   logic [23:0]               sample [TAPS];
   logic signed [15:0]        coeff [TAPS];
   logic signed [15:0]        coeff_negated [TAPS];
@@ -106,19 +118,34 @@ module analysis_filter #(
   assign next_odd = frame_odd ^ (slot == 3'd7);
   assign next_column = next_slot + 3'd2;
   assign next_rotate = next_odd ^ (next_slot[2] & next_slot[1]);
+  assign next_branch = {next_column[2] ^ next_rotate, next_column[1:0]};
 
-  // slot 0 of frame 0 follows the reset, column 2 without rotation
+  // Slot 0 of frame 0 follows the reset, column 2 without rotation. The
+  // one-hot copy steers the sample multiplexers and the code the coefficients.
   always_ff @(posedge clk) begin
     if (rst) begin
       branch <= 3'd2;
+      branch_select <= 8'b0000_0100;
     end else begin
-      branch <= {next_column[2] ^ next_rotate, next_column[1:0]};
+      branch <= next_branch;
+      branch_select <= 8'd1 << next_branch;
+    end
+  end
+
+  logic [23:0] selected [TAPS];
+
+  always_comb begin
+    for (int tap = 0; tap < TAPS; tap++) begin
+      selected[tap] = '0;
+      for (int column_index = 0; column_index < 8; column_index++) begin
+        selected[tap] = selected[tap] | ({24{branch_select[column_index]}} & window[8*tap + column_index]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int tap = 0; tap < TAPS; tap++) begin
-      sample[tap] <= window[8*tap + int'(branch)];
+      sample[tap] <= selected[tap];
       coeff[tap] <= sra_coeffs_pkg::analysis_coeff(TAPS, 8 * tap + int'(branch));
       coeff_negated[tap] <= -sra_coeffs_pkg::analysis_coeff(TAPS, 8 * tap + int'(branch));
     end
@@ -148,7 +175,9 @@ module analysis_filter #(
     assign tree_input[part][TREE_ROWS-1] = SUM_HALF;
   end
 
-  // carry-save compression, one 3:2 layer per level
+  // Carry-save compression, one 3:2 layer per level. The tree is registered
+  // once four rows or fewer are left, and the last levels go with the final
+  // adder in the next stage, which has time to spare.
   for (genvar part = 0; part < 2; part++) begin : g_part
     for (genvar level = 0; level <= TREE_DEPTH; level++) begin : g_level
       localparam int COUNT = rows_after(TREE_ROWS, level);
@@ -161,40 +190,47 @@ module analysis_filter #(
         localparam int PREVIOUS = rows_after(TREE_ROWS, level - 1);
         localparam int GROUPS = PREVIOUS / 3;
 
+        logic [SUM_WIDTH-1:0] source [PREVIOUS];
+
+        if (level == SPLIT_LEVEL + 1) begin : g_saved
+          always_ff @(posedge clk) begin
+            source <= g_level[level-1].rows;
+          end
+        end else begin : g_direct
+          assign source = g_level[level-1].rows;
+        end
+
         for (genvar group = 0; group < GROUPS; group++) begin : g_adder
           logic [SUM_WIDTH-1:0] x;
           logic [SUM_WIDTH-1:0] y;
           logic [SUM_WIDTH-1:0] z;
 
-          assign x = g_level[level-1].rows[3*group];
-          assign y = g_level[level-1].rows[3*group+1];
-          assign z = g_level[level-1].rows[3*group+2];
+          assign x = source[3*group];
+          assign y = source[3*group+1];
+          assign z = source[3*group+2];
           assign rows[2*group] = x ^ y ^ z;
           assign rows[2*group+1] = {(x[SUM_WIDTH-2:0] & y[SUM_WIDTH-2:0]) | (x[SUM_WIDTH-2:0] & z[SUM_WIDTH-2:0]) | (y[SUM_WIDTH-2:0] & z[SUM_WIDTH-2:0]), 1'b0};
         end
 
         for (genvar rest = 3 * GROUPS; rest < PREVIOUS; rest++) begin : g_rest
-          assign rows[rest-GROUPS] = g_level[level-1].rows[rest];
+          assign rows[rest-GROUPS] = source[rest];
         end
       end
     end
   end
 
-  logic [SUM_WIDTH-1:0] saved_i [2];
-  logic [SUM_WIDTH-1:0] saved_q [2];
-
-  always_ff @(posedge clk) begin
-    saved_i <= g_part[0].g_level[TREE_DEPTH].rows;
-    saved_q <= g_part[1].g_level[TREE_DEPTH].rows;
-  end
-
   // final adder, the rounding half is already in the tree
-  logic signed [19:0] total_i;
-  logic signed [19:0] total_q;
+  logic [SUM_WIDTH-1:0] sum_i [2];
+  logic [SUM_WIDTH-1:0] sum_q [2];
+  logic signed [19:0]   total_i;
+  logic signed [19:0]   total_q;
+
+  assign sum_i = g_part[0].g_level[TREE_DEPTH].rows;
+  assign sum_q = g_part[1].g_level[TREE_DEPTH].rows;
 
   always_ff @(posedge clk) begin
-    total_i <= 20'((saved_i[0] + saved_i[1]) >> 11);
-    total_q <= 20'((saved_q[0] + saved_q[1]) >> 11);
+    total_i <= 20'((sum_i[0] + sum_i[1]) >> 11);
+    total_q <= 20'((sum_q[0] + sum_q[1]) >> 11);
   end
 
   // sat16

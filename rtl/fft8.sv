@@ -49,6 +49,40 @@ module fft8 (
     input_q <= branch_data[31:16];
   end
 
+  // Control phases are decoded one cycle ahead into flops, because each one
+  // steers a few dozen multiplexers. After a reset they hold the phases of
+  // slot 0.
+  logic [2:0] next_slot;
+  logic       store_1_phase;
+  logic       swap_phase;
+  logic       third_power;
+  logic       product_phase;
+  logic       store_2_phase;
+  logic       turn_phase;
+  logic       store_3_phase;
+
+  assign next_slot = slot + 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_1_phase <= 1'b0;
+      swap_phase <= 1'b0;
+      third_power <= 1'b0;
+      product_phase <= 1'b0;
+      store_2_phase <= 1'b0;
+      turn_phase <= 1'b0;
+      store_3_phase <= 1'b0;
+    end else begin
+      store_1_phase <= next_slot >= 3'd3 && next_slot <= 3'd6;
+      swap_phase <= next_slot == 3'd6;
+      third_power <= next_slot[1];
+      product_phase <= next_slot[0] & next_slot[2];
+      store_2_phase <= next_slot[1];
+      turn_phase <= next_slot[0];
+      store_3_phase <= next_slot[0];
+    end
+  end
+
   // Every butterfly stage stores while in reset. The slot counter stands at 0
   // during the reset, and the feedback path would otherwise keep circulating
   // stale differences instead of flushing zeros through the pipeline.
@@ -66,7 +100,7 @@ module fft8 (
   logic signed [16:0]        stage_1_i;
   logic signed [16:0]        stage_1_q;
 
-  assign store_1 = rst | (slot >= 3'd3 && slot <= 3'd6);
+  assign store_1 = rst | store_1_phase;
   assign wide_input_i = 17'(input_i);
   assign wide_input_q = 17'(input_q);
 
@@ -92,7 +126,6 @@ module fft8 (
   end
 
   // twiddles: W8**1 for p[5], -j for p[6], W8**3 for p[7]
-  logic                             third_power;
   logic signed [PRODUCT_WIDTH-1:0]  operand_a;
   logic signed [PRODUCT_WIDTH-1:0]  operand_b;
   logic signed [PRODUCT_WIDTH-1:0]  tree_i_u;
@@ -107,7 +140,6 @@ module fft8 (
 
   // An inverted operand stands for -x - 1, so every inversion adds one C to
   // the constant row.
-  assign third_power = slot[1];
   assign operand_a = PRODUCT_WIDTH'(stage_1_i);
   assign operand_b = PRODUCT_WIDTH'(stage_1_q);
   assign tree_i_u = third_power ? ~operand_a : operand_a;
@@ -160,7 +192,7 @@ module fft8 (
   end
 
   always_comb begin
-    if (slot == 3'd6) begin
+    if (swap_phase) begin
       pass_i = 18'(stage_1_q);
       pass_q = -18'(stage_1_i);
     end else begin
@@ -178,7 +210,7 @@ module fft8 (
   always_ff @(posedge clk) begin
     saved_i <= g_part[0].g_level[TREE_DEPTH].rows;
     saved_q <= g_part[1].g_level[TREE_DEPTH].rows;
-    product_selected <= slot[0] & slot[2];
+    product_selected <= product_phase;
     delayed_i <= pass_i;
     delayed_q <= pass_q;
   end
@@ -214,7 +246,7 @@ module fft8 (
   logic signed [18:0]  stage_2_i;
   logic signed [18:0]  stage_2_q;
 
-  assign store_2 = rst | slot[1];
+  assign store_2 = rst | store_2_phase;
   assign wide_turned_i = 19'(turned_i);
   assign wide_turned_q = 19'(turned_q);
 
@@ -222,7 +254,7 @@ module fft8 (
     if (store_2) begin
       feed_2_i = wide_turned_i;
       feed_2_q = wide_turned_q;
-      if (slot[0]) begin
+      if (turn_phase) begin
         result_2_i = delay_2_q[1];
         result_2_q = -delay_2_i[1];
       end else begin
@@ -257,7 +289,7 @@ module fft8 (
   logic signed [19:0]  stage_3_i;
   logic signed [19:0]  stage_3_q;
 
-  assign store_3 = rst | slot[0];
+  assign store_3 = rst | store_3_phase;
   assign wide_stage_2_i = 20'(stage_2_i);
   assign wide_stage_2_q = 20'(stage_2_q);
 

@@ -105,7 +105,9 @@ module ref_fifo (
   assign empty = level == 4'd0;
   assign overfull = level >= 4'd7;
   assign deliver = start || (read_slot && !empty);
-  assign read_index = overfull ? write_seen - 4'd4 : read_pointer;
+  // Priming starts four words behind the write pointer, so every priming
+  // leaves the same level whatever the phase of ref_clk.
+  assign read_index = (start || overfull) ? write_seen - 4'd4 : read_pointer;
   assign read_entry = entry[read_index[2:0]];
 
   // A reset that finds the read side primed reports an underflow in the
@@ -128,7 +130,7 @@ module ref_fifo (
       word <= deliver ? read_entry[47:0] : '0;
       word_valid <= deliver;
       underflow_event <= read_slot && empty;
-      overflow_event <= deliver && overfull;
+      overflow_event <= read_slot && overfull;
       gap_event <= deliver && !read_entry[48];
     end
   end

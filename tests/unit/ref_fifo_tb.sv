@@ -193,6 +193,7 @@ module ref_fifo_tb;
       int          skipped;
       int          level;
 
+      skipped = 0;
       seen = {!gap_event, word};
       level = written.size();
       if (slot != 3'd1 && slot != 3'd5) begin
@@ -209,12 +210,21 @@ module ref_fifo_tb;
         end
         if (overflow_event) begin
           priming_overflows++;
+          fail("overflow reported at priming");
+        end
+        // priming starts four words behind the write pointer that the read
+        // side sees, and drops older words without status
+        while (written.size() > 1 && written[0] != seen && skipped < 8) begin
+          void'(written.pop_front());
+          skipped++;
+        end
+        if (written.size() < 3 || written.size() > 5) begin
+          fail($sformatf("priming left %0d words behind the one read", written.size() - 1));
         end
       end
       if (!primed) begin
         fail("word delivered while not primed");
       end
-      skipped = 0;
       if (overflow_event) begin
         while (written.size() > 1 && written[0] != seen && skipped < 16) begin
           void'(written.pop_front());
@@ -357,9 +367,7 @@ module ref_fifo_tb;
       fail("no gap word read");
     end
 
-    // The first read may already see a level of 7, depending on the phase of
-    // ref_clk, and then counts as an overflow.
-    expect_status(overflows > 0 ? 32'h106 : 32'h104, "after the steady stream");
+    expect_status(32'h104, "after the steady stream");
 
     // ref_clk fast, the read side must drop words
     ref_half = 1.985;

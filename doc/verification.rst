@@ -1,0 +1,272 @@
+Subband reference aligner: verification
+=======================================
+
+The block is verified at the top level against a bit-accurate model. The model
+(``model/sra_model.py``) computes the specified arithmetic and schedule one core
+frame at a time. The scenario generator (``model/scenarios.py``) drives it with
+reference streams, register accesses and residuals, and writes what the
+testbench needs into ``tests/cases/``. The testbench (``tb/sra_tb.sv``) then
+replays the same traffic into ``sra_aligner`` under Verilator and compares every
+cancellation sample and every register read with the model, bit for bit. The
+numbers and rules used below come from the specification (Subband reference
+aligner: specification) and the interface document (Subband reference aligner:
+interface).
+
+
+The model
+---------
+
+The model works in model frames. Model frame 0 is the first core frame in which
+the FIFO delivers data, and every earlier core frame carries zero input. The
+state at model frame 0 is then the state after the core reset with the setup
+writes in force. Because priming always ends on an even core frame, the frame
+parity of the analysis bank is the same in both numberings, so the time the
+FIFO takes to prime drops out of the comparison.
+
+In each frame the model runs the analysis bank on the two FIFO words of that
+frame, weights analysis frame ``f - 5`` with the weights and coarse delays in
+force, synthesizes block ``f - 5``, makes the weight pass with the residuals
+that arrived two frames earlier and the operands of frame ``Q - 12 - L``, serves
+at most one register access, and collects the residuals of the frame. Writes
+served in a frame take effect from the next one, and reads return the values
+in force in the serving frame. A weight write wins over the update of the same
+frame. A write to ``COARSE`` or ``LOOP`` starts the delay hold of
+``6 + max(L_old, L_new)`` frames after the one in which it takes effect.
+
+The residuals come from a leakage channel emulated in the subband domain. Block
+``f`` of subband ``k`` leaks as ``gain[k] * X_{f - delay[k]}[k]``, optionally
+turned by a slow drift. The cancellation block is turned by the outer loop in
+steps of 45 degrees and subtracted, a small pseudo-random noise is added, and
+the difference is scaled down by 4 and saturated to 12 bits. The residual of
+block ``f`` arrives in frame ``f + 10 + loop_delay``. Because the model
+computes the residual from its own cancellation output, a correct RTL
+reproduces the whole convergence, and any difference in a weight shows up in
+later samples. All arithmetic is integer. The channel uses Q14 gains and drift
+phasors, and the random numbers come only from ``random.random`` with fixed
+seeds, so the case files are the same on every machine.
+
+
+Running the bench
+-----------------
+
+``tb/run_bench.sh`` builds the bench once with Verilator (``--binary
+--timing``, 3 threads) into ``build/v/bench`` and starts every run from the
+repository root as ``Vsra_tb +test=NAME +period_ns=1``. It prints one line per
+run with its wall time, the figures of the workload, and a final line
+``N passed, M failed``. It exits non-zero when a run fails. Names given on the
+command line select runs. A run passes when its last line is ``BENCH PASS``
+(Verilator's own report lines start with ``-`` and are ignored) and no line
+says ``BENCH FAIL``.
+
+The case files are regenerated with ``python3 model/scenarios.py`` (option
+``--taps`` for the other values of ``TAPS``). ``python3 model/scenarios.py
+--check`` regenerates into a temporary folder and fails if any committed file
+differs. The generator also prints the residual power of every closed-loop
+segment at its start and end, and it refuses to write a case in which a STATUS
+or OVERRUNS read sits within two frames of the event it would report.
+
+
+Clocks, resets and the frame grid
+---------------------------------
+
+The bench makes the three clocks with fixed phases, so every run is
+deterministic. ``core_clk`` rises on every whole nanosecond, ``ref_clk`` 0.25 ns
+after every fourth core edge, and ``cfg_clk`` 0.5 ns after every eighth. The fifo
+run stretches and then shrinks ``ref_clk`` by the same amount to restore its
+phase.
+
+Every run begins with all three resets, and no check is made until 20 ns after
+the last one ends. The core reset is normally released 0.3 ns before a core edge
+that makes slot 0 fall 0.5 ns before a ``cfg_clk`` edge. A request seen at that
+edge is then served in slot 0 of the next frame, 7.5 cycles later, which leaves
+several cycles of margin against the rule of 3 cycles. The reset_min run
+releases the core reset at every phase, and the bench predicts the grid from
+the release time in that case.
+
+The reference stream of a segment starts about 20 core cycles before an even
+core frame. The read side then sees a level of 0 or 1 at the even frame before
+and 4 or 5 at that frame, so the FIFO primes there whatever the exact latency
+of the Gray pointer crossing is. The first ``canc_valid`` after the start marks
+slot 1 of model frame 10. The bench takes the grid from it and times every
+residual and register access from there. Residuals therefore start in model
+frame 11, and timed register accesses start in frame 13 and lie at least 10
+frames apart.
+
+A timed access for frame ``Q`` is raised at the ``cfg_clk`` falling edge before
+the rising edge ``E`` for which slot 0 of frame ``Q`` is the first slot 0 at least
+3 cycles after ``E``. The bench fails the run if the previous access has not
+finished by then.
+
+
+Case files
+----------
+
+Every run has one folder in ``tests/cases/``. A segment (traffic between two
+core resets) has five files named ``sN_KIND.hex``, read with ``$readmemh``. The
+first line of each says that it is generated by ``model/scenarios.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - one line per
+     - bits
+   * - ``info``
+     - parameter
+     - 0 ``TAPS``, 1 frames, 2 words, 3 residuals, 4 commands, 5 to 15 run
+       parameters
+   * - ``ref``
+     - ``ref_clk`` cycle
+     - 48 ``ref_valid``, 47:0 ``ref_data`` (random data while invalid)
+   * - ``canc``
+     - block
+     - 97 compare, 96 ``canc_valid``, 24r+23:24r sample r
+   * - ``res``
+     - residual
+     - 47:32 frame, 31:28 slot, 26:24 subband, 23:0 ``res_data``
+   * - ``cfg``
+     - command
+     - 127:112 frame (``FFFF`` for setup), 111:104 operation, 103:96 address,
+       95:64 data, 63:32 expected read data, 31:0 compare mask
+
+The operations are read, write, cfg reset with a read in flight, and ref
+reset. Setup commands run back to back before the stream starts, and the others
+run in their frame. A block with its compare bit clear is not compared. This
+happens only around the ref reset of resets_alone, where the generator runs
+the model for both plausible stop frames of the read side and leaves out the
+blocks and reads that differ.
+
+
+Checks made in every run
+------------------------
+
+- Every cancellation sample of every compared block, and ``canc_valid`` in
+  slots 1, 3, 5 and 7.
+- ``canc_valid`` never in an even slot, and the same in all four odd slots of a
+  frame.
+- ``canc_data`` zero whenever ``canc_valid`` is low.
+- ``canc_valid`` low from a core reset until the first block of the next
+  segment, and low while the bench knows the FIFO is empty.
+- ``cfg_ack`` never rises while ``cfg_req`` is low, never falls while
+  ``cfg_req`` is high, and ``cfg_rdata`` holds while ``cfg_ack`` is high (the
+  last two are waived for 16 ``cfg_clk`` cycles after a reset).
+- ``cfg_ack`` never rises from the fourth ``cfg_clk`` edge of a cfg reset or the
+  fifth of a core reset, and ``cfg_ack`` and ``cfg_rdata`` read zero from the
+  fourth edge of a cfg reset. The first edges are allowed for an acknowledge
+  already in the synchronizers.
+- ``cfg_rdata`` is zero after a write, every read matches the model, and every
+  access is acknowledged within 400 ``cfg_clk`` cycles.
+- ``ID`` is read at the start of every run, and its ``TAPS`` must equal the
+  ``TAPS`` of the case files.
+- A watchdog ends every run with ``BENCH FAIL`` if it is still busy at its
+  limit.
+
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - run
+     - drives
+     - checks and coverage
+   * - ``workload``
+     - 1200 frames of noise plus three tones, all eight subbands adapting in
+       closed loop with coarse delays 0 to 40 and loop delays 0 to 12, the
+       residuals of each frame in a random slot order
+     - all samples, a WEIGHT or RATE read every 14 frames, STATUS at the end.
+       Prints ``FIGURE cycles_per_input`` and ``cycles_per_output`` over blocks
+       100 to 1199 (finding R1, activity for the power analysis)
+   * - ``resets_alone``
+     - closed loop, then a cfg reset with a read in flight, a ref reset in
+       mid-traffic with the stream restarted 12 frames later, then a core
+       reset with residuals and a request during it
+     - access after each reset served, STATUS after the ref reset (underflow,
+       not primed), weights and configuration kept through the cfg and ref
+       resets (samples compared after the restart), request during the core
+       reset acknowledged only after it with the reset value, registers,
+       OVERRUNS and STATUS cleared by the core reset
+   * - ``reset_min``
+     - resets at 40, 20 and 40 ns from power-up, a cfg reset stepped through
+       72 ns of a read, a ref reset stepped over 16 positions 5 ns apart, a
+       core reset stepped through 64 ns of a read, all three together at 8
+       positions
+     - data path untouched by the cfg reset (1900 frames compared), first
+       access after it served, fifo_underflow and a clean restart after each
+       ref reset, the read in flight answered with the old or the reset
+       value, and after each core reset the reset values and a fresh segment
+       with a coarse delay of 300 (ring counts cleared)
+   * - ``registers``
+     - every register written with random data and read back, unused
+       addresses, writes to read-only registers, back-to-back requests, then
+       timed overruns, a ref_valid gap, a saturating update, and 9400 frames
+       of overruns
+     - field masks, W1C of each sticky bit, W1C in the frame in which
+       res_overrun recurs, OVERRUNS count, clear and saturation at 65535
+   * - ``fifo``
+     - gaps of 3 words and 1 word in ``ref_valid``, then ``ref_clk`` at 4.2 ns
+       and 3.8 ns for 160 cycles each
+     - zero samples at unchanged latency and ref_gap, then fifo_underflow,
+       priming again on an even frame, fifo_overflow without a gap in the
+       output
+   * - ``residuals``
+     - closed loop with slot orders that put every subband in every slot,
+       junk residuals before or after the real one, subband 4 frozen from
+       frame 151 to 200, enable clear from frame 251 to 290
+     - overrun counts and STATUS, no update while frozen or disabled while
+       residuals are still counted, weight reads (finding R1)
+   * - ``delays``
+     - coarse delays 0, 1, 2, 255, 256, 510, 511, 511 with loop delays 0, 31,
+       5, 3, 7, 2, 31, 0 for 1150 frames, then coarse 255 to 300 in subband 3
+       and loop delay 5 to 9 in subband 2 in mid-traffic
+     - adaptation at the longest delays, the delay hold after each change,
+       every ring wrapped twice (findings R2, R8, R10)
+   * - ``drift``
+     - leakage phase drifting at -590 to 550 Hz in six subbands, rate_shift 7
+     - phase rates and weights through RATE and WEIGHT reads (finding R3)
+   * - ``tone``
+     - tone of amplitude 1000 at the centre of subband 2, unit weights preset
+       through WEIGHT, coarse delay 0
+     - output equal to the input delayed by ``8 * TAPS - 4`` samples, which
+       the generator checks and the bench compares bit for bit (finding R4)
+   * - ``loop_phase``
+     - outer loop turning subband 1 by 180 degrees, subband 3 by 135 and
+       subband 6 by 45, first with loop_phase 0 in subband 1, then after a core
+       reset with loop_phase 4
+     - subband 1 fails to converge and saturates, then converges, both
+       compared bit for bit. Odd loop phases exercise the rounded turn
+   * - ``read_reset``
+     - a read acknowledged and then hit at once by a core reset, a request
+       raised during the reset, residuals during it
+     - the acknowledged data are the value before the reset, the request is
+       served after the reset with the reset value, and residuals during the
+       reset are not counted
+
+
+Readings of the specification
+-----------------------------
+
+Where the documents leave a choice open, the bench and the model take the
+reading below, and the scenarios avoid the cases that the reading cannot
+settle.
+
+- A FIFO word written while ``ref_valid`` was low is still taken from the FIFO,
+  so its block keeps ``canc_valid`` high and carries the zero samples.
+- A frame in which the read side delivers only its first word is computed with
+  zeros in place of the second. The ref reset of resets_alone covers both
+  reset crossings (through the ref domain, or straight from the pin) by
+  leaving out what differs between them.
+- Enable, freeze, step_shift, rate_shift and loop_phase are taken from the
+  frame of the update. Step sizes and loop phases are never changed while
+  residuals flow, because the correlation is computed one frame ahead.
+- Any write to ``COARSE`` or ``LOOP`` starts the delay hold. Mid-traffic writes
+  always change the delay, so the reading that only a changed value starts it
+  gives the same result.
+- weight_saturated is set when an update clips the weight or the phase rate.
+- The frame in which a sticky bit becomes readable is not defined, so no STATUS
+  or OVERRUNS read lies within two frames of its event, and OVERRUNS is never
+  written in a frame with an overrun.
+- A read served just before a core reset may be acknowledged with the old value
+  or served again after the reset, so reset_min accepts either.
