@@ -5,7 +5,9 @@ SHELL := /bin/bash
 CONFIG := signoff/sra_aligner.toml
 SIGNOFF_JOBS ?= 8
 
--include flow/flow.mk
+include flow/flow.mk
+
+PLACED_ODB := build/flow/3_3_place_dp.odb
 
 .PHONY: help coefficients cases-check unit bench function early ci signoff
 
@@ -39,3 +41,14 @@ function:
 
 early: $(PLACED_ODB)
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_ODB) --out build/signoff/early
+
+# CI: function checks on the RTL, the flow through placement and the
+# checks on the placed database
+ci:
+	$(MAKE) unit
+	$(MAKE) cases-check
+	$(MAKE) function
+	$(MAKE) place SRA_THREADS=8
+	$(MAKE) flow-check
+	$(MAKE) floorplan-check
+	$(MAKE) early

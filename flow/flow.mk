@@ -1,0 +1,72 @@
+# sra_aligner physical flow, synthesis to detailed placement
+
+SRA_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+SRA_REPO_DIR := $(abspath $(SRA_FLOW_DIR)/..)
+SRA_BUILD_DIR := $(SRA_REPO_DIR)/build/flow
+SRA_THREADS ?= 3
+
+# The platform sets its own DONT_USE_CELLS, so this list goes on make's command
+# line. DFFHQx4 has no scan twin, and RVT is only loaded for the clock gate and
+# the port driver.
+SRA_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
+
+# synthesis in ORFS
+SRA_ORFS_WORK := $(SRA_BUILD_DIR)/orfs
+SRA_SYNTH_ODB := $(SRA_ORFS_WORK)/results/asap7/sra_aligner/base/1_synth.odb
+SRA_SYNTH_STAT := $(SRA_ORFS_WORK)/reports/asap7/sra_aligner/base/synth_stat.txt
+SRA_ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(SRA_FLOW_DIR)/config.mk \
+  WORK_HOME=$(SRA_ORFS_WORK) NUM_CORES=$(SRA_THREADS) DONT_USE_CELLS='$(SRA_DONT_USE)'
+
+$(SRA_SYNTH_ODB): $(wildcard $(SRA_REPO_DIR)/rtl/*.sv) $(SRA_FLOW_DIR)/config.mk \
+  $(SRA_FLOW_DIR)/sra_aligner.sdc $(SRA_FLOW_DIR)/skew_schedule.tcl
+	$(SRA_ORFS) synth
+
+$(SRA_SYNTH_STAT): $(SRA_SYNTH_ODB) ;
+
+# own stages
+SRA_ENV := SRA_FLOW_DIR=$(SRA_FLOW_DIR) SRA_BUILD_DIR=$(SRA_BUILD_DIR) SRA_THREADS=$(SRA_THREADS) \
+  SRA_DONT_USE='$(SRA_DONT_USE)' SRA_SYNTH_ODB=$(SRA_SYNTH_ODB) SRA_SYNTH_STAT=$(SRA_SYNTH_STAT)
+SRA_STAGE := $(SRA_ENV) $(SRA_FLOW_DIR)/run_stage.sh
+SRA_SESSION := $(addprefix $(SRA_FLOW_DIR)/,open_design.tcl settings.tcl sra_aligner.sdc skew_schedule.tcl)
+
+$(SRA_BUILD_DIR)/2_1_floorplan.odb: $(SRA_FLOW_DIR)/floorplan.tcl $(SRA_SYNTH_ODB) $(SRA_SESSION)
+	@$(SRA_STAGE) $< $@ $(filter-out $<,$^)
+
+$(SRA_BUILD_DIR)/2_2_power_grid.odb: $(SRA_FLOW_DIR)/power_grid.tcl $(SRA_BUILD_DIR)/2_1_floorplan.odb $(SRA_SESSION)
+	@$(SRA_STAGE) $< $@ $(filter-out $<,$^)
+
+$(SRA_BUILD_DIR)/2_3_scan.odb: $(SRA_FLOW_DIR)/scan.tcl $(SRA_BUILD_DIR)/2_2_power_grid.odb $(SRA_SESSION)
+	@$(SRA_STAGE) $< $@ $(filter-out $<,$^)
+
+$(SRA_BUILD_DIR)/3_1_place_gp.odb: $(SRA_FLOW_DIR)/global_place.tcl $(SRA_BUILD_DIR)/2_3_scan.odb $(SRA_SESSION)
+	@$(SRA_STAGE) $< $@ $(filter-out $<,$^)
+
+$(SRA_BUILD_DIR)/3_2_place_resized.odb: $(SRA_FLOW_DIR)/resize.tcl $(SRA_BUILD_DIR)/3_1_place_gp.odb $(SRA_SESSION)
+	@$(SRA_STAGE) $< $@ $(filter-out $<,$^)
+
+$(SRA_BUILD_DIR)/3_3_place_dp.odb: $(SRA_FLOW_DIR)/detail_place.tcl $(SRA_BUILD_DIR)/3_2_place_resized.odb $(SRA_SESSION)
+	@$(SRA_STAGE) $< $@ $(filter-out $<,$^)
+
+$(SRA_BUILD_DIR)/report_summary.txt: $(SRA_FLOW_DIR)/report.tcl $(SRA_BUILD_DIR)/3_3_place_dp.odb \
+  $(SRA_FLOW_DIR)/func.sdc $(SRA_SYNTH_STAT) $(SRA_SESSION)
+	@$(SRA_STAGE) $< $@ $(filter-out $<,$^)
+
+# entry points
+$(SRA_BUILD_DIR)/scan_chains.txt: $(SRA_FLOW_DIR)/scan_chains.tcl $(SRA_BUILD_DIR)/3_3_place_dp.odb $(SRA_SESSION)
+	@$(SRA_STAGE) $< $@ $(filter-out $<,$^)
+
+.PHONY: synth floorplan place scan-plan flow-check floorplan-check
+
+synth: $(SRA_SYNTH_ODB)
+
+floorplan: $(SRA_BUILD_DIR)/2_3_scan.odb
+
+place: $(SRA_BUILD_DIR)/3_3_place_dp.odb $(SRA_BUILD_DIR)/report_summary.txt
+
+scan-plan: $(SRA_BUILD_DIR)/scan_chains.txt
+
+flow-check: $(SRA_BUILD_DIR)/3_3_place_dp.odb
+	$(SRA_ENV) SRA_CHECK_ODB=$< openroad -no_init -exit $(SRA_FLOW_DIR)/flow_check.tcl
+
+floorplan-check: $(SRA_BUILD_DIR)/3_3_place_dp.odb
+	CHECK_ODB=$< openroad -no_init -exit $(SRA_REPO_DIR)/scripts/check_floorplan.tcl

@@ -1,0 +1,39 @@
+# Session setup shared by the stages: corners, libraries, database, constraints
+
+set flow_dir $::env(SRA_FLOW_DIR)
+set build_dir $::env(SRA_BUILD_DIR)
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+source $flow_dir/settings.tcl
+set_thread_count $::env(SRA_THREADS)
+source $platform_dir/liberty_suppressions.tcl
+
+# Some RVT xp cells differ in arcs between the FF and SS views, and the macro's
+# single view is read for both corners. Neither matters here.
+suppress_message STA 1111
+suppress_message STA 1140
+
+# SS for setup, FF for hold; the macro has one typical view for both
+define_corners ss ff
+set lib_dir $platform_dir/lib/NLDM
+foreach corner {ss ff} tag {SS FF} {
+  foreach vt {LVT SLVT RVT} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+  }
+  read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+}
+
+read_db $stage_input
+read_sdc $flow_dir/sra_aligner.sdc
+source $platform_dir/setRC.tcl
+
+# M8 and M9 carry no signals but need a resistance for the grid analysis
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+set_dont_use $::env(SRA_DONT_USE)
+set block [ord::get_db_block]
+set db [ord::get_db]

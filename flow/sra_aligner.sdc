@@ -1,0 +1,140 @@
+# sra_aligner constraints, in ps and fF
+
+# The sign-off modes set sdc_mode to func or shift before they source this file.
+# Without it the file describes the flow mode, with scan_en left free so that
+# placement and repair see the shift paths through the clock gates.
+set mode flow
+if {[info exists sdc_mode]} {
+  set mode $sdc_mode
+}
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+
+# ORFS reads a copy of this file from its results folder
+set constraint_dir [file dirname [file normalize [info script]]]
+if {![file exists [file join $constraint_dir skew_schedule.tcl]]} {
+  set constraint_dir $::env(SRA_FLOW_DIR)
+}
+source /opt/signoff/sdc.tcl
+source [file join $constraint_dir skew_schedule.tcl]
+
+# clocks
+if {$mode eq "shift"} {
+  set core_period 10000
+  set ref_period 10000
+  set cfg_period 10000
+} else {
+  set core_period 1000
+  set ref_period 4000
+  set cfg_period 8000
+}
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name ref_clk -period $ref_period [get_ports ref_clk]
+create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
+
+foreach clock {core_clk ref_clk cfg_clk} period [list $core_period $ref_period $cfg_period] {
+  set_clock_uncertainty -setup [expr {0.03 * $period}] [get_clocks $clock]
+  set_clock_uncertainty -hold 8 [get_clocks $clock]
+}
+
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# scan enable
+if {$mode eq "func"} {
+  # Functional mode: the tester holds scan_en low, so shift paths are not timed.
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  # Shift mode: scan_en is held high for the whole shift.
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# port electrical
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The ring macro has only a typical view, so its delays carry 10% instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# skew schedule
+if {!$tree_built} {
+  foreach row $skew_schedule {
+    lassign $row group sinks offset reason
+    # Ideal offsets of the skew schedule until the tree realizes them
+    set_clock_latency $offset [skew_schedule_pins $sinks]
+  }
+}
+
+# core_clk: residual and cancellation ports
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside 450 [get_ports {res_data[*] res_index[*] res_valid}]
+set_output_delay {*}$core_outside -max 400 [get_ports {canc_data[*] canc_valid}]
+set_output_delay {*}$core_outside -min 0 [get_ports {canc_data[*] canc_valid}]
+
+# ref_clk: reference bus
+set ref_outside [at_mean_arrival ref_clk]
+set_input_delay {*}$ref_outside 1600 [get_ports {ref_data[*] ref_valid}]
+
+# cfg_clk: register port
+set cfg_outside [at_mean_arrival cfg_clk]
+set_input_delay {*}$cfg_outside 4000 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set_output_delay {*}$cfg_outside -max 4000 [get_ports {cfg_ack cfg_rdata[*]}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {cfg_ack cfg_rdata[*]}]
+
+# scan ports, 30% of the period of each chain's clock
+set_input_delay {*}$core_outside -max [expr {0.3 * $core_period}] [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+
+foreach chain {0 1 2 3 4 5 6 7} {
+  set clock [lindex {core_clk core_clk core_clk core_clk core_clk core_clk ref_clk cfg_clk} $chain]
+  set outside [at_mean_arrival $clock]
+  set budget [expr {0.3 * [get_property [get_clocks $clock] period]}]
+  set_input_delay {*}$outside -max $budget [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$outside -max $budget [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+}
+
+# crossings between clocks
+
+# ref_clk to core_clk: FIFO write pointer through cdc_sync, FIFO words qualified by it
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks core_clk]
+# ref_clk to core_clk: no hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk]
+
+# core_clk to ref_clk: FIFO read pointer through cdc_sync
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ref_clk]
+# core_clk to ref_clk: no hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ref_clk]
+
+# cfg_clk to core_clk: request level through cdc_sync, address and data held while it is high
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+# cfg_clk to core_clk: no hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+
+# core_clk to cfg_clk: acknowledge level through cdc_sync, read data held while it is high
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+# core_clk to cfg_clk: no hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+
+# reset pins
+
+# Each reset pin is referred to the clock of its own domain, only so that its
+# paths are constrained. The bound below takes the place of the input delay.
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$ref_outside 0 [get_ports ref_rst_n]
+set_input_delay {*}$cfg_outside 0 [get_ports cfg_rst_n]
+
+set reset_pins [get_ports {core_rst_n ref_rst_n cfg_rst_n}]
+# Reset pins are asynchronous and enter reset_sync in every domain they reach
+set_max_delay 1000 -ignore_clock_latency -from $reset_pins
+# Reset pins: no hold relation to any clock
+set_false_path -hold -from $reset_pins
