@@ -74,7 +74,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets_alone",
+      "+test=reset_min",
+      "+test=registers",
+      "+test=fifo",
+      "+test=residuals",
+      "+test=delays",
+      "+test=drift",
+      "+test=tone",
+      "+test=loop_phase",
+      "+test=read_reset"
     ]
   },
   "spec": "doc/spec.rst",

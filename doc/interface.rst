@@ -264,7 +264,7 @@ writes; they are still acknowledged. Fields not listed read as zero.
    * - 1
      - ``fifo_overflow``
      - sticky
-     - the read side sees a level of 7 or more at a read
+     - the read side sees a level of 12 or more at a read
    * - 2
      - ``ref_gap``
      - sticky

@@ -30,7 +30,7 @@ each subband runs at one sample per frame (125 MS/s).
      - function
    * - reference FIFO
      - ``ref_fifo``
-     - 8 words of 48 bits plus a valid flag, crossing from ``ref_clk`` to
+     - 16 words of 48 bits plus a valid flag, crossing from ``ref_clk`` to
        ``core_clk``
    * - analysis filter
      - ``analysis_filter``
@@ -404,7 +404,7 @@ sample in and one cancellation sample out every two core cycles.
 Reference FIFO
 --------------
 
-The FIFO holds 8 words. A word is the 48 bits of ``ref_data`` and a valid flag.
+The FIFO holds 16 words. A word is the 48 bits of ``ref_data`` and a valid flag.
 After a FIFO reset the write side waits for the first cycle with ``ref_valid``
 high. From then on it writes one word in every ``ref_clk`` cycle, with zero
 data and the flag clear in cycles where ``ref_valid`` is low, so a gap in the
@@ -414,11 +414,14 @@ sticky ``ref_gap`` status bit.
 The read side primes first. At the start of each core frame with an even
 number it checks the level that it sees through the synchronized Gray write
 pointer, and when the level is 4 or more it starts reading at slot 0 of that
-frame, with the word four places behind the write pointer. Older words are
-dropped without status, so every priming leaves the same level. From then on
-it reads one word in slots 0 and 4 of every frame. If it
+frame, with the first word written after the FIFO reset. Because the level is
+judged only every 16 cycles, the level after priming lies between 4 and 7
+words, depending on the phase of ``ref_clk``, and then stays there while the
+clocks are locked. The plan's 8 words would leave no room for that, so the
+FIFO has 16. From then on it reads one word in slots 0 and 4 of every frame.
+If it
 finds the FIFO empty at a read, it sets ``fifo_underflow`` and primes again.
-If it sees a level of 7 or more at a read, it sets ``fifo_overflow``, drops
+If it sees a level of 12 or more at a read, it sets ``fifo_overflow``, drops
 words until the level is 4 and reads on. The write side never waits for the
 read side, so no read pointer crosses back to ``ref_clk``. Starting on even frames keeps the
 frame parity of the first sample fixed, so the output does not depend on how

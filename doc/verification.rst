@@ -73,7 +73,9 @@ The bench makes the three clocks with fixed phases, so every run is
 deterministic. ``core_clk`` rises on every whole nanosecond, ``ref_clk`` 0.25 ns
 after every fourth core edge, and ``cfg_clk`` 0.5 ns after every eighth. The fifo
 run stretches and then shrinks ``ref_clk`` by the same amount to restore its
-phase.
+phase. The bench counts all times in core periods of ``+period_ns`` (1 ns by
+default), so it follows that plusarg and carries no timescale of its own. The
+RTL has none, and Verilator rejects a mix.
 
 Every run begins with all three resets, and no check is made until 20 ns after
 the last one ends. The core reset is normally released 0.3 ns before a core edge

@@ -73,20 +73,41 @@ if {!$tree_built} {
   }
 }
 
+# Functional port budgets. In shift mode the tester drives and strobes every
+# port at 30% of the 10 ns period, like the scan ports.
+if {$mode eq "shift"} {
+  set res_budget 3000
+  set canc_budget 3000
+  set ref_budget 3000
+  set cfg_in_budget 3000
+  set cfg_out_budget 3000
+  set input_floor 0
+} else {
+  set res_budget 450
+  set canc_budget 400
+  set ref_budget 1600
+  set cfg_in_budget 4000
+  set cfg_out_budget 4000
+  set input_floor 1
+}
+
 # core_clk: residual and cancellation ports
 set core_outside [at_mean_arrival core_clk]
-set_input_delay {*}$core_outside 450 [get_ports {res_data[*] res_index[*] res_valid}]
-set_output_delay {*}$core_outside -max 400 [get_ports {canc_data[*] canc_valid}]
+set_input_delay {*}$core_outside -max $res_budget [get_ports {res_data[*] res_index[*] res_valid}]
+set_input_delay {*}$core_outside -min [expr {$input_floor * $res_budget}] [get_ports {res_data[*] res_index[*] res_valid}]
+set_output_delay {*}$core_outside -max $canc_budget [get_ports {canc_data[*] canc_valid}]
 set_output_delay {*}$core_outside -min 0 [get_ports {canc_data[*] canc_valid}]
 
 # ref_clk: reference bus
 set ref_outside [at_mean_arrival ref_clk]
-set_input_delay {*}$ref_outside 1600 [get_ports {ref_data[*] ref_valid}]
+set_input_delay {*}$ref_outside -max $ref_budget [get_ports {ref_data[*] ref_valid}]
+set_input_delay {*}$ref_outside -min [expr {$input_floor * $ref_budget}] [get_ports {ref_data[*] ref_valid}]
 
 # cfg_clk: register port
 set cfg_outside [at_mean_arrival cfg_clk]
-set_input_delay {*}$cfg_outside 4000 [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
-set_output_delay {*}$cfg_outside -max 4000 [get_ports {cfg_ack cfg_rdata[*]}]
+set_input_delay {*}$cfg_outside -max $cfg_in_budget [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set_input_delay {*}$cfg_outside -min [expr {$input_floor * $cfg_in_budget}] [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set_output_delay {*}$cfg_outside -max $cfg_out_budget [get_ports {cfg_ack cfg_rdata[*]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {cfg_ack cfg_rdata[*]}]
 
 # scan ports, 30% of the period of each chain's clock

@@ -21,18 +21,22 @@ module ref_fifo (
   output logic        gap_event
 );
 
-  localparam int DEPTH = 8;
+  // Priming is judged only every 16 cycles, so the level after it lies
+  // between 4 and 7 words. Sixteen entries leave room for that and for the
+  // synchronizer's lag without dropping a word at start-up.
+  localparam int DEPTH = 16;
+  localparam int POINTER = 5;
 
   // write side
   logic       started;
   logic       write_enable;
-  logic [3:0] write_pointer;
-  logic [3:0] write_gray;
-  logic [3:0] next_pointer;
+  logic [POINTER-1:0] write_pointer;
+  logic [POINTER-1:0] write_gray;
+  logic [POINTER-1:0] next_pointer;
   logic [48:0] entry [DEPTH];
 
   assign write_enable = started | ref_valid;
-  assign next_pointer = write_pointer + 4'd1;
+  assign next_pointer = write_pointer + POINTER'(1);
 
   always_ff @(posedge ref_clk) begin
     if (write_rst) begin
@@ -52,7 +56,7 @@ module ref_fifo (
 
     clock_gate u_gate (
       .clk       (ref_clk),
-      .enable    (write_enable && write_pointer[2:0] == 3'(index)),
+      .enable    (write_enable && write_pointer[POINTER-2:0] == (POINTER-1)'(index)),
       .rst       (write_rst),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
@@ -66,11 +70,11 @@ module ref_fifo (
   end
 
   // write pointer into core_clk
-  logic [3:0] write_gray_seen;
-  logic [3:0] write_seen;
+  logic [POINTER-1:0] write_gray_seen;
+  logic [POINTER-1:0] write_seen;
 
   cdc_sync #(
-    .WIDTH (4)
+    .WIDTH (POINTER)
   ) u_pointer_sync (
     .clk (core_clk),
     .rst (read_rst),
@@ -82,33 +86,31 @@ module ref_fifo (
     if (read_rst) begin
       write_seen <= '0;
     end else begin
-      for (int position = 0; position < 4; position++) begin
+      for (int position = 0; position < POINTER; position++) begin
         write_seen[position] <= ^(write_gray_seen >> position);
       end
     end
   end
 
   // read side
-  logic [3:0]  read_pointer;
-  logic [3:0]  level;
+  logic [POINTER-1:0] read_pointer;
+  logic [POINTER-1:0] level;
   logic        start;
   logic        read_slot;
   logic        empty;
   logic        overfull;
   logic        deliver;
-  logic [3:0]  read_index;
+  logic [POINTER-1:0] read_index;
   logic [48:0] read_entry;
 
   assign level = write_seen - read_pointer;
   assign read_slot = primed && (slot == 3'd0 || slot == 3'd4);
-  assign start = !primed && slot == 3'd0 && !frame_odd && level >= 4'd4;
-  assign empty = level == 4'd0;
-  assign overfull = level >= 4'd7;
+  assign start = !primed && slot == 3'd0 && !frame_odd && level >= POINTER'(4);
+  assign empty = level == '0;
+  assign overfull = level >= POINTER'(12);
   assign deliver = start || (read_slot && !empty);
-  // Priming starts four words behind the write pointer, so every priming
-  // leaves the same level whatever the phase of ref_clk.
-  assign read_index = (start || overfull) ? write_seen - 4'd4 : read_pointer;
-  assign read_entry = entry[read_index[2:0]];
+  assign read_index = overfull ? write_seen - POINTER'(4) : read_pointer;
+  assign read_entry = entry[read_index[POINTER-2:0]];
 
   // A reset that finds the read side primed reports an underflow in the
   // following cycle. Under a core reset that cycle is still inside the reset,
@@ -124,7 +126,7 @@ module ref_fifo (
       gap_event <= 1'b0;
     end else begin
       if (deliver) begin
-        read_pointer <= read_index + 4'd1;
+        read_pointer <= read_index + POINTER'(1);
       end
       primed <= start || (primed && !(read_slot && empty));
       word <= deliver ? read_entry[47:0] : '0;

@@ -4,7 +4,7 @@
 // Every unit runs on the same 8-slot frame, so units hand data on at fixed
 // slots and no unit needs a handshake inside the core.
 module sra_aligner #(
-  parameter int TAPS = 4,
+  parameter int TAPS = 3,
   parameter int SCAN_CHAINS = 8
 ) (
   input  logic                   core_clk,

@@ -24,3 +24,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# In shift mode the tester drives and strobes the functional ports like the
+# scan ports, at 30% of the 10 ns period each side.
+[[timing.port]]
+name = ["ref_data*", "ref_valid", "cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*", "res_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["cfg_ack", "cfg_rdata*", "canc_*"]
+modes = ["shift"]
+output_ns = [0.0, 3.0]

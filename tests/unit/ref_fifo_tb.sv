@@ -212,14 +212,8 @@ module ref_fifo_tb;
           priming_overflows++;
           fail("overflow reported at priming");
         end
-        // priming starts four words behind the write pointer that the read
-        // side sees, and drops older words without status
-        while (written.size() > 1 && written[0] != seen && skipped < 8) begin
-          void'(written.pop_front());
-          skipped++;
-        end
-        if (written.size() < 3 || written.size() > 5) begin
-          fail($sformatf("priming left %0d words behind the one read", written.size() - 1));
+        if (level < 4 || level > 8) begin
+          fail($sformatf("priming with %0d words written", level));
         end
       end
       if (!primed) begin
@@ -242,11 +236,11 @@ module ref_fifo_tb;
       if (overflow_event) begin
         overflows++;
         $display("ref_fifo: %0t ps: overflow with %0d words written, %0d dropped", $time, level, skipped);
-        if (level < 7 || skipped < 3 || written.size() < 3 || written.size() > 6) begin
+        if (level < 12 || skipped < 7 || written.size() < 3 || written.size() > 6) begin
           fail($sformatf("overflow with %0d written, %0d dropped, %0d left", level, skipped, written.size()));
         end
       end
-      if (written.size() > 8) begin
+      if (written.size() > 16) begin
         fail($sformatf("%0d words waiting", written.size()));
       end
       delivered++;
