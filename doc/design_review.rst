@@ -7,7 +7,7 @@ and mode changes, and budgets. Every finding below comes with the case that
 shows it. A second reading of the plan and the requirements added R17 to R21.
 The table keeps the case, how serious it is, what changed, and the test or run
 that shows the fix. Bench runs are named as in the verification plan
-(Subband reference aligner: verification plan).
+(Subband reference aligner: verification).
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +63,7 @@ that shows the fix. Bench runs are named as in the verification plan
      - serious
      - Either reset clears both FIFO sides through synchronized copies. The
        read side primes again and sets ``fifo_underflow``.
-     - bench runs ``resets_alone`` and ``resets_min``
+     - bench runs ``resets_alone`` and ``reset_min``
    * - R7
      - After a core reset the rings hold stale words, and with coarse 300 and
        loop 16 LMS correlates against them for 316 frames.
@@ -77,7 +77,7 @@ that shows the fix. Bench runs are named as in the verification plan
      - serious
      - The project's own macro model replaces the word and is used in every
        simulation.
-     - bench run ``wrap``, which wraps every ring at least twice
+     - bench run ``delays``, which wraps every ring at least twice
    * - R9
      - With ``scan_en`` held by case analysis, gated banks are untimed through
        their clock gates in shift mode, so shift hold at FF is not repaired.
