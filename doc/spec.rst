@@ -634,15 +634,16 @@ Signals use M1 to M7. M8 and M9 carry power only.
 Main sizes
 ~~~~~~~~~~
 
-At the plan's estimate of about 47,000 placed cells plus the operand delay
-lines (about 4,700 flops and their read multiplexers), the standard cells take
-roughly 11,000 um2, and the eight macros take ``8 * 16.72 * 42.0 = 5,618`` um2.
-At 54% the core is then about 31,000 um2, or about 200 x 155 um at 1.3:1. Two
-ring rows of four macros in pairs need ``4 * 16.72 + 2 * 10 + 2 * 2`` um, about
-91 um of width, so the ring rows start near x = 105 um in such a core and the
-band between them is about 71 um tall. The trial synthesis replaces these
-figures with counted ones.
-
+The plan estimated about 47,000 cells. The first synthesis at ``TAPS`` 3 counted
+79,296 cells, of which 14,607 are flops, in 10,683 um2 of standard cells. The
+weight engine is the largest unit, with about 34,000 cells, and its operand
+delay lines (4,736 flops) alone are about a fifth of the flops. With the eight
+macros (``8 * 16.72 * 42.0 = 5,618`` um2) the cells take 16,301 um2, so 54%
+gives a core of about 30,200 um2, 198.3 x 153.4 um at an aspect of 1.29. Two
+ring rows of four macros in pairs need ``4 * 16.72 + 2 * 10 + 4`` um, about
+91 um of width, so the rings start near x = 110 um and the band between the
+rows is about 70 um tall. The placement records in runs/ give the figures of
+each run.
 
 Clock tree and skew schedule
 ----------------------------

@@ -1,0 +1,55 @@
+Runs
+====
+
+Every run that decided something, newest last. Slack figures are at SS in
+mode ``func`` with ideal clocks and placement parasitics, with scan flops,
+clock gates, 5% derates, uncertainty and the modelled skew offsets in. Hold is
+at FF. Overflow and DRC count stay empty until routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - std-cell area (um2)
+     - cells placed
+   * - trial-taps4_
+     - 3cd21cb, with the front-end timing edits of a331c56
+     - detailed placement
+     - +42
+     - 0
+     - -9
+     -
+     -
+     - 12,316
+     - 80,714
+   * - trial-taps3_
+     - as above, TAPS 3
+     - detailed placement
+     - +36
+     - 0
+     - -8
+     -
+     -
+     - 11,504
+     - 75,473
+   * - place-taps3_
+     - 6adcc7d
+     - detailed placement
+     - +9
+     - 0
+     - -7
+     -
+     -
+     - 11,735
+     - 76,775
+
+.. _trial-taps4: trial-taps4.rst
+.. _trial-taps3: trial-taps3.rst
+.. _place-taps3: place-taps3.rst
