@@ -84,7 +84,8 @@
       "+test=drift",
       "+test=tone",
       "+test=loop_phase",
-      "+test=read_reset"
+      "+test=read_reset",
+      "+test=holds"
     ]
   },
   "spec": "doc/spec.rst",

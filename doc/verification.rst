@@ -31,7 +31,9 @@ at most one register access, and collects the residuals of the frame. Writes
 served in a frame take effect from the next one, and reads return the values
 in force in the serving frame. A weight write wins over the update of the same
 frame. A write to ``COARSE`` or ``LOOP`` starts the delay hold of
-``6 + max(L_old, L_new)`` frames after the one in which it takes effect.
+``6 + max(L_old, L_new)`` frames after the one in which it takes effect. A
+second write inside a running hold never shortens it, so the hold ends at the
+later of the two ends.
 
 The residuals come from a leakage channel emulated in the subband domain. Block
 ``f`` of subband ``k`` leaks as ``gain[k] * X_{f - delay[k]}[k]``, optionally
@@ -54,7 +56,7 @@ Running the bench
 repository root as ``Vsra_tb +test=NAME +period_ns=1``. It prints one line per
 run with its wall time, the figures of the workload, and a final line
 ``N passed, M failed``. It exits non-zero when a run fails. Names given on the
-command line select runs. A run passes when its last line is ``BENCH PASS``
+command line select runs, and ``BENCH_BUILD`` moves the build folder. A run passes when its last line is ``BENCH PASS``
 (Verilator's own report lines start with ``-`` and are ignored) and no line
 says ``BENCH FAIL``.
 
@@ -91,13 +93,17 @@ and 4 or 5 at that frame, so the FIFO primes there whatever the exact latency
 of the Gray pointer crossing is. The first ``canc_valid`` after the start marks
 slot 1 of model frame 10. The bench takes the grid from it and times every
 residual and register access from there. Residuals therefore start in model
-frame 11, and timed register accesses start in frame 13 and lie at least 10
+frame 11, and timed register accesses start in frame 13 and lie at least 8
 frames apart.
 
 A timed access for frame ``Q`` is raised at the ``cfg_clk`` falling edge before
 the rising edge ``E`` for which slot 0 of frame ``Q`` is the first slot 0 at least
 3 cycles after ``E``. The bench fails the run if the previous access has not
-finished by then.
+finished by then. Accesses that follow each other at once, such as the setup
+commands, are strictly back to back. The host raises the next request at the
+falling edge at which it first sees ``cfg_ack`` low, so ``cfg_port`` sees it at
+the rising edge right after the one at which it dropped ``cfg_ack``, while the
+acknowledge of the previous access may still be high in its synchronizer.
 
 
 Case files
@@ -204,8 +210,10 @@ Runs
      - every register written with random data and read back, unused
        addresses, writes to read-only registers, back-to-back requests, then
        timed overruns, a ref_valid gap, a saturating update, and 9400 frames
-       of overruns
-     - field masks, W1C of each sticky bit, W1C in the frame in which
+       of overruns. In every subband STEP is written first, then every other
+       address of the subband with different STEP fields
+     - field masks, STEP unchanged by the writes to the other addresses of
+       its subband, W1C of each sticky bit, W1C in the frame in which
        res_overrun recurs, OVERRUNS count, clear and saturation at 65535
    * - ``fifo``
      - gaps of 3 words and 1 word in ``ref_valid``, then ``ref_clk`` at 4.2 ns
@@ -226,8 +234,13 @@ Runs
      - adaptation at the longest delays, the delay hold after each change,
        every ring wrapped twice (findings R2, R8, R10)
    * - ``drift``
-     - leakage phase drifting at -590 to 550 Hz in six subbands, rate_shift 7
-     - phase rates and weights through RATE and WEIGHT reads (finding R3)
+     - leakage phase drifting at -590 to 550 Hz in six subbands, rate_shift 7.
+       After a core reset, 2600 frames of slow tracking in all eight
+       subbands from weights preset 10% and about 9 degrees off, with
+       step_shift 13 to 18, rate_shift 4 and drifts of -550 to 500 Hz
+     - phase rates and weights through RATE and WEIGHT reads (finding R3).
+       The small steps and the rotation term reach the low guard bits of
+       every weight, so an error there shows in later samples
    * - ``tone``
      - tone of amplitude 1000 at the centre of subband 2, unit weights preset
        through WEIGHT, coarse delay 0
@@ -245,6 +258,19 @@ Runs
      - the acknowledged data are the value before the reset, the request is
        served after the reset with the reset value, and residuals during the
        reset are not counted
+   * - ``holds``
+     - 4200 frames in closed loop with a noisy channel and operands of about
+       -75 to 75 in I and Q. Every 129 frames each subband's loop delay moves
+       on by 13 (so each subband meets all 32 values, growing and shrinking)
+       and then each coarse delay changes. Subband 5 makes every change among
+       coarse delays 0, 1 and 2 in frames of both parities, then long jumps.
+       At the end a second write lands inside a running hold, once ending
+       before it and once after it
+     - 502 writes to COARSE or LOOP with holds of 7 to 46 frames, and
+       residuals in every frame around the end of each hold. The generator
+       checks that the first update after every hold moves ``w16``, and the
+       bench compares every sample, so an update one frame early or late
+       shows
 
 
 Readings of the specification
@@ -266,6 +292,11 @@ settle.
 - Any write to ``COARSE`` or ``LOOP`` starts the delay hold. Mid-traffic writes
   always change the delay, so the reading that only a changed value starts it
   gives the same result.
+- Each write holds its own ``7 + max(L_old, L_new)`` frames, so a second write
+  inside a running hold can only extend it.
+- The host may raise a request at the ``cfg_clk`` falling edge at which it
+  first sees ``cfg_ack`` low, and the block must then wait for its own
+  acknowledge to fall before it serves the request.
 - weight_saturated is set when an update clips the weight or the phase rate.
 - The frame in which a sticky bit becomes readable is not defined, so no STATUS
   or OVERRUNS read lies within two frames of its event, and OVERRUNS is never

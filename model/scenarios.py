@@ -218,6 +218,7 @@ class Segment:
         reads = {}
         statuses = []
         power = []
+        weights = []
         for frame in range(self.frames + 5):
             access = None
             entry = self.timed.get(frame)
@@ -229,6 +230,7 @@ class Segment:
                                 [(k, e) for _, k, e in events], fifo_events.get(frame, 0))
             if access is not None:
                 reads[frame] = result
+            weights.append([band.w16() for band in model.subbands])
             block = frame - 5
             if closed_loop and self.channel is not None and block >= 0:
                 due = []
@@ -250,11 +252,12 @@ class Segment:
                     event[0] = slot
                 arrivals[frame + 1] = [tuple(event) for event in pending]
         statuses.append((model.status, model.overruns))
-        return model, setup_results, reads, arrivals, statuses, power
+        return model, setup_results, reads, arrivals, statuses, power, weights
 
     def simulate(self):
-        model, setup_results, reads, arrivals, statuses, power = self._run(self.no_data, self.fifo_events)
+        model, setup_results, reads, arrivals, statuses, power, weights = self._run(self.no_data, self.fifo_events)
         self.model = model
+        self.weights = weights
         self.arrivals = arrivals
         self.power = power
         self.check = [True] * self.frames
@@ -445,8 +448,108 @@ def run_delays(taps):
     return [segment]
 
 
+def near_delay_walk(first):
+    """Values 0 to 2 that make every change among them once in each frame parity."""
+    edges = {(a, b, parity) for a in range(3) for b in range(3) if a != b for parity in range(2)}
+
+    def extend(path):
+        if len(path) == len(edges) + 1:
+            return path
+        parity = (len(path) - 1) % 2
+        for b in range(3):
+            edge = (path[-1], b, parity)
+            if edge in edges and all((path[i], path[i + 1], i % 2) != edge for i in range(len(path) - 1)):
+                found = extend(path + [b])
+                if found:
+                    return found
+        return None
+
+    return extend([first])
+
+
+def run_holds(taps):
+    segment = Segment("holds", taps, 4200, seed=1212)
+    rng = segment.rng
+    segment.samples = reference(rng, len(segment.samples), 900)
+    loops = [(5 * k) % 32 for k in range(8)]
+    delays = [rng.integer(0, 40) for _ in range(8)]
+    delays[5] = 0
+    segment.channel = LeakageChannel(random_gains(rng, 0.4, 1.0), delays, loops, shift=2, noise=300, seed=1213)
+    segment.configure([dict(coarse=delays[k], loop=loops[k], step=9, rate=12) for k in range(8)], enable=1)
+    holds = []
+
+    def change_loop(frame, k, new):
+        holds.append((k, frame + 1, frame + 7 + max(loops[k], new)))
+        segment.at(frame, WRITE, loop(k), new)
+        # The channel moves 8 frames ahead, so that every residual of the
+        # old timeline arrives inside the hold. A shorter loop brings two
+        # residuals per frame for a while, and the old ones are left out.
+        segment.channel.switch_loop(k, frame - 8, new)
+        for block in range(frame - 8 - (loops[k] - new), frame - 8):
+            segment.residual_skip.add((block, k))
+        loops[k] = new
+
+    def change_coarse(frame, k, new):
+        holds.append((k, frame + 1, frame + 7 + loops[k]))
+        segment.at(frame, WRITE, coarse(k), new)
+        segment.channel.switch_delay(k, frame - 4, new)
+        delays[k] = new
+
+    # Each round moves every loop delay on by 13, so each subband meets all
+    # 32 values, then changes every coarse delay. A round of 129 frames puts
+    # the writes of successive rounds in frames of opposite parity.
+    walk = near_delay_walk(delays[5])[1:]
+    walk += [3, 511, 0, 256, 1, 255, 2, 510, 4, 0, 300, 1, 2, 100, 0, 7, 1, 450, 2]
+    for round_index in range(31):
+        base = 40 + 129 * round_index
+        for k in range(8):
+            change_loop(base + 8 * k, k, (loops[k] + 13) % 32)
+        for k in range(8):
+            # delays stay short of the frames run so far, so that operands are never zero
+            new = walk[round_index] if k == 5 else rng.integer(0, min(511, base - 40))
+            if new == delays[k]:
+                new = (new + 1) % 512
+            change_coarse(base + 64 + 8 * k, k, new)
+
+    # a second write inside a running hold, ending before it and after it
+    change_loop(4080, 2, 0)
+    change_coarse(4088, 2, 7)
+    change_loop(4096, 6, 31)
+    change_loop(4104, 6, 4)
+    change_loop(4112, 5, 0)
+    change_coarse(4120, 5, 1)
+    segment.post = lambda: check_holds(segment, holds)
+    return [segment]
+
+
+def check_holds(segment, holds):
+    """Residuals arrive around the end of every hold, and the first update after it moves w16."""
+    arrived = {}
+    for frame, events in segment.arrivals.items():
+        for _, k, e in events:
+            if e != (0, 0):
+                arrived.setdefault(k, set()).add(frame)
+    merged = []
+    for k, first, last in sorted(holds):
+        if merged and merged[-1][0] == k and first <= merged[-1][2] + 1:
+            merged[-1][2] = max(merged[-1][2], last)
+        else:
+            merged.append([k, first, last])
+    for k, first, last in merged:
+        for arrival in range(last - 5, last + 3):
+            if arrival not in arrived.get(k, ()):
+                raise ValueError(f"holds: subband {k} has no residual in frame {arrival} (hold ends in {last})")
+        held = segment.weights[first - 1][k]
+        if any(segment.weights[f][k] != held for f in range(first, last + 1)):
+            raise ValueError(f"holds: subband {k} updates inside the hold that ends in frame {last}")
+        if segment.weights[last + 1][k] == held:
+            raise ValueError(f"holds: subband {k} keeps w16 at the first update after frame {last}")
+    lengths = [last - first + 1 for _, first, last in merged]
+    return f"{len(holds)} writes, holds of {min(lengths)} to {max(lengths)} frames, w16 moves after each"
+
+
 def run_drift(taps):
-    segment = Segment("drift", taps, 900, seed=404)
+    segment = Segment("drift/s0", taps, 900, seed=404)
     rng = segment.rng
     segment.samples = reference(rng, len(segment.samples), 380)
     frame_rate = 125e6
@@ -459,7 +562,25 @@ def run_drift(taps):
     segment.configure([dict(coarse=delays[k], loop=loops[k], step=6, rate=7) for k in range(8)], enable=1)
     weight_reads(segment, 40, 11, segment.frames - 10, kinds=(4, 3))
     segment.notes.append("// drift in Hz per subband: " + " ".join(str(value) for value in hertz))
-    return [segment]
+
+    # Slow tracking from preset weights: with step shifts of 13 to 18 the
+    # correlation reaches the low guard bits of the weight, and the phase
+    # rate is never zero, so the rotation term fills them too.
+    slow = Segment("drift/s1", taps, 2600, seed=405)
+    rng = slow.rng
+    slow.samples = reference(rng, len(slow.samples), 800)
+    hertz = [350, -420, 260, -180, 500, -300, 150, -550]
+    drifts = [2 * math.pi * value / frame_rate for value in hertz]
+    delays = [1, 4, 0, 2, 3, 5, 1, 2]
+    loops = [2, 6, 3, 1, 0, 4, 5, 2]
+    steps = [13, 14, 15, 16, 17, 18, 15, 16]
+    gains = random_gains(rng, 0.5, 1.0)
+    slow.channel = LeakageChannel(gains, delays, loops, drifts=drifts, shift=2, noise=40, seed=45)
+    slow.configure([dict(coarse=delays[k], loop=loops[k], step=steps[k], rate=4,
+                         weight=gains[k] * cmath.rect(0.9, 0.15)) for k in range(8)], enable=1)
+    weight_reads(slow, 40, 11, slow.frames - 10, kinds=(4, 3))
+    slow.notes.append("// drift in Hz per subband: " + " ".join(str(value) for value in hertz))
+    return [segment, slow]
 
 
 def run_tone(taps):
@@ -531,6 +652,21 @@ def run_registers(taps):
         for offset in range(5):
             segment.write(band_register(k, offset), rng.word(32))
             segment.read(band_register(k, offset))
+
+    # STEP first, then every other address of the subband with other STEP
+    # fields, then STEP again
+    for k in range(8):
+        value = rng.word(32)
+        segment.write(step(k), value)
+        for offset in (0, 1, 3, 4, 5, 6, 7):
+            other = rng.word(32)
+            while (other ^ value) & 0x11F1F == 0:
+                other = rng.word(32)
+            segment.write(band_register(k, offset), other)
+        for offset in (2, 0, 1, 3):
+            segment.read(band_register(k, offset))
+    for k in range(8):
+        segment.read(step(k))
     segment.write(0x00, rng.word(32))
     segment.read(0x00)
     segment.write(STATUS, 0xFFFFFFFF)
@@ -723,6 +859,7 @@ def main_runs():
         "tone": run_tone,
         "loop_phase": run_loop_phase,
         "read_reset": run_read_reset,
+        "holds": run_holds,
     }
 
 

@@ -241,13 +241,13 @@ class SraModel:
             if offset == 0:
                 band.coarse = data & 0x1FF
                 if hold:
-                    band.hold_end = self.frame + 6 + band.loop_delay
+                    band.hold_end = max(band.hold_end, self.frame + 6 + band.loop_delay)
             elif offset == 1:
                 old = band.loop_delay
                 band.loop_delay = data & 0x1F
                 band.loop_phase = (data >> 8) & 7
                 if hold:
-                    band.hold_end = self.frame + 6 + max(old, band.loop_delay)
+                    band.hold_end = max(band.hold_end, self.frame + 6 + max(old, band.loop_delay))
             elif offset == 2:
                 band.step_shift = data & 0x1F
                 band.rate_shift = (data >> 8) & 0x1F

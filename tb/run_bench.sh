@@ -4,10 +4,10 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build="$root/build/v/bench"
+build="${BENCH_BUILD:-$root/build/v/bench}"
 cd "$root"
 
-runs=(workload resets_alone reset_min registers fifo residuals delays drift tone loop_phase read_reset)
+runs=(workload resets_alone reset_min registers fifo residuals delays drift tone loop_phase read_reset holds)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi

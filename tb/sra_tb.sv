@@ -4,10 +4,10 @@
 
 module sra_tb;
 
-  localparam int MAX_WORDS = 4096;
-  localparam int MAX_BLOCKS = 2048;
-  localparam int MAX_RESIDUALS = 16384;
-  localparam int MAX_COMMANDS = 512;
+  localparam int MAX_WORDS = 16384;
+  localparam int MAX_BLOCKS = 8192;
+  localparam int MAX_RESIDUALS = 65536;
+  localparam int MAX_COMMANDS = 1024;
   localparam int FAIL_LIMIT = 20;
 
   localparam logic [15:0] UNTIMED = 16'hFFFF;
@@ -482,11 +482,18 @@ module sra_tb;
     end
   endtask
 
-  // raises the request at the next cfg_clk falling edge
+  // The host may raise the next request in the first cycle after it sees
+  // cfg_ack low, so an access that follows another at once starts at the
+  // falling edge where the previous acknowledge was seen low. Any other
+  // access starts at the next cfg_clk falling edge.
+  real cfg_free_at = -1.0;
+
   task automatic cfg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                             output logic [31:0] rdata);
     bit ok;
-    @(negedge cfg_clk);
+    if (now() != cfg_free_at) begin
+      @(negedge cfg_clk);
+    end
     cfg_we = write;
     cfg_addr = address;
     cfg_wdata = data;
@@ -500,6 +507,7 @@ module sra_tb;
         fail($sformatf("cfg_rdata %08h after a write to %02h", rdata, address));
       end
       wait_ack(1'b0, ok);
+      cfg_free_at = now();
     end
   endtask
 
@@ -722,6 +730,13 @@ module sra_tb;
       measure_figures(100, seg_frames - 1);
     join
     expect_read(ADDR_STATUS, 32'h100, 32'h11F, "workload, FIFO status after the figures");
+  endtask
+
+  task automatic run_drift();
+    standard_start("tests/cases/drift/s0");
+    run_segment("tests/cases/drift/s0", 1'b1, 0, 0);
+    aligned_core_reset(60.0);
+    run_segment("tests/cases/drift/s1", 1'b1, 0, 0);
   endtask
 
   task automatic run_loop_phase();
@@ -1093,8 +1108,8 @@ module sra_tb;
         run_single("delays");
       end
       "drift": begin
-        watchdog_limit = 20000.0;
-        run_single("drift");
+        watchdog_limit = 40000.0;
+        run_drift();
       end
       "tone": begin
         watchdog_limit = 10000.0;
@@ -1107,6 +1122,10 @@ module sra_tb;
       "read_reset": begin
         watchdog_limit = 10000.0;
         run_read_reset();
+      end
+      "holds": begin
+        watchdog_limit = 45000.0;
+        run_single("holds");
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
