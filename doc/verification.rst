@@ -286,9 +286,12 @@ settle.
   zeros in place of the second. The ref reset of resets_alone covers both
   reset crossings (through the ref domain, or straight from the pin) by
   leaving out what differs between them.
-- Enable, freeze, step_shift, rate_shift and loop_phase are taken from the
-  frame of the update. Step sizes and loop phases are never changed while
-  residuals flow, because the correlation is computed one frame ahead.
+- Enable, freeze and rate_shift are taken from the frame of the update, and
+  step_shift, loop_phase and loop_delay from the frame before it, in which the
+  correlation is formed. The residuals run changes a step size while residuals
+  flow, and fails if the model takes it from the frame of the update. A
+  loop_phase change always comes with a delay hold, so no run can tell the two
+  readings apart for it.
 - Any write to ``COARSE`` or ``LOOP`` starts the delay hold. Mid-traffic writes
   always change the delay, so the reading that only a changed value starts it
   gives the same result.
@@ -303,3 +306,14 @@ settle.
   written in a frame with an overrun.
 - A read served just before a core reset may be acknowledged with the old value
   or served again after the reset, so reset_min accepts either.
+
+Mutation testing
+----------------
+
+``make function`` draws the sign-off tool's mutants and runs every run on
+each. At commit fdf4ddc 30 of 30 mutants over all modules and 19 of 20 in
+control logic were caught. The survivor reloads the address register of ring 5
+in every cycle instead of only in its set-up slot. Coarse delay changes among
+0, 1 and 2 at both frame parities, changes while the ring is still unwritten,
+and core resets at every phase were tried against it, and none shows a
+difference at the ports, so it is most likely equivalent.

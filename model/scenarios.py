@@ -421,6 +421,9 @@ def run_residuals(taps):
     segment.at(200, WRITE, step(4), 6 | (10 << 8))
     segment.at(250, WRITE, CONTROL, 0)
     segment.at(290, WRITE, CONTROL, 1)
+    # a step size changed while residuals flow: the first update after it
+    # still uses the old step, because its correlation is formed a frame ahead
+    segment.at(310, WRITE, step(2), 8 | (10 << 8))
     for frame in range(40 + 11, 460, 23 * 4):
         segment.at(frame, READ, OVERRUNS)
         segment.at(frame + 23, READ, STATUS)

@@ -184,6 +184,7 @@ class SraModel:
         self.taps = taps
         self.analysis, self.synthesis = load_coeffs(taps)
         self.frame = 0
+        self.ahead = {}
         self.enable = 0
         self.status = 0
         self.overruns = 0
@@ -317,15 +318,17 @@ class SraModel:
         return block
 
     def _update(self, k, band, residual):
-        operand = self.operands[k].get(self.frame - 12 - band.loop_delay, (0, 0))
+        # the correlation is formed a frame ahead, with that frame's settings
+        loop_delay, loop_phase, step_shift = self.ahead.get(k, (band.loop_delay, band.loop_phase, band.step_shift))
+        operand = self.operands[k].get(self.frame - 12 - loop_delay, (0, 0))
         e_i, e_q = residual
         a_i, a_q = operand
         c = (e_i * a_i + e_q * a_q, e_q * a_i - e_i * a_q)
-        if band.loop_phase & 1:
+        if loop_phase & 1:
             c = times_w8_1(c)
-        for _ in range(band.loop_phase >> 1):
+        for _ in range(loop_phase >> 1):
             c = times_minus_j(c)
-        g = csat(crnd((c[0] << 16, c[1] << 16), band.step_shift), 28)
+        g = csat(crnd((c[0] << 16, c[1] << 16), step_shift), 28)
         g16 = csat(crnd(g, 8), 16)
         w16 = band.w16()
         error = w16[0] * g16[1] - w16[1] * g16[0]
@@ -382,6 +385,9 @@ class SraModel:
         for k, (weight, rate) in updates.items():
             self.subbands[k].weight = weight
             self.subbands[k].phase_rate = rate
+
+        self.ahead = {k: (band.loop_delay, band.loop_phase, band.step_shift)
+                      for k, band in enumerate(self.subbands)}
 
         # host writes are in force from the next frame and win over the update
         self.frame += 1
