@@ -311,7 +311,7 @@ Mutation testing
 ----------------
 
 ``make function`` draws the sign-off tool's mutants and runs every run on
-each. At commit fdf4ddc 30 of 30 mutants over all modules and 19 of 20 in
+each. At commit ffe218a 30 of 30 mutants over all modules and 19 of 20 in
 control logic were caught. The survivor reloads the address register of ring 5
 in every cycle instead of only in its set-up slot. Coarse delay changes among
 0, 1 and 2 at both frame parities, changes while the ring is still unwritten,

@@ -43,9 +43,11 @@ the sign-off is still to run.
 Closed:
 - Specification, interface and design review (doc/).
 - Bit-accurate model, RTL of every unit at full size, unit tests, and a
-  top-level testbench of 11 runs that passes bit for bit against the model.
-- Mutation testing meets the sign-off bars; the survivors are listed by
-  `make function` and are being answered with better tests.
+  top-level testbench of 12 runs that passes bit for bit against the model.
+- Mutation testing: 30 of 30 mutants over all modules and 19 of 20 in control
+  logic caught. The survivor (the address register of ring 5 reloaded in every
+  cycle) showed no effect at the ports in any probe and is most likely
+  equivalent (doc/verification.rst).
 - Constraints for modes `func` and `shift`, the skew schedule as one table,
   and the flow through detailed placement on the designed floorplan.
 
