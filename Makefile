@@ -6,6 +6,7 @@ CONFIG := signoff/sra_aligner.toml
 SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
+include scripts/fourstate/fourstate.mk
 
 PLACED_ODB := build/flow/3_3_place_dp.odb
 
@@ -16,6 +17,7 @@ help:
 	@echo "make bench       the top-level testbench on the RTL"
 	@echo "make unit        the unit tests"
 	@echo "make function    signoff lock, design, bench and mutants"
+	@echo "make fourstate   four-state gate-level run of the synthesized netlist after reset"
 	@echo "make place       synthesis through detailed placement"
 	@echo "make signoff     the whole sign-off from a clean checkout"
 
