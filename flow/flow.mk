@@ -70,3 +70,40 @@ flow-check: $(SRA_BUILD_DIR)/3_3_place_dp.odb
 
 floorplan-check: $(SRA_BUILD_DIR)/3_3_place_dp.odb
 	CHECK_ODB=$< openroad -no_init -exit $(SRA_REPO_DIR)/scripts/check_floorplan.tcl
+
+# clock tree and global routing
+# These stages run in a build folder of their own, from a copy of the placed
+# database, so the placement outputs above stay as they are.
+SRA_CTS_DIR ?= $(SRA_REPO_DIR)/build/flow_cts
+SRA_CTS_ENV := SRA_FLOW_DIR=$(SRA_FLOW_DIR) SRA_BUILD_DIR=$(SRA_CTS_DIR) SRA_THREADS=$(SRA_THREADS) \
+  SRA_DONT_USE='$(SRA_DONT_USE)'
+SRA_CTS_STAGE := $(SRA_CTS_ENV) $(SRA_FLOW_DIR)/run_stage.sh
+
+$(SRA_CTS_DIR)/3_3_place_dp.odb: $(SRA_BUILD_DIR)/3_3_place_dp.odb
+	mkdir -p $(@D)
+	cp $< $@
+
+$(SRA_CTS_DIR)/scan_chains.txt: $(SRA_FLOW_DIR)/scan_chains.tcl $(SRA_CTS_DIR)/3_3_place_dp.odb $(SRA_SESSION)
+	@$(SRA_CTS_STAGE) $< $@ $(filter-out $<,$^)
+
+$(SRA_CTS_DIR)/3_4_scan_stitched.odb: $(SRA_FLOW_DIR)/scan_stitch.tcl $(SRA_CTS_DIR)/3_3_place_dp.odb \
+  $(SRA_CTS_DIR)/scan_chains.txt $(SRA_SESSION)
+	@$(SRA_CTS_STAGE) $< $@ $(filter-out $<,$^)
+
+$(SRA_CTS_DIR)/4_1_cts.odb: $(SRA_FLOW_DIR)/cts.tcl $(SRA_CTS_DIR)/3_4_scan_stitched.odb $(SRA_SESSION)
+	@$(SRA_CTS_STAGE) $< $@ $(filter-out $<,$^)
+
+$(SRA_CTS_DIR)/5_1_global_route.odb: $(SRA_FLOW_DIR)/global_route.tcl $(SRA_CTS_DIR)/4_1_cts.odb \
+  $(SRA_FLOW_DIR)/func.sdc $(SRA_SESSION)
+	@$(SRA_CTS_STAGE) $< $@ $(filter-out $<,$^)
+
+.PHONY: scan-stitch cts global-route clock-report
+
+scan-stitch: $(SRA_CTS_DIR)/3_4_scan_stitched.odb
+
+cts: $(SRA_CTS_DIR)/4_1_cts.odb
+
+global-route: $(SRA_CTS_DIR)/5_1_global_route.odb
+
+clock-report: $(SRA_CTS_DIR)/4_1_cts.odb
+	$(SRA_CTS_ENV) CLOCK_REPORT_ODB=$< openroad -no_init -exit $(SRA_REPO_DIR)/scripts/clock_report.tcl

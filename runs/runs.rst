@@ -49,7 +49,18 @@ at FF. Overflow and DRC count stay empty until routing.
      -
      - 11,735
      - 76,775
+   * - cts-groute_
+     - 6adcc7d placement, stage scripts of the commit that adds this record
+     - global routing
+     - -91
+     - -896
+     - +3.5
+     - 0
+     -
+     - 
+     - 
 
 .. _trial-taps4: trial-taps4.rst
 .. _trial-taps3: trial-taps3.rst
 .. _place-taps3: place-taps3.rst
+.. _cts-groute: cts-groute.rst

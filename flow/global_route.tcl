@@ -1,0 +1,38 @@
+# Global routing, and timing of mode func on its parasitics
+
+set ::clock_tree_built 1
+set stage_input $::env(SRA_BUILD_DIR)/4_1_cts.odb
+source $::env(SRA_FLOW_DIR)/open_design.tcl
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# The clock stays on M5 and above, as its wire RC in the tree assumed.
+set clock_bottom_layer M5
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_bottom_layer-$max_routing_layer
+
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/global_route_congestion.rpt \
+  -allow_congestion -verbose
+
+# timing in mode func
+estimate_parasitics -global_routing
+read_sdc $flow_dir/func.sdc
+
+report_checks -path_delay max -scenes ss -group_path_count 20 -format end > $report_dir/grt_func_ss_setup_end.rpt
+report_checks -path_delay max -scenes ss -group_path_count 3 -fields {slew capacitance fanout} \
+  > $report_dir/grt_func_ss_setup_paths.rpt
+report_checks -path_delay min -scenes ff -group_path_count 20 -format end > $report_dir/grt_func_ff_hold_end.rpt
+report_checks -path_delay min -scenes ff -group_path_count 3 > $report_dir/grt_func_ff_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/grt_func_electrical.rpt
+
+foreach scene {ss ff} {
+  foreach side {max min} {
+    set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
+    set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]]
+    puts [format "global route: func %s %s, worst slack %.1f ps, TNS %.1f ps" $scene \
+      [expr {$side eq "max" ? "setup" : "hold"}] $worst $total]
+  }
+}
+
+write_db $build_dir/5_1_global_route.odb

@@ -1,0 +1,146 @@
+# Holds the clock tree of an sra_aligner database to its limits at SS.
+# Run in openroad with the flow's variables: CLOCK_REPORT_ODB=4_1_cts.odb openroad -no_init -exit scripts/clock_report.tcl
+
+set ::clock_tree_built 1
+set stage_input $::env(CLOCK_REPORT_ODB)
+source $::env(SRA_FLOW_DIR)/open_design.tcl
+
+set max_insertion 350.0
+set max_skew 80.0
+set offset_tolerance 20.0
+set max_hold_share 8.0
+set max_slvt_share 28.0
+
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+set failures 0
+proc verdict {name value limit pass} {
+  puts [format "%-44s %10s %12s  %s" $name $value $limit [expr {$pass ? "pass" : "FAIL"}]]
+  if {!$pass} {
+    incr ::failures
+  }
+}
+
+# late SS arrival of the active edge at every sink, in ps
+sta::worst_slack_cmd max
+set arrivals {}
+foreach pin [sta::all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set edge [::clock_arrival::active_edge $vertex]
+  if {$edge eq ""} {
+    continue
+  }
+  dict for {key time} [::clock_arrival::edges $vertex $edge max] {
+    lassign $key clock corner
+    if {$corner eq "ss"} {
+      dict set arrivals $clock [get_full_name $pin] [expr {$time * 1e12}]
+    }
+  }
+}
+
+# scheduled offset of each sink
+set offsets {}
+foreach row $skew_schedule {
+  lassign $row group sinks offset
+  foreach pin [skew_schedule_pins $sinks] {
+    dict set offsets [get_full_name $pin] [list $group $offset]
+  }
+}
+
+# The mean counts registers without an offset, as the schedule's offsets do.
+set sum 0.0
+set count 0
+dict for {name time} [dict get $arrivals core_clk] {
+  if {![dict exists $offsets $name]} {
+    set sum [expr {$sum + $time}]
+    incr count
+  }
+}
+set mean [expr {$sum / $count}]
+
+puts [format "%-44s %10s %12s" check value limit]
+foreach clock {core_clk ref_clk cfg_clk} {
+  set times [dict get $arrivals $clock]
+  set insertion 0.0
+  set low ""
+  set high ""
+  dict for {name time} $times {
+    set insertion [expr {max($insertion, $time)}]
+    set shifted $time
+    if {[dict exists $offsets $name]} {
+      set shifted [expr {$time - [lindex [dict get $offsets $name] 1]}]
+    }
+    if {$low eq "" || $shifted < $low} {
+      set low $shifted
+    }
+    if {$high eq "" || $shifted > $high} {
+      set high $shifted
+    }
+  }
+  set skew [expr {$high - $low}]
+  verdict "$clock insertion, ps ([dict size $times] sinks)" [format %.1f $insertion] "<= $max_insertion" \
+    [expr {$insertion <= $max_insertion}]
+  verdict "$clock skew beyond offsets, ps" [format %.1f $skew] "<= $max_skew" [expr {$skew <= $max_skew}]
+}
+
+# Each group's mean offset is reported, and every member is held to the table.
+foreach row $skew_schedule {
+  lassign $row group sinks offset
+  set sum 0.0
+  set worst 0.0
+  set members 0
+  dict for {name entry} $offsets {
+    if {[lindex $entry 0] ne $group} {
+      continue
+    }
+    incr members
+    if {![dict exists $arrivals core_clk $name]} {
+      set worst inf
+      continue
+    }
+    set realized [expr {[dict get $arrivals core_clk $name] - $mean}]
+    set sum [expr {$sum + $realized}]
+    set worst [expr {max($worst, abs($realized - $offset))}]
+  }
+  set realized [expr {$sum / $members}]
+  verdict "$group offset, ps ($members sinks, table $offset)" [format %.1f $realized] \
+    [format "%d +- %.0f" $offset $offset_tolerance] [expr {abs($realized - $offset) <= $offset_tolerance}]
+  verdict "$group worst member from the table, ps" [format %.1f $worst] "<= $offset_tolerance" \
+    [expr {$worst <= $offset_tolerance}]
+}
+
+# hold buffers and threshold voltages
+set dbu [$block getDbUnitsPerMicron]
+set cells 0
+set slvt 0
+set cell_area 0.0
+set hold_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock] || [string match TAPCELL* $name]} {
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  incr cells
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match *_SL $name]} {
+    incr slvt
+  }
+  if {[string match hold* [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+  }
+}
+set hold_share [expr {100.0 * $hold_area / $cell_area}]
+set slvt_share [expr {100.0 * $slvt / $cells}]
+verdict "hold buffers, percent of cell area" [format %.2f $hold_share] "< $max_hold_share" \
+  [expr {$hold_share < $max_hold_share}]
+verdict "SLVT cells, percent" [format %.2f $slvt_share] "<= $max_slvt_share" [expr {$slvt_share <= $max_slvt_share}]
+puts [format "mean register arrival of core_clk at SS %.1f ps" $mean]
+
+if {$failures > 0} {
+  puts "clock report: $failures checks failed"
+  exit 1
+}
+puts "clock report: all passed"

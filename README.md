@@ -12,24 +12,25 @@ flat block on ASAP7 at 1.0 GHz, with eight `fakeram_256x64` macros.
 Placed layout (run place-taps3): logic west of centre, the eight ring macros in
 two rows at the east end, the weight engine between them.
 
-**Status: not signed off.** The design is placed. Clock tree, routing, GDS and
-the full sign-off have not been run yet.
+**Status: not signed off.** The design is placed, and a first pass has built the
+scan chains and the clock tree with the skew schedule and routed it globally.
+Detailed routing, GDS and the full sign-off have not been run yet.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C | 1.000 ns | +9 ps worst setup slack after placement, ideal clocks, placement parasitics | place-taps3 |
-| hold at FF | no violation | -7 ps after placement, before any hold repair | place-taps3 |
+| core_clk at SS, 0.63 V, 100 C | 1.000 ns | +9 ps after placement (ideal clocks); +1.1 ps after the tree; -91 ps at global route, not yet repaired | place-taps3, cts-groute |
+| hold at FF | no violation | +3.5 ps at global route, after hold repair | cts-groute |
 | throughput | 2 cycles per input and per output sample | 2.000 and 2.000 (`FIGURE` lines of the workload run) | bench, commit 6adcc7d |
 | size | about 50,000 placed cells (ceiling 100,000) | 76,775 placed cells at TAPS 3, over the plan | place-taps3 |
 | starting utilization | 54% | 54.0% at the floorplan, 57.4% after placement | place-taps3 |
 | outline aspect | at most 1.3:1 | 198.3 x 153.4 um core, 1.29 | place-taps3 |
-| SLVT share | at most 28% of cells | 2.6% after placement | place-taps3 |
-| insertion delay | at most 350 ps, offsets included | not measured yet (no clock tree) | |
-| skew beyond the offsets | at most 80 ps | not measured yet | |
-| offset realization | within 20 ps | not measured yet | |
-| hold buffers | under 8% of std-cell area | not measured yet | |
+| SLVT share | at most 28% of cells | 5.68% after the tree | cts-groute |
+| insertion delay | at most 350 ps, offsets included | 346.1 ps worst sink, placement parasitics (estimate, not the routed tree) | cts-groute |
+| skew beyond the offsets | at most 80 ps | 53.6 ps, same basis | cts-groute |
+| offset realization | within 20 ps | macros -63.4 ps (table -60, worst member 13.4 ps off), loop operands -44.2 ps (table -40, worst 11.3 ps off), same basis | cts-groute |
+| hold buffers | under 8% of std-cell area | 3.45% | cts-groute |
 | static IR drop | at most 3% per rail | not measured yet | |
 
 Figures come from the runs recorded in [runs/runs.rst](runs/runs.rst). The
@@ -54,10 +55,13 @@ Closed:
 Open:
 - The design is about 50% larger than the planned 50,000 cells, mostly in the
   weight engine and its operand delay lines.
-- Scan chains are swapped but not stitched; clock tree with the skew schedule,
-  routing, GDS, hand-off views and the full sign-off in both modes.
-- Coverage, gate-level runs, equivalence, crossings and the project's own scan,
-  four-state, clock and IR scripts.
+- Setup at global route misses by 91 ps (loop configuration to the weight
+  engine's correlation operands); detailed routing, GDS, hand-off views and the
+  full sign-off in both modes.
+- Coverage, gate-level runs, equivalence, crossings, the scan shift simulation
+  and the IR analysis. The four-state check after reset (`make fourstate`)
+  passes on the synthesized netlist; the clock report (`make clock-report`)
+  passes on the tree with placement parasitics.
 
 ## Using the repository
 
@@ -75,6 +79,8 @@ Icarus Verilog and Python 3 with NumPy.
 | `make place` | synthesis, floorplan, power grid, scan swap and placement |
 | `make flow-check`, `make floorplan-check` | the checks on the placed database |
 | `make early` | `signoff run --early` on the placed database |
+| `make cts`, `make global-route`, `make clock-report` | scan stitching, clock tree with the skew schedule, global routing, and the clock targets |
+| `make fourstate` | four-state gate-level run of the synthesized netlist after reset |
 
 `build/` holds every result and can be a link to a cache folder. Each flow stage
 reruns only when the content of its inputs changes.
