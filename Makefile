@@ -10,7 +10,7 @@ include scripts/fourstate/fourstate.mk
 
 PLACED_ODB := build/flow/3_3_place_dp.odb
 
-.PHONY: help coefficients cases-check unit bench function early ci signoff
+.PHONY: help coefficients cases-check unit bench function early ci signoff ir-sources
 
 help:
 	@echo "make ci          the checks that CI runs"
@@ -19,7 +19,7 @@ help:
 	@echo "make function    signoff lock, design, bench and mutants"
 	@echo "make fourstate   four-state gate-level run of the synthesized netlist after reset"
 	@echo "make place       synthesis through detailed placement"
-	@echo "make signoff     the whole sign-off from a clean checkout"
+	@echo "make signoff     the layout to GDS, the hand-off views, the own checks and the whole sign-off"
 
 # generated sources
 coefficients:
@@ -54,3 +54,26 @@ ci:
 	$(MAKE) flow-check
 	$(MAKE) floorplan-check
 	$(MAKE) early
+
+# whole sign-off
+# The own checks each run to the end. A failing one must stand in
+# signoff/pending under its target's name, and the verdict comes from signoff.
+OWN_CHECKS := routed-clock-report scan-shift fourstate
+
+ir-sources: build/layout/6_final.odb
+	IR_SOURCES_ODB=$< IR_SOURCES_TOML=signoff/power_sources.toml openroad -no_init -exit scripts/ir_sources.tcl
+
+signoff:
+	$(MAKE) final-report gds views ir-sources SRA_THREADS=8
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) $$check; then \
+	    echo "own check $$check: pass"; \
+	  elif grep -q "^$$check " signoff/pending 2>/dev/null; then \
+	    echo "own check $$check: FAIL, listed in signoff/pending"; \
+	  else \
+	    echo "own check $$check: FAIL"; status=1; \
+	  fi; \
+	done; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	exit $$status

@@ -74,36 +74,70 @@ floorplan-check: $(SRA_BUILD_DIR)/3_3_place_dp.odb
 # clock tree and global routing
 # These stages run in a build folder of their own, from a copy of the placed
 # database, so the placement outputs above stay as they are.
-SRA_CTS_DIR ?= $(SRA_REPO_DIR)/build/flow_cts
-SRA_CTS_ENV := SRA_FLOW_DIR=$(SRA_FLOW_DIR) SRA_BUILD_DIR=$(SRA_CTS_DIR) SRA_THREADS=$(SRA_THREADS) \
+SRA_LAYOUT_DIR ?= $(SRA_REPO_DIR)/build/layout
+SRA_LAYOUT_ENV := SRA_FLOW_DIR=$(SRA_FLOW_DIR) SRA_BUILD_DIR=$(SRA_LAYOUT_DIR) SRA_THREADS=$(SRA_THREADS) \
   SRA_DONT_USE='$(SRA_DONT_USE)'
-SRA_CTS_STAGE := $(SRA_CTS_ENV) $(SRA_FLOW_DIR)/run_stage.sh
+SRA_LAYOUT_STAGE := $(SRA_LAYOUT_ENV) $(SRA_FLOW_DIR)/run_stage.sh
 
-$(SRA_CTS_DIR)/3_3_place_dp.odb: $(SRA_BUILD_DIR)/3_3_place_dp.odb
+$(SRA_LAYOUT_DIR)/3_3_place_dp.odb: $(SRA_BUILD_DIR)/3_3_place_dp.odb
 	mkdir -p $(@D)
 	cp $< $@
 
-$(SRA_CTS_DIR)/scan_chains.txt: $(SRA_FLOW_DIR)/scan_chains.tcl $(SRA_CTS_DIR)/3_3_place_dp.odb $(SRA_SESSION)
-	@$(SRA_CTS_STAGE) $< $@ $(filter-out $<,$^)
+$(SRA_LAYOUT_DIR)/scan_chains.txt: $(SRA_FLOW_DIR)/scan_chains.tcl $(SRA_LAYOUT_DIR)/3_3_place_dp.odb $(SRA_SESSION)
+	@$(SRA_LAYOUT_STAGE) $< $@ $(filter-out $<,$^)
 
-$(SRA_CTS_DIR)/3_4_scan_stitched.odb: $(SRA_FLOW_DIR)/scan_stitch.tcl $(SRA_CTS_DIR)/3_3_place_dp.odb \
-  $(SRA_CTS_DIR)/scan_chains.txt $(SRA_SESSION)
-	@$(SRA_CTS_STAGE) $< $@ $(filter-out $<,$^)
+$(SRA_LAYOUT_DIR)/3_4_scan_stitched.odb: $(SRA_FLOW_DIR)/scan_stitch.tcl $(SRA_LAYOUT_DIR)/3_3_place_dp.odb \
+  $(SRA_LAYOUT_DIR)/scan_chains.txt $(SRA_SESSION)
+	@$(SRA_LAYOUT_STAGE) $< $@ $(filter-out $<,$^)
 
-$(SRA_CTS_DIR)/4_1_cts.odb: $(SRA_FLOW_DIR)/cts.tcl $(SRA_CTS_DIR)/3_4_scan_stitched.odb $(SRA_SESSION)
-	@$(SRA_CTS_STAGE) $< $@ $(filter-out $<,$^)
+$(SRA_LAYOUT_DIR)/4_1_cts.odb: $(SRA_FLOW_DIR)/cts.tcl $(SRA_LAYOUT_DIR)/3_4_scan_stitched.odb $(SRA_SESSION)
+	@$(SRA_LAYOUT_STAGE) $< $@ $(filter-out $<,$^)
 
-$(SRA_CTS_DIR)/5_1_global_route.odb: $(SRA_FLOW_DIR)/global_route.tcl $(SRA_CTS_DIR)/4_1_cts.odb \
+$(SRA_LAYOUT_DIR)/5_1_global_route.odb: $(SRA_FLOW_DIR)/global_route.tcl $(SRA_LAYOUT_DIR)/4_1_cts.odb \
   $(SRA_FLOW_DIR)/func.sdc $(SRA_SESSION)
-	@$(SRA_CTS_STAGE) $< $@ $(filter-out $<,$^)
+	@$(SRA_LAYOUT_STAGE) $< $@ $(filter-out $<,$^)
 
-.PHONY: scan-stitch cts global-route clock-report
+$(SRA_LAYOUT_DIR)/5_2_route.odb: $(SRA_FLOW_DIR)/detail_route.tcl $(SRA_LAYOUT_DIR)/5_1_global_route.odb \
+  $(SRA_SESSION)
+	@$(SRA_LAYOUT_STAGE) $< $@ $(filter-out $<,$^)
 
-scan-stitch: $(SRA_CTS_DIR)/3_4_scan_stitched.odb
+$(SRA_LAYOUT_DIR)/5_3_eco.odb: $(SRA_FLOW_DIR)/eco.tcl $(SRA_LAYOUT_DIR)/5_2_route.odb \
+  $(SRA_FLOW_DIR)/extract.tcl $(SRA_SESSION)
+	@$(SRA_LAYOUT_STAGE) $< $@ $(filter-out $<,$^)
 
-cts: $(SRA_CTS_DIR)/4_1_cts.odb
+$(SRA_LAYOUT_DIR)/6_final.odb: $(SRA_FLOW_DIR)/final.tcl $(SRA_LAYOUT_DIR)/5_3_eco.odb \
+  $(SRA_FLOW_DIR)/extract.tcl $(SRA_SESSION)
+	@$(SRA_LAYOUT_STAGE) $< $@ $(filter-out $<,$^)
 
-global-route: $(SRA_CTS_DIR)/5_1_global_route.odb
+$(SRA_LAYOUT_DIR)/6_final.spef $(SRA_LAYOUT_DIR)/6_final.def: $(SRA_LAYOUT_DIR)/6_final.odb ;
 
-clock-report: $(SRA_CTS_DIR)/4_1_cts.odb
-	$(SRA_CTS_ENV) CLOCK_REPORT_ODB=$< openroad -no_init -exit $(SRA_REPO_DIR)/scripts/clock_report.tcl
+$(SRA_LAYOUT_DIR)/final_summary_%.txt: $(SRA_FLOW_DIR)/final_report.tcl $(SRA_LAYOUT_DIR)/6_final.odb \
+  $(SRA_LAYOUT_DIR)/6_final.spef $(SRA_FLOW_DIR)/%.sdc $(SRA_SESSION)
+	@SRA_REPORT_MODE=$* $(SRA_LAYOUT_STAGE) $< $@ $(filter-out $<,$^)
+
+$(SRA_LAYOUT_DIR)/clock_report.txt: $(SRA_REPO_DIR)/scripts/clock_report.tcl $(SRA_LAYOUT_DIR)/6_final.odb \
+  $(SRA_LAYOUT_DIR)/6_final.spef $(SRA_SESSION)
+	$(SRA_LAYOUT_ENV) CLOCK_REPORT_ODB=$(SRA_LAYOUT_DIR)/6_final.odb CLOCK_REPORT_SPEF=$(SRA_LAYOUT_DIR)/6_final.spef \
+	  CLOCK_REPORT_TABLE=$@.new openroad -no_init -exit $< > $(SRA_LAYOUT_DIR)/logs/clock_report.log 2>&1; \
+	  status=$$?; cat $@.new; mv $@.new $@; exit $$status
+
+.PHONY: scan-stitch cts global-route route eco final final-report clock-report routed-clock-report
+
+scan-stitch: $(SRA_LAYOUT_DIR)/3_4_scan_stitched.odb
+
+cts: $(SRA_LAYOUT_DIR)/4_1_cts.odb
+
+global-route: $(SRA_LAYOUT_DIR)/5_1_global_route.odb
+
+route: $(SRA_LAYOUT_DIR)/5_2_route.odb
+
+eco: $(SRA_LAYOUT_DIR)/5_3_eco.odb
+
+final: $(SRA_LAYOUT_DIR)/6_final.odb
+
+final-report: $(SRA_LAYOUT_DIR)/final_summary_func.txt $(SRA_LAYOUT_DIR)/final_summary_shift.txt
+
+clock-report: $(SRA_LAYOUT_DIR)/4_1_cts.odb
+	$(SRA_LAYOUT_ENV) CLOCK_REPORT_ODB=$< openroad -no_init -exit $(SRA_REPO_DIR)/scripts/clock_report.tcl
+
+routed-clock-report: $(SRA_LAYOUT_DIR)/clock_report.txt

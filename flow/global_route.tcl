@@ -15,6 +15,27 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_b
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/global_route_congestion.rpt \
   -allow_congestion -verbose
 
+# repair on global-route parasitics
+# The flow SDC leaves scan_en free, so shift paths through the clock gates get
+# hold repair as well.
+set hold_margin 10
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_design -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_timing.rpt
+check_placement -verbose
+global_connect
+
 # timing in mode func
 estimate_parasitics -global_routing
 read_sdc $flow_dir/func.sdc

@@ -11,12 +11,22 @@ set offset_tolerance 20.0
 set max_hold_share 8.0
 set max_slvt_share 28.0
 
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# extracted parasitics of the routed tree where given, else the placement estimate
+if {[info exists ::env(CLOCK_REPORT_SPEF)]} {
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::env(CLOCK_REPORT_SPEF)
+  }
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 set failures 0
+set table {}
 proc verdict {name value limit pass} {
-  puts [format "%-44s %10s %12s  %s" $name $value $limit [expr {$pass ? "pass" : "FAIL"}]]
+  set line [format "%-44s %10s %12s  %s" $name $value $limit [expr {$pass ? "pass" : "FAIL"}]]
+  puts $line
+  lappend ::table $line
   if {!$pass} {
     incr ::failures
   }
@@ -60,6 +70,7 @@ dict for {name time} [dict get $arrivals core_clk] {
 set mean [expr {$sum / $count}]
 
 puts [format "%-44s %10s %12s" check value limit]
+lappend table [format "%-44s %10s %12s  %s" check value limit verdict]
 foreach clock {core_clk ref_clk cfg_clk} {
   set times [dict get $arrivals $clock]
   set insertion 0.0
@@ -116,10 +127,15 @@ set cells 0
 set slvt 0
 set cell_area 0.0
 set hold_area 0.0
+set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
-  if {[$master isBlock] || [string match TAPCELL* $name]} {
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    continue
+  }
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
     continue
   }
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
@@ -137,7 +153,21 @@ set slvt_share [expr {100.0 * $slvt / $cells}]
 verdict "hold buffers, percent of cell area" [format %.2f $hold_share] "< $max_hold_share" \
   [expr {$hold_share < $max_hold_share}]
 verdict "SLVT cells, percent" [format %.2f $slvt_share] "<= $max_slvt_share" [expr {$slvt_share <= $max_slvt_share}]
-puts [format "mean register arrival of core_clk at SS %.1f ps" $mean]
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+foreach line [list [format "mean register arrival of core_clk at SS %.1f ps" $mean] \
+    [format "utilization, cells and macros over the core %.1f percent" $utilization]] {
+  puts $line
+  lappend table $line
+}
+
+# The table goes to a file too where one is named.
+if {[info exists ::env(CLOCK_REPORT_TABLE)]} {
+  set out [open $::env(CLOCK_REPORT_TABLE) w]
+  puts $out [join $table \n]
+  close $out
+}
 
 if {$failures > 0} {
   puts "clock report: $failures checks failed"

@@ -1,11 +1,11 @@
-include = "signoff/sra_aligner.limits.toml"
+include = ["signoff/sra_aligner.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+synth = "build/flow/orfs/results/asap7/sra_aligner/base/1_2_yosys.v"
+odb = "build/layout/6_final.odb"
+gds = "build/views/sra_aligner.gds"
 
 [[macro]]
 name = "fakeram_256x64"

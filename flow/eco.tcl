@@ -1,0 +1,99 @@
+# Timing ECO on the routed database: repair on extracted parasitics, then
+# route only the nets whose pins changed
+
+set ::clock_tree_built 1
+set stage_input $::env(SRA_BUILD_DIR)/5_2_route.odb
+source $::env(SRA_FLOW_DIR)/open_design.tcl
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set setup_margin 5
+set hold_margin 5
+
+set spef_file $build_dir/5_2_route.spef
+source $flow_dir/extract.tcl
+
+proc report_slack {label} {
+  foreach scene {ss ff} {
+    foreach side {max min} {
+      set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
+      set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]]
+      puts [format "eco %s: %s %s, worst slack %.1f ps, TNS %.1f ps" $label $scene \
+        [expr {$side eq "max" ? "setup" : "hold"}] $worst $total]
+    }
+  }
+}
+
+# pins and places of every signal net, to find the nets that the repair touches
+proc net_signatures {block} {
+  set signatures {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+report_slack "before"
+set before [net_signatures $block]
+set placed_before {}
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [$inst getPlacementStatus]
+}
+
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Only new and resized cells move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $placed_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set after [net_signatures $block]
+set changed 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+}
+puts "eco: $changed nets changed"
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+if {$changed > 0} {
+  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -output_drc $report_dir/eco_route_drc.rpt -verbose 1
+}
+if {![design_is_routed]} {
+  error "eco: some nets are not routed"
+}
+global_connect
+
+set spef_file $build_dir/5_3_eco.spef
+source $flow_dir/extract.tcl
+report_slack "after"
+
+write_db $build_dir/5_3_eco.odb

@@ -1,0 +1,18 @@
+# Filler cells, then the final database and DEF
+
+set ::clock_tree_built 1
+set stage_input $::env(SRA_BUILD_DIR)/5_3_eco.odb
+source $::env(SRA_FLOW_DIR)/open_design.tcl
+
+# Filler goes in after routing, since the ECO stage moves cells. Decap cells
+# are left out because their M1 shapes can break spacing to routed wires.
+set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+
+set spef_file $build_dir/6_final.spef
+source $flow_dir/extract.tcl
