@@ -131,9 +131,9 @@ Ports
      - scan chain outputs
 
 ``SCAN_CHAINS`` is 8: six ``core_clk`` chains, one ``ref_clk`` chain and one
-``cfg_clk`` chain, in that bit order. In the RTL the scan outputs are tied low,
-and ``scan_en`` and ``scan_in`` drive nothing until the chains are stitched
-after placement.
+``cfg_clk`` chain, in that bit order. In the RTL ``scan_en`` drives only the
+test enable of every clock gate, the scan outputs are tied low and
+``scan_in`` drives nothing until the chains are stitched after placement.
 
 Port timing budgets are measured from the mean clock arrival at the
 registers.

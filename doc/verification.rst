@@ -247,11 +247,14 @@ Runs
      - output equal to the input delayed by ``8 * TAPS - 4`` samples, which
        the generator checks and the bench compares bit for bit (finding R4)
    * - ``loop_phase``
-     - outer loop turning subband 1 by 180 degrees, subband 3 by 135 and
-       subband 6 by 45, first with loop_phase 0 in subband 1, then after a core
-       reset with loop_phase 4
+     - outer loop turning subbands 1 to 7 by 180, 90, 135, 225, 270, 45 and
+       315 degrees, each with the matching loop_phase, except subband 1,
+       which has loop_phase 0 first and then, after a core reset,
+       loop_phase 4
      - subband 1 fails to converge and saturates, then converges, both
-       compared bit for bit. Odd loop phases exercise the rounded turn
+       compared bit for bit. The generator checks that subbands 2 to 7
+       converge in both segments, so every loop phase from 0 to 7 drives a
+       compared update. Odd loop phases exercise the rounded turn
    * - ``read_reset``
      - a read acknowledged and then hit at once by a core reset, a request
        raised during the reset, residuals during it
@@ -307,6 +310,53 @@ settle.
 - A read served just before a core reset may be acknowledged with the old value
   or served again after the reset, so reset_min accepts either.
 
+
+Coverage
+--------
+
+The sign-off tool measures line and branch coverage of the RTL over all
+twelve runs together::
+
+    signoff run signoff/sra_aligner.toml --only coverage
+
+Both bars are 90%. A branch counts both arms of every ``if`` and ``?:`` and
+each case item. Points in constant functions and in code that constants
+switch off (26 of them) are not counted. With the runs listed above the
+figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - covered
+     - figure
+   * - lines
+     - 848 of 848
+     - 100%
+   * - branches
+     - 257 of 258
+     - 99.6%
+
+Most points are reached by several runs. A few are reached by one run only.
+The saturation and the clear of ``OVERRUNS`` and the reads of unused
+addresses come from registers, and the read of the FIFO at overflow comes
+from fifo. The bench is at the sign-off tool's limit of twelve runs, so new
+stimulus has to extend an existing run.
+
+The missed branch is the implicit else after ``else if (slot == 3'd7)`` in
+the delay-hold counter of ``weight_engine``. That bank is clocked through a
+clock gate that opens only in slots 0 and 7 or in reset, so the else arm can
+be reached only with the gate forced open by ``scan_en``, which is 0 in
+functional use.
+
+Note that a covered line is not always a checked one. The three-quarter turn
+of the correlation (loop_phase 6 and 7) used to be reached only in the
+registers run, where random LOOP writes land while the update is disabled,
+so no output depended on it. A copy of the RTL with the signs of that turn
+swapped passed all twelve runs. Once the loop_phase run used every loop
+phase, the same copy failed it at block 17 of its first segment.
+
+
 Mutation testing
 ----------------
 
@@ -316,4 +366,6 @@ control logic were caught. The survivor reloads the address register of ring 5
 in every cycle instead of only in its set-up slot. Coarse delay changes among
 0, 1 and 2 at both frame parities, changes while the ring is still unwritten,
 and core resets at every phase were tried against it, and none shows a
-difference at the ports, so it is most likely equivalent.
+difference at the ports, so it is most likely equivalent. The same draw
+gives the same figures and the same survivor with the loop_phase run that
+uses every loop phase.

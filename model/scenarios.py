@@ -617,18 +617,26 @@ def run_loop_phase(taps):
         segment.samples = reference(rng, len(segment.samples), 380)
         delays = [1, 2, 0, 3, 1, 2, 0, 1]
         loops = [4, 4, 4, 4, 4, 4, 4, 4]
-        turns = [0, 4, 0, 3, 0, 0, 1, 0]
+        # every loop_phase from 0 to 7 is in use, and each calibrated subband must converge
+        turns = [0, 4, 2, 3, 5, 6, 1, 7]
         phases = list(turns)
         phases[1] = phase
         segment.channel = LeakageChannel(random_gains(rng, 0.5, 1.0), delays, loops, turns=turns,
                                          shift=2, noise=2, seed=66)
         segment.configure([dict(coarse=delays[k], loop=loops[k], phase=phases[k], step=6, rate=12)
                            for k in range(8)], enable=1)
-        weight_reads(segment, 30, 12, segment.frames - 20, subbands=(1, 3, 6))
+        weight_reads(segment, 30, 12, segment.frames - 20, subbands=(1, 2, 3, 4, 5, 6, 7))
         segment.at(segment.free_frame(segment.frames - 12), READ, STATUS, mask=0x11F)
-        segment.post = (lambda s=segment, p=phase: check_convergence(s, 1, p == 4))
+        segment.post = (lambda s=segment, p=phase: check_loop_phases(s, p == 4))
         segments.append(segment)
     return segments
+
+
+def check_loop_phases(segment, calibrated):
+    remark = check_convergence(segment, 1, calibrated)
+    for k in range(2, 8):
+        check_convergence(segment, k, True)
+    return remark + "; subbands 2 to 7 converge"
 
 
 def check_convergence(segment, k, converge):
