@@ -12,8 +12,7 @@ if {![grt::have_routes]} {
 }
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $report_dir/detail_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $report_dir/detail_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 check_antennas -report_file $report_dir/detail_route_antennas.rpt
 if {![design_is_routed]} {

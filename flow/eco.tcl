@@ -49,6 +49,9 @@ foreach inst [$block getInsts] {
   dict set placed_before [$inst getName] [$inst getPlacementStatus]
 }
 
+# same layers as at global routing
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-$max_routing_layer
 global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin $setup_margin -verbose
@@ -84,8 +87,7 @@ puts "eco: $changed nets changed"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
 if {$changed > 0} {
-  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -output_drc $report_dir/eco_route_drc.rpt -verbose 1
+  detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1
 }
 if {![design_is_routed]} {
   error "eco: some nets are not routed"
