@@ -141,3 +141,70 @@ clock-report: $(SRA_LAYOUT_DIR)/4_1_cts.odb
 	$(SRA_LAYOUT_ENV) CLOCK_REPORT_ODB=$< openroad -no_init -exit $(SRA_REPO_DIR)/scripts/clock_report.tcl
 
 routed-clock-report: $(SRA_LAYOUT_DIR)/clock_report.txt
+
+# hand-off views
+# SRA_VIEWS_PARASITICS=placement or global_routing tries the views on an
+# unrouted database, with estimated parasitics in place of extraction.
+SRA_FINAL_ODB ?= $(SRA_LAYOUT_DIR)/6_final.odb
+SRA_VIEWS_DIR ?= $(SRA_REPO_DIR)/build/views
+SRA_VIEWS_PARASITICS ?= extract
+SRA_PYTHON ?= $(or $(PYTHON_EXE),python3)
+SRA_PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+SRA_GDS_TECH := $(SRA_PLATFORM_DIR)/KLayout/asap7.lyt
+SRA_GDS_LEFS := $(addprefix $(SRA_PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x64.lef)
+SRA_GDS_CELLS := $(addprefix $(SRA_PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds \
+  asap7sc7p5t_28_SL_220121a.gds asap7sc7p5t_28_R_220121a.gds)
+
+# The platform has no layout of the ring SRAM, and the stock flow streams it
+# as an empty cell, matched by its GDS_ALLOW_EMPTY. We do the same.
+SRA_GDS_ALLOW_EMPTY := fakeram_256x64
+
+SRA_VIEWS_ENV := SRA_FLOW_DIR=$(SRA_FLOW_DIR) SRA_THREADS=$(SRA_THREADS) SRA_VIEWS_DIR=$(abspath $(SRA_VIEWS_DIR)) \
+  SRA_VIEWS_ODB=$(abspath $(SRA_FINAL_ODB)) SRA_VIEWS_PARASITICS=$(SRA_VIEWS_PARASITICS)
+SRA_VIEWS_INPUTS := $(SRA_FINAL_ODB) $(addprefix $(SRA_FLOW_DIR)/,func.sdc sra_aligner.sdc skew_schedule.tcl settings.tcl)
+
+# Runs the command only when the contents of the prerequisites or the
+# parasitics setting differ from the stamp next to the target, as run_stage.sh
+# does for the stages.
+sra_on_change = hash=$$( (sha256sum $^ | cut -c1-64; echo $(SRA_VIEWS_PARASITICS)) | sha256sum | cut -c1-64); \
+  if [ -f $@ ] && [ "$$(cat $@.inputs 2>/dev/null)" = "$$hash" ]; then \
+    echo "$(@F): inputs unchanged, kept"; touch $@; \
+  else \
+    rm -f $@.inputs && $(1) && echo "$$hash" > $@.inputs; \
+  fi
+
+$(SRA_VIEWS_DIR)/sra_aligner.gds: $(SRA_FLOW_DIR)/gds.py $(SRA_FINAL_ODB) $(SRA_GDS_TECH) $(SRA_GDS_LEFS) $(SRA_GDS_CELLS)
+	@mkdir -p $(@D)/logs
+	@$(call sra_on_change,echo "gds: streaming to $(@F) (log in $(@D)/logs/gds.log)" \
+	  && echo 'read_db $(abspath $(SRA_FINAL_ODB)); write_def $(abspath $(@D))/sra_aligner.def' \
+	    | openroad -no_init -exit /dev/stdin > $(@D)/logs/gds.log 2>&1 \
+	  && $(SRA_PYTHON) $< --def $(@D)/sra_aligner.def --out $@ --top sra_aligner --tech $(SRA_GDS_TECH) \
+	    --lef $(SRA_GDS_LEFS) --gds $(SRA_GDS_CELLS) --allow-empty '$(SRA_GDS_ALLOW_EMPTY)' >> $(@D)/logs/gds.log 2>&1 \
+	  || { tail -20 $(@D)/logs/gds.log; echo "gds: failed"; false; })
+
+# One session per corner, see views.tcl. The FF session waits for the SS one
+# so that the two stay within SRA_THREADS.
+$(SRA_VIEWS_DIR)/sra_aligner_ss.lib: $(SRA_FLOW_DIR)/views.tcl $(SRA_VIEWS_INPUTS)
+	@mkdir -p $(@D)/logs
+	@$(call sra_on_change,echo "views ss: running (log in $(@D)/logs/views_ss.log)" \
+	  && $(SRA_VIEWS_ENV) SRA_VIEWS_CORNER=ss openroad -no_init -exit $< > $(@D)/logs/views_ss.log 2>&1 \
+	  || { tail -20 $(@D)/logs/views_ss.log; echo "views ss: failed"; false; })
+
+$(SRA_VIEWS_DIR)/sra_aligner_ff.lib: $(SRA_FLOW_DIR)/views.tcl $(SRA_VIEWS_INPUTS) | $(SRA_VIEWS_DIR)/sra_aligner_ss.lib
+	@mkdir -p $(@D)/logs
+	@$(call sra_on_change,echo "views ff: running (log in $(@D)/logs/views_ff.log)" \
+	  && $(SRA_VIEWS_ENV) SRA_VIEWS_CORNER=ff openroad -no_init -exit $< > $(@D)/logs/views_ff.log 2>&1 \
+	  || { tail -20 $(@D)/logs/views_ff.log; echo "views ff: failed"; false; })
+
+$(addprefix $(SRA_VIEWS_DIR)/,sra_aligner.lef sra_aligner.v sra_aligner_lvs.v sra_aligner_func.sdc \
+  sra_aligner_ss.spef sra_aligner_pins.csv): $(SRA_VIEWS_DIR)/sra_aligner_ss.lib ;
+
+$(SRA_VIEWS_DIR)/sra_aligner_ff.spef: $(SRA_VIEWS_DIR)/sra_aligner_ff.lib ;
+
+.PHONY: gds views
+
+gds: $(SRA_VIEWS_DIR)/sra_aligner.gds
+
+views: gds $(SRA_VIEWS_DIR)/sra_aligner_ss.lib $(SRA_VIEWS_DIR)/sra_aligner_ff.lib

@@ -2,9 +2,14 @@ include = ["signoff/sra_aligner.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
+# The layout can be pointed at an earlier stage for a partial run:
+# signoff run signoff/sra_aligner.toml --only crossings -D odb=build/layout/5_1_global_route.odb
+[vars]
+odb = "build/layout/6_final.odb"
+
 [files]
 synth = "build/flow/orfs/results/asap7/sra_aligner/base/1_2_yosys.v"
-odb = "build/layout/6_final.odb"
+odb = "$odb"
 gds = "build/views/sra_aligner.gds"
 
 [[macro]]
