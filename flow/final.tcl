@@ -11,6 +11,16 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
+# A Verilog netlist can't give a cell and a wire one name, and the clock
+# tree's own drivers share their names with the nets they drive, so those
+# nets take a suffix.
+foreach inst [$block getInsts] {
+  set net [$block findNet [$inst getName]]
+  if {$net ne "NULL"} {
+    $net rename "[$inst getName]_net"
+  }
+}
+
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 
