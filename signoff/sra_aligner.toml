@@ -41,3 +41,42 @@ input_ns = [0.0, 3.0]
 name = ["cfg_ack", "cfg_rdata*", "canc_*"]
 modes = ["shift"]
 output_ns = [0.0, 3.0]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.request_level", "u_cfg_regs.ack_level", "u_ref_fifo.write_gray"]
+reason = "request and acknowledge levels of the register port's four-phase handshake, and the FIFO write pointer in Gray code, each through a two-flop cdc_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset_cfg.first_stage", "u_core_reset_ref.first_stage"]
+reason = "the core reset pin enters a reset_sync in each domain that it clears: the core, the register port's acknowledge side and the FIFO write side"
+
+[[crossing]]
+scheme = "reset"
+from = ["ref_rst_n"]
+to = ["u_ref_reset.first_stage", "u_ref_reset_core.first_stage"]
+reason = "the reference reset pin enters a reset_sync in ref_clk and one in core_clk, so either reset clears both FIFO sides"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset.first_stage"]
+reason = "the register port reset pin enters its reset_sync in cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ref_fifo.g_entry[*].stored"]
+reason = "FIFO words, read only from entries that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.request_addr", "u_cfg_port.request_we", "u_cfg_port.request_wdata"]
+reason = "held request, stable from before the request level rises until the acknowledge returns, and taken only on the rise of the synchronized request level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_regs.ack_rdata"]
+reason = "held read data, stable while the acknowledge level is high, and taken by cfg_port on the rise of the synchronized acknowledge level"
