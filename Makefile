@@ -7,6 +7,7 @@ SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
 include scripts/fourstate/fourstate.mk
+include scripts/scan_shift/scan_shift.mk
 
 PLACED_ODB := build/flow/3_3_place_dp.odb
 

@@ -369,3 +369,80 @@ and core resets at every phase were tried against it, and none shows a
 difference at the ports, so it is most likely equivalent. The same draw
 gives the same figures and the same survivor with the loop_phase run that
 uses every loop phase.
+
+
+Gate-level checks of our own
+----------------------------
+
+The sign-off tool runs the bench on the netlists. Two short gate-level runs
+cover what it does not.
+
+``make fourstate`` runs the synthesized netlist in Icarus Verilog with every
+flop starting at X and checks that no control output is unknown once the
+three resets have acted (findings R5 and R7). ``make fourstate-selftest``
+must fail on three bad netlists.
+
+``make scan-shift`` shifts data through the eight scan chains of the
+gate-level netlist in Icarus Verilog, with ``scan_en`` at 1 and every clock at
+10 ns. It reads the hand-off netlist ``build/views/sra_aligner.v`` and the
+chain plan ``build/layout/scan_chains.txt``, or the files named by
+``SCAN_NETLIST`` and ``SCAN_CHAINS``. The stitching moves the loop operand
+flops into the middle of one core_clk chain after the plan is written, so the
+expected chains are the plan with that move, and a trace of the netlist from
+each ``scan_out`` back to ``scan_in`` must match them flop by flop. Over four
+parallel runs each chain gets a random pattern 64 bits longer than itself
+once, all ones once and all zeros twice. Every output bit after the fill must
+be the input delayed by the chain length, inverted for an odd length, and
+never X or Z. Each clock skips one pulse at a different interval, so a chain
+on the wrong clock loses step. ``make scan-shift-selftest`` must fail on a
+skipped link, a tied scan input, a plan one flop short, a chain on the wrong
+clock, a missing chain and a missing netlist.
+
+The figures below are from the netlist of the clock-tree database, not from
+the final netlist. Every chain passed with no mismatch and no unknown bit in
+4 min 35 s, and the self-test caught all six bad inputs in 4 min 42 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - clock
+     - core
+     - core
+     - core
+     - core
+     - core
+     - core
+     - ref
+     - cfg
+   * - flops
+     - 2225
+     - 2357
+     - 2282
+     - 2288
+     - 2288
+     - 2288
+     - 798
+     - 81
+   * - bits compared
+     - 8964
+     - 9492
+     - 9192
+     - 9216
+     - 9216
+     - 9216
+     - 3256
+     - 388
+
+Weaknesses: the all-ones and all-zeros patterns cannot measure a chain's
+length, so only the random run does, and it alone checks each chain's clock.
+The expected chains repeat the move that the stitching script makes, because
+the stitching does not write out the order that it made.
