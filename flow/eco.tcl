@@ -44,9 +44,9 @@ proc net_signatures {block} {
 
 report_slack "before"
 set before [net_signatures $block]
-set placed_before {}
+set masters_before {}
 foreach inst [$block getInsts] {
-  dict set placed_before [$inst getName] [$inst getPlacementStatus]
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
 # same layers as at global routing
@@ -60,7 +60,9 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 # Only new and resized cells move in legalization.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $placed_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
