@@ -60,7 +60,19 @@ at FF. Overflow and DRC count stay empty until routing.
      - 
      - 
 
+   * - route-signoff_
+     - 1ccda77 to the commit that adds this record, RTL of 6adcc7d
+     - detailed routing (in progress)
+     - -1.4 at global route
+     - -2.2
+     - +7.8
+     - 0
+     - 92,858 after iteration 0
+     -
+     -
+
 .. _trial-taps4: trial-taps4.rst
 .. _trial-taps3: trial-taps3.rst
 .. _place-taps3: place-taps3.rst
 .. _cts-groute: cts-groute.rst
+.. _route-signoff: route-signoff.rst

@@ -42,6 +42,17 @@ name = ["cfg_ack", "cfg_rdata*", "canc_*"]
 modes = ["shift"]
 output_ns = [0.0, 3.0]
 
+# outline fixed at RTL freeze, 202.608 x 157.680 um
+[[goal]]
+figure = "die_width_um"
+min = 202.6
+max = 202.62
+
+[[goal]]
+figure = "die_height_um"
+min = 157.67
+max = 157.69
+
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"

@@ -1,0 +1,134 @@
+Subband reference aligner: integration notes
+============================================
+
+``sra_aligner`` is handed to chip integration as one hard block with its own
+layout, timing views and constraints. It is one flat level, so the hub sees no
+hierarchy below it. The interface document (Subband reference aligner:
+interface) gives the ports and registers, and the specification gives the
+floorplan, clocks and skew schedule. This note covers what the chip team needs
+to place, connect and time the block.
+
+
+Outline and pins
+----------------
+
+The outline was fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 202.608 x 157.680 um (31,947.2 um2)
+   * - core
+     - 198.288 x 153.360 um at an offset of 2.16 um (30,409.4 um2)
+   * - signal pins
+     - west and east edges on M4, south edge on M5
+   * - supply pins
+     - ``VDD`` and ``VSS`` as vertical M9 straps, 1.6 um wide at a 21.6 um
+       pitch per rail, over the whole height
+   * - routing inside
+     - signals on M2 to M7, supply on M1, M2 and M5 to M9
+
+The pins stand in the groups that the data flow asks for. The clock entry
+(``core_clk``, ``core_rst_n``) is at the lowest part of the west edge, beside
+the hub clock synthesizer. The reference bus and ``ref_clk`` are in the middle
+of the west edge, and the register port with ``cfg_clk`` in its upper part.
+The residual inputs and the cancellation outputs are in the middle of the east
+edge, and the scan ports at the west end of the south edge. The exact order
+and coordinates of every pin are in ``sra_aligner_pins.csv`` among the views.
+
+
+Hand-off views
+--------------
+
+``make views`` writes the views into build/views/ from the routed database,
+and every check on them must pass before a file counts as made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - made by
+   * - ``sra_aligner.gds``
+     - the layout, top cell ``sra_aligner``. The eight ``fakeram_256x64``
+       cells are empty, as in the platform's own flow, and take the SRAM
+       layout at chip assembly
+     - the routed DEF merged in KLayout with the LVT, SLVT and RVT cell
+       layouts (flow/gds.py)
+   * - ``sra_aligner.lef``
+     - abstract with the signal and supply pins and an obstruction over the
+       block on M1 to M9
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``sra_aligner_ss.lib``, ``sra_aligner_ff.lib``
+     - timing models of mode ``func``, with the die area as the cell area
+     - ``write_timing_model``, one session per corner on extracted
+       parasitics, with the port driving cell left out
+   * - ``sra_aligner_ss.spef``, ``sra_aligner_ff.spef``
+     - parasitics. The platform has one RC corner, so both files hold the
+       same values
+     - OpenRCX with the platform's rules
+   * - ``sra_aligner.v``, ``sra_aligner_lvs.v``
+     - netlist without taps and filler, and one with them and the supply
+       ports for LVS
+     - ``write_verilog``
+   * - ``sra_aligner_func.sdc``
+     - constraints of mode ``func``, with the skew schedule and its reasons
+       as comments
+     - ``write_sdc`` in the SS session
+   * - ``sra_aligner_pins.csv``
+     - edge, order along the edge, port, direction, layer, centre and size
+     - from the database
+
+Each timing model is written in a session that loads only its own corner.
+With both corners loaded, the fast model took the slow clock-to-output and
+would hide hold misses at the top. The driving cell of the ports is left out
+while the models are written, because it would otherwise be counted into
+every arc.
+
+The committed constraints (flow/sra_aligner.sdc with flow/func.sdc and
+flow/shift.sdc) are the source of the written SDC. The port budgets in them
+are measured from the mean clock arrival at the block's registers, so they
+fit flat timing of the block's netlist and SPEF with the chip's clocks.
+
+
+Clocks
+------
+
+The three clocks are asynchronous to each other and need no balancing
+against one another at the top. ``core_clk`` reaches its registers about
+350 ps after the pin at SS (the clock report gives the routed figure), so
+the chip's tree should deliver ``core_clk`` to the pin with that latency in
+mind. The ring macros and the loop operand registers are clocked earlier on
+purpose (the skew schedule in the specification). Inside the block no
+register facing a port carries an offset, so the port budgets hold for any
+chip latency that is the same for the clock pin and its partner block.
+
+In mode ``shift`` every clock pin runs at 10 ns and ``scan_en`` is held at 1.
+
+
+Scan
+----
+
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 5 on
+``core_clk``, chain 6 on ``ref_clk`` and chain 7 on ``cfg_clk``. No chain mixes
+clocks, so none has a lockup latch. The scan flops have an inverted output
+only, so a chain inverts the shifted data when its length is odd. The chain
+order is written by the flow into build/layout/scan_chains.txt, and the scan
+shift simulation (``make scan-shift``) checks every chain of the final
+netlist against it.
+
+
+Power
+-----
+
+The block takes ``VDD`` and ``VSS`` from the hub's bumps through its M9
+straps. The static IR analysis assumes each rail's bumps on a 50 um grid,
+with the ``VSS`` grid moved by 25 um in both directions, and feeds each rail
+at the point of its nearest M9 strap under each bump
+(signoff/power_sources.toml, written by scripts/ir_sources.tcl). Each ring
+SRAM is counted at 1.5 mW. The chip's own drop from the bumps to the block's
+straps adds to the block's figure, so the limit of 3% per rail has to be
+shared between the levels.

@@ -1,0 +1,91 @@
+First routing pass and partial sign-off
+=======================================
+
+The first pass from the placement of place-taps3 (RTL of 6adcc7d) through
+global and detailed routing, in a clean clone of the repository with an
+empty build folder, 8 threads for every stage. Synthesis, placement, the
+scan stitching and the clock tree gave the same figures as run cts-groute.
+
+Global routing with repair
+--------------------------
+
+Run cts-groute left SS setup at -91 ps on global-route parasitics. The worst
+paths ran from the per-subband loop-delay registers in ``u_cfg_regs`` to the
+correlation operands of the weight engine, through a buffer with 114 loads
+(174 ps), against 48 ps of adverse clock skew. The global-route stage now
+repairs design rules and timing on its own parasitics, with an incremental
+route and legalization after each step.
+
+::
+
+    [INFO RSZ-0038] Inserted 23 buffers in 12 nets.
+    [INFO RSZ-0040] Inserted 13 buffers.
+    [INFO RSZ-0051] Resized 97 instances: 45 up, 0 up match, 0 down, 52 VT
+    [INFO RSZ-0049] Cloned 12 instances.
+    [INFO RSZ-0032] Inserted 186 hold buffers.
+    global route: func ss setup, worst slack -1.4 ps, TNS -2.2 ps
+    global route: func ff hold, worst slack 7.8 ps, TNS 0.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, mode func
+     - before repair (cts-groute)
+     - after repair
+   * - SS setup, worst
+     - -91.0 ps
+     - -1.4 ps
+   * - SS setup, TNS
+     - -896 ps
+     - -2.2 ps
+   * - FF hold, worst
+     - +3.5 ps
+     - +7.8 ps
+   * - overflow
+     - 0
+     - 0
+
+The remaining worst path is the same loop-delay register to
+``correlation_operand_q[7]``, now through a 54-load and a 19-load buffer.
+
+The report of this stage still lists 52 pins over the 320 ps slew limit, all
+on the ``scan_en`` tree: the worst is 441 ps at the SE pin of
+``u_frame_timer.second_word``, behind a BUFx24 that drives 92 loads over a
+long wire (the slew is 51 ps at the buffer and 241 ps at its far loads).
+The repair in this stage found only 12 slew violations, so the rest appeared
+with the later buffering and the incremental route. The ECO stage repairs
+design rules again on extracted parasitics.
+
+Detailed routing
+----------------
+
+The router ran on 8 threads with 26 to 27 GB of memory. Iteration 0 took
+50 minutes and ended with 92,858 violations, most of them on M2 to M4
+(``Rect Only`` 26,379 on M2, ``eolKeepOut`` 10,137 on M2, metal spacing
+8,024 on M2). M5 to M7 carry little of the signal wire (15,009, 12,014 and
+120 um of 395,109 um), so the lower layers are crowded: the global-route
+adjustment of 0.25 on every layer leaves the upper layers unused.
+
+Netlist names
+-------------
+
+The first partial sign-off run on the globally routed database stopped in
+Yosys: ``Cannot add cell `\macro_clock_pair_0' because a signal with the same
+name was already created``. The clock tree's pair and operand drivers are
+named like the nets they drive, which a Verilog netlist cannot hold. The
+final stage now renames those 19 nets. The tree script itself still makes
+them and should name them apart when the tree is next rebuilt.
+
+Partial sign-off on the globally routed database
+------------------------------------------------
+
+With those nets renamed in a copy of the database, ``signoff run --only``
+passed gatesim (24 of 24, 399 s), equiv (36 s), rtl (363 s), structure,
+size, placement, macros and grid. Crossings failed with 1,081 unlisted
+crossings until the configuration listed them (three synchronizer groups,
+the three reset pins, and the qualified FIFO words, held request and held
+read data), and then passed 9 of 9. Power and IR cannot run before detailed
+routing (no routed net to extract).
+
+Still to run: the end of detailed routing, the ECO, the final database,
+the views and the whole ``signoff`` run.
