@@ -50,7 +50,13 @@ foreach inst [$block getInsts] {
 }
 
 # same layers as at global routing
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+# global-route capacity held back per layer
+# The detailed router spent most of its time on a crowded M2 when every layer
+# kept 0.25, while M5 to M7 stayed nearly empty.
+set routing_layer_adjustments {M2 0.6 M3 0.45 M4 0.3 M5 0.15 M6 0.15 M7 0.15}
+foreach {layer adjustment} $routing_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-$max_routing_layer
 global_route -start_incremental
 repair_design -verbose

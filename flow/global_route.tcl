@@ -9,7 +9,14 @@ file mkdir $report_dir
 
 # The clock stays on M5 and above, as its wire RC in the tree assumed.
 set clock_bottom_layer M5
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+# global-route capacity held back per layer
+# The detailed router spent most of its time on a crowded M2 when every layer
+# kept 0.25, while M5 to M7 stayed nearly empty.
+set routing_layer_adjustments {M2 0.6 M3 0.45 M4 0.3 M5 0.15 M6 0.15 M7 0.15}
+foreach {layer adjustment} $routing_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_bottom_layer-$max_routing_layer
 
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/global_route_congestion.rpt \

@@ -66,6 +66,48 @@ The router ran on 8 threads with 26 to 27 GB of memory. Iteration 0 took
 120 um of 395,109 um), so the lower layers are crowded: the global-route
 adjustment of 0.25 on every layer leaves the upper layers unused.
 
+Iteration 1 took another 70 minutes and left 50,869 violations. At that
+pace the router needs several more hours, about half of which goes to the
+crowded M2. Global routing spreads the demand unevenly: with the adjustment
+of 0.25 on every layer it puts 268,509 units of demand on M2 (41.5% of its
+capacity) and only 100 on M7. A trial of global routing alone on the same
+clock-tree database, with adjustments of 0.6 on M2, 0.45 on M3, 0.3 on M4
+and 0.15 on M5 to M7, moved demand up without overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - demand, 0.25 on every layer
+     - demand, 0.6 / 0.45 / 0.3 / 0.15
+   * - M2
+     - 268,509 (41.5%)
+     - 164,449 (52.2% of the smaller capacity)
+   * - M3
+     - 267,498 (29.4%)
+     - 234,963 (38.0%)
+   * - M4
+     - 114,642 (16.4%)
+     - 197,923 (31.7%)
+   * - M5
+     - 32,363 (4.4%)
+     - 71,998 (8.7%)
+   * - M6
+     - 29,739 (5.7%)
+     - 46,177 (7.8%)
+   * - M7
+     - 100
+     - 712
+   * - wire length
+     - 523,317 um
+     - 527,318 um
+
+Setup before repair was -83 ps against -91 ps. A second router run does not
+fit in memory beside the first (26 GB each), and the first would not have
+finished within the working time left, so it was stopped 30% into its third
+iteration (50,543 violations), and global and detailed routing were started
+again with these adjustments.
+
 Netlist names
 -------------
 
