@@ -98,13 +98,13 @@ Clocks
 ------
 
 The three clocks are asynchronous to each other and need no balancing
-against one another at the top. ``core_clk`` reaches its registers about
-350 ps after the pin at SS (the clock report gives the routed figure), so
-the chip's tree should deliver ``core_clk`` to the pin with that latency in
-mind. The ring macros and the loop operand registers are clocked earlier on
-purpose (the skew schedule in the specification). Inside the block no
-register facing a port carries an offset, so the port budgets hold for any
-chip latency that is the same for the clock pin and its partner block.
+against one another at the top. ``core_clk`` reaches its registers up to
+346 ps after the pin at SS (the clock report on placement parasitics; the
+routed tree has not been measured yet), so the chip's tree should deliver
+``core_clk`` to the pin with that latency in mind. The ring macros and the loop operand registers are clocked earlier on
+purpose (the skew schedule in the specification). No register facing a
+port carries an offset, so the port budgets count from the ordinary
+register arrival.
 
 In mode ``shift`` every clock pin runs at 10 ns and ``scan_en`` is held at 1.
 

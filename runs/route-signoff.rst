@@ -108,6 +108,57 @@ finished within the working time left, so it was stopped 30% into its third
 iteration (50,543 violations), and global and detailed routing were started
 again with these adjustments.
 
+Second routing attempt
+----------------------
+
+``make signoff`` was started in the same clone at commit 8cee3fb. Every stage
+up to the clock tree kept its database, since the content of its inputs was
+unchanged, and global routing ran again with the new adjustments:
+
+::
+
+    global route: func ss setup, worst slack -5.1 ps, TNS -6.9 ps
+    global route: func ss hold, worst slack 15.5 ps, TNS 0.0 ps
+    global route: func ff hold, worst slack 7.2 ps, TNS 0.0 ps
+
+The first router iteration took 49 minutes again and ended with 79,833
+violations instead of 92,858:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after iteration 0
+     - 0.25 on every layer
+     - 0.6 / 0.45 / 0.3 / 0.15
+   * - violations
+     - 92,858
+     - 79,833
+   * - ``Rect Only`` on M2, M5
+     - 26,379, 9,415
+     - 24,254, 9,245
+   * - metal spacing on M2
+     - 8,024
+     - 5,655
+   * - shorts on M2
+     - 4,250
+     - 2,234
+   * - elapsed
+     - 49:47
+     - 49:38
+   * - peak memory
+     - 27.5 GB
+     - 28.0 GB
+
+Spacing and shorts on M2 fell by a third to a half, but most of the
+violations are ``Rect Only`` shapes on M2 and M5, which the layer
+adjustments do not touch, and the time per iteration stayed at about 50
+minutes on 8 threads. The run was still routing when the working time ran
+out, so this pass ends without a routed database. What makes an iteration
+this slow has not been found yet. The next pass should time the router on 14
+threads, look at where the ``Rect Only`` markers lie (pin access at the
+cells or jogs in the wires), and try the router's own options for them
+before the whole routing is run again.
+
 Netlist names
 -------------
 
@@ -130,4 +181,9 @@ read data), and then passed 9 of 9. Power and IR cannot run before detailed
 routing (no routed net to extract).
 
 Still to run: the end of detailed routing, the ECO, the final database,
-the views and the whole ``signoff`` run.
+the views, the own checks on the final netlist and the whole ``signoff``
+run. The stages after detailed routing (ECO, filler, final reports, views,
+GDS, IR feed points) have been tried only on unrouted databases: the ECO
+stage on the global-route database with estimated parasitics (where it
+found DPL-0033 overlaps, since fixed), the views and GDS on the clock-tree
+and global-route databases and on a small routed design.

@@ -62,12 +62,23 @@ at FF. Overflow and DRC count stay empty until routing.
 
    * - route-signoff_
      - 1ccda77 to the commit that adds this record, RTL of 6adcc7d
-     - detailed routing (in progress)
+     - detailed routing, stopped in iteration 2 (layer adjustment 0.25)
      - -1.4 at global route
      - -2.2
      - +7.8
      - 0
-     - 92,858 after iteration 0
+     - 92,858 after iteration 0, 50,869 after iteration 1
+     -
+     -
+
+   * - route-signoff_, second attempt
+     - 8cee3fb, RTL of 6adcc7d
+     - detailed routing, not finished (adjustments 0.6 to 0.15)
+     - -5.1 at global route
+     - -6.9
+     - +7.2
+     - 0
+     - 79,833 after iteration 0
      -
      -
 

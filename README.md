@@ -12,10 +12,12 @@ flat block on ASAP7 at 1.0 GHz, with eight `fakeram_256x64` macros.
 Placed layout (run place-taps3): logic west of centre, the eight ring macros in
 two rows at the east end, the weight engine between them.
 
-**Status: not signed off.** The first full pass (scan, clock tree with the
-skew schedule, global and detailed routing) is in progress, and `signoff`
-has not yet been run on a routed database. Every target below that has no
-routed figure is still open.
+**Status: not signed off.** The first full pass has built the scan chains,
+the clock tree with the skew schedule and global routing with repair, but
+detailed routing has not finished (about 50 minutes per router iteration,
+79,833 violations after the first), so there is no routed database, GDS or
+complete `signoff` run yet. Every target below without a routed figure is
+still open.
 
 ## RTL freeze
 
@@ -28,8 +30,8 @@ report, a review or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C | 1.000 ns | -1.4 ps at global route after repair (TNS -2.2 ps), not yet routed | route-signoff |
-| hold at FF | no violation | +7.8 ps at global route after repair | route-signoff |
+| core_clk at SS, 0.63 V, 100 C | 1.000 ns | -5.1 ps at global route after repair (TNS -6.9 ps), not routed | route-signoff |
+| hold at FF | no violation | +7.2 ps at global route after repair | route-signoff |
 | throughput | 2 cycles per input and per output sample | 2.000 and 2.000 (`FIGURE` lines of the workload run) | bench, commit 6adcc7d |
 | size | about 50,000 placed cells (ceiling 100,000) | 76,775 placed cells at TAPS 3, over the plan | place-taps3 |
 | starting utilization | 54% | 54.0% at the floorplan, 57.4% after placement | place-taps3 |
@@ -67,9 +69,19 @@ Closed:
 Open:
 - The design is about 50% larger than the planned 50,000 cells, mostly in the
   weight engine and its operand delay lines.
-- Detailed routing, the timing ECO, GDS, hand-off views and the complete
-  `signoff` run in both modes with the IR analysis.
+- Detailed routing does not finish in a working session: each router
+  iteration takes about 50 minutes on 8 threads, and most violations are
+  `Rect Only` shapes on M2 and M5 (runs/route-signoff.rst).
+- Hence the timing ECO, GDS, hand-off views, the own checks on the final
+  netlist and the complete `signoff` run in both modes with the IR analysis.
+  The stages after detailed routing have been tried only on unrouted
+  databases.
 - The clock targets on the routed tree.
+- The clock tree names its pair and operand drivers like the nets they
+  drive; the final stage renames those nets, and the tree script should
+  name them apart when the tree is next built. The scan stitching does not
+  write out the chain order that it made, so the scan shift simulation
+  repeats its regrouping of the loop operand flops.
 
 The block is one flat level, so there is no timing across a hierarchy to run.
 
