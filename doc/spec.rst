@@ -651,6 +651,9 @@ Clock tree and skew schedule
 The tree starts at ``core_clk`` on the west edge near the SW corner and is built
 by the tree builder from the root, with clock wire RC estimated on M5 and above
 and a non-default rule, so that gated branches are balanced with the rest.
+The rule doubles the spacing of the trunk nets and keeps the minimum width,
+since the kit's width table allows no double-width wire. The leaf nets that
+reach the register pins keep the default rule.
 Insertion delay stays at most 350 ps to every sink at SS, offsets included, and
 skew at most 80 ps beyond the scheduled offsets. Each offset is realized within
 20 ps in the routed tree at SS.

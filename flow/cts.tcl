@@ -40,10 +40,6 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
-# clock nets at double width and spacing
-create_ndr -name clock_double -spacing *2 -width *2
-assign_ndr -ndr clock_double -all_clocks
-
 # Ideal clock nets get no wire in the estimate, so the clocks are propagated first.
 set_propagated_clock [all_clocks]
 unset_clock_latency [concat $macro_pins $operand_pins]
@@ -132,7 +128,7 @@ foreach y [lsort -integer [dict keys $rows]] {
     } else {
       set mouth_y [expr {[[$left getBBox] yMin] - round(($macro_halo + 1.5) * $dbu)}]
     }
-    set driver [odb::dbInst_create $block [$db findMaster $pair_buffer] macro_clock_pair_$pair_index]
+    set driver [odb::dbInst_create $block [$db findMaster $pair_buffer] macro_clock_pair_buffer_$pair_index]
     $driver setLocation $mouth_x $mouth_y
     $driver setPlacementStatus PLACED
     set net [odb::dbNet_create $block macro_clock_pair_$pair_index]
@@ -172,7 +168,7 @@ foreach pin $operand_pins {
 set new_nets {macro_clock_leaves macro_clock_pair_0 macro_clock_pair_1 macro_clock_pair_2 macro_clock_pair_3}
 set index 0
 dict for {key members} $operand_groups {
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] operand_clock_$index]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] operand_clock_buffer_$index]
   set net [odb::dbNet_create $block operand_clock_$index]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
@@ -193,10 +189,6 @@ dict for {key members} $operand_groups {
   incr index
 }
 puts "cts: [llength $operand_pins] loop operand registers under $index buffers"
-
-foreach net $new_nets {
-  assign_ndr -ndr clock_double -net $net
-}
 
 # The north macro row comes out about 20 ps later than the south one. The feed
 # moves towards the later row, at most 25 um, which makes up a few ps of it.
@@ -347,5 +339,32 @@ check_placement -verbose
 estimate_parasitics -placement
 report_clock_latency -clocks core_clk -scenes ss
 report_slack "after repair"
+# double spacing on the trunk
+# Double width is outside the kit's width table on every routing layer, and
+# each wire end at a single via then leaves a notch that the router flags
+# (about 80,000 markers after its first pass). The leaf nets reach the
+# register pins on M1, where double spacing doubled the markers, so they keep
+# the default rule.
+create_ndr -name clock_spacing -spacing *2
+assign_ndr -ndr clock_spacing -all_clocks
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ![string match ICG* [$master getName]] \
+      && ([$master isSequential] || [$master isBlock])} {
+      $net setNonDefaultRule NULL
+      break
+    }
+  }
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    incr trunk_nets
+  }
+}
+puts "cts: $trunk_nets trunk nets at double spacing"
+
 global_connect
 write_db $build_dir/4_1_cts.odb

@@ -11,9 +11,8 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
-# A Verilog netlist can't give a cell and a wire one name, and the clock
-# tree's own drivers share their names with the nets they drive, so those
-# nets take a suffix.
+# A Verilog netlist can't give a cell and a wire one name, so a net that
+# shares its name with a cell takes a suffix.
 foreach inst [$block getInsts] {
   set net [$block findNet [$inst getName]]
   if {$net ne "NULL"} {
