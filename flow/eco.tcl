@@ -44,6 +44,65 @@ proc net_signatures {block} {
 
 report_slack "before"
 set before [net_signatures $block]
+
+# schedule trim on the routed tree
+# The routed tree can leave a group of the schedule off its offset, since the
+# tree stage placed it on estimated parasitics. Each driver that the tree
+# stage hung for the schedule is sized again, to the buffer whose loads come
+# closest to the offset. A resize keeps the extracted wire of the clock net.
+set trim_sizes {
+  pair {BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  operand {BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8}
+}
+set mean [mean_clock_arrival core_clk ss]
+set trim_loads {}
+foreach row $skew_schedule {
+  lassign $row group sinks offset
+  foreach pin [skew_schedule_pins $sinks] {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set driver [[$net getFirstOutput] getInst]
+    dict lappend trim_loads [$driver getName] [list $pin [expr {$mean + $offset}]]
+  }
+}
+
+proc worst_offset_error {loads} {
+  sta::worst_slack_cmd max
+  set worst 0.0
+  foreach load $loads {
+    lassign $load pin target
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set error [expr {abs([dict get $times core_clk ss] * 1e12 - $target)}]
+    set worst [expr {max($worst, $error)}]
+  }
+  return $worst
+}
+
+dict for {name loads} $trim_loads {
+  set driver [$block findInst $name]
+  set master [[$driver getMaster] getName]
+  if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(.*)$} $master -> vt]} {
+    error "eco: schedule driver $name is a $master, not a buffer"
+  }
+  set sizes [dict get $trim_sizes [expr {[string match macro_clock_pair* $name] ? "pair" : "operand"}]]
+  set best $master
+  set best_error [worst_offset_error $loads]
+  set start_error $best_error
+  foreach size $sizes {
+    set candidate [$db findMaster ${size}_ASAP7_75t_$vt]
+    if {$candidate eq "NULL"} {
+      continue
+    }
+    $driver swapMaster $candidate
+    set error [worst_offset_error $loads]
+    if {$error < $best_error} {
+      set best [$candidate getName]
+      set best_error $error
+    }
+  }
+  $driver swapMaster [$db findMaster $best]
+  puts [format "eco: %s %s, worst load %.1f ps from its offset (%.1f ps as %s)" \
+    $name $best $best_error $start_error $master]
+}
 set masters_before {}
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
@@ -83,19 +142,28 @@ set after [net_signatures $block]
 set changed 0
 dict for {name pins} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
     incr changed
   }
 }
 puts "eco: $changed nets changed"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
+# The router went through the whole block again even with nothing changed,
+# and with the changed nets' wires alone destroyed it reached 1.1 million
+# violations 60% into its first pass. Every wire is routed again from the
+# guides instead, which is the detailed routing stage that routed clean.
 if {$changed > 0} {
-  detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer
+  detailed_route -output_drc $report_dir/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 }
 if {![design_is_routed]} {
   error "eco: some nets are not routed"

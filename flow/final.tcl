@@ -6,7 +6,11 @@ source $::env(SRA_FLOW_DIR)/open_design.tcl
 
 # Filler goes in after routing, since the ECO stage moves cells. Decap cells
 # are left out because their M1 shapes can break spacing to routed wires.
-set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# Filler goes by threshold implant, so each VT in use needs its own.
+set filler_cells {}
+foreach vt {L SL R} {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
