@@ -44,6 +44,10 @@ proc net_signatures {block} {
 
 report_slack "before"
 set before [net_signatures $block]
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 
 # schedule trim on the routed tree
 # The routed tree can leave a group of the schedule off its offset, since the
@@ -103,10 +107,6 @@ dict for {name loads} $trim_loads {
   puts [format "eco: %s %s, worst load %.1f ps from its offset (%.1f ps as %s)" \
     $name $best $best_error $start_error $master]
 }
-set masters_before {}
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
 
 # same layers as at global routing
 # global-route capacity held back per layer
@@ -118,8 +118,21 @@ foreach {layer adjustment} $routing_layer_adjustments {
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-$max_routing_layer
 global_route -start_incremental
-repair_design -verbose
+# Sign-off found 65 SE pins of the scan_en tree over the slew limit on the
+# routed database where this repair found 2, so it keeps a margin.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin $setup_margin -verbose
+
+# shift-mode input floor
+# In shift mode the functional inputs have no minimum delay, while the flow's
+# constraints give them the func budget. Hold is repaired against the floor.
+foreach {clock ports} {
+  core_clk {res_data[*] res_index[*] res_valid}
+  ref_clk {ref_data[*] ref_valid}
+  cfg_clk {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}
+} {
+  set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $ports]
+}
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Only new and resized cells move in legalization.

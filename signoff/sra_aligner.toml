@@ -42,6 +42,14 @@ name = ["cfg_ack", "cfg_rdata*", "canc_*"]
 modes = ["shift"]
 output_ns = [0.0, 3.0]
 
+# In func mode the scan ports are not driven by the tester, and the SDC keeps
+# the budget of 30% of their chain clock's period each side.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
 # outline fixed at RTL freeze, 202.608 x 157.680 um
 [[goal]]
 figure = "die_width_um"
