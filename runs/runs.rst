@@ -82,8 +82,31 @@ at FF. Overflow and DRC count stay empty until routing.
      -
      -
 
+   * - full-pass_
+     - 45d290d, RTL of 6adcc7d
+     - detailed routing, clean (0 violations after iteration 4)
+     - -45.5 at global route, -19.2 routed (extracted)
+     - -180.4, -60.6
+     - +9.8, -7.5
+     - 0
+     - 0
+     - 12,872
+     - 90,635 routed, filler not counted
+
+   * - full-pass_, sign-off before the ECO
+     - 2707638, final stage by hand on the routed database
+     - ``signoff run``, both modes: FAIL (24 passed; ir, slack, electrical, sdc, record failed)
+     - -19.2
+     - -60.6
+     - -9.5 (func), -33.4 (shift, SS)
+     - 0
+     - 0 judged (drc passed)
+     - 12,872
+     -
+
 .. _trial-taps4: trial-taps4.rst
 .. _trial-taps3: trial-taps3.rst
 .. _place-taps3: place-taps3.rst
 .. _cts-groute: cts-groute.rst
 .. _route-signoff: route-signoff.rst
+.. _full-pass: full-pass.rst

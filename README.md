@@ -7,17 +7,20 @@ SRAM ring, weights it with an LMS-adapted complex weight that also tracks phase
 drift, and synthesizes the cancellation stream that the hub subtracts. It is one
 flat block on ASAP7 at 1.0 GHz, with eight `fakeram_256x64` macros.
 
-![Placed layout at TAPS 3](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-Placed layout (run place-taps3): logic west of centre, the eight ring macros in
-two rows at the east end, the weight engine between them.
+Routed layout (run full-pass, before the ECO; wires and filler not drawn):
+logic west of centre, the eight ring macros in two rows at the east end, the
+weight engine between them.
 
-**Status: not signed off.** The first full pass has built the scan chains,
-the clock tree with the skew schedule and global routing with repair, but
-detailed routing has not finished (about 50 minutes per router iteration,
-79,833 violations after the first), so there is no routed database, GDS or
-complete `signoff` run yet. Every target below without a routed figure is
-still open.
+**Status: not signed off.** Detailed routing now finishes clean (0
+violations after five iterations, 1 h 15 min on 8 threads, run full-pass).
+The timing ECO on the routed database has not yet produced a database, so
+`make signoff` has not run to its end. A `signoff` run on the routed
+database before the ECO, with the final stage run by hand, passed 24
+checks and failed slack, electrical (slew), ir, sdc and record. The sdc
+miss is fixed in the configuration, and the others stand in signoff/pending
+with their figures.
 
 ## RTL freeze
 
@@ -30,18 +33,18 @@ report, a review or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C | 1.000 ns | -5.1 ps at global route after repair (TNS -6.9 ps), not routed | route-signoff |
-| hold at FF | no violation | +7.2 ps at global route after repair | route-signoff |
+| core_clk at SS, 0.63 V, 100 C | 1.000 ns | -19.2 ps routed, before the ECO (4 endpoints, TNS -60.6 ps) | full-pass |
+| hold at FF | no violation | -9.5 ps in func (one scan input), -32.2 ps in shift (72 functional inputs), routed, before the ECO | full-pass |
 | throughput | 2 cycles per input and per output sample | 2.000 and 2.000 (`FIGURE` lines of the workload run) | bench, commit 6adcc7d |
 | size | about 50,000 placed cells (ceiling 100,000) | 76,775 placed cells at TAPS 3, over the plan | place-taps3 |
-| starting utilization | 54% | 54.0% at the floorplan, 57.4% after placement | place-taps3 |
+| starting utilization | 54% | 54.0% at the floorplan, 57.4% after placement, 60.8% routed | place-taps3, full-pass |
 | outline aspect | at most 1.3:1 | 198.3 x 153.4 um core, 1.29 | place-taps3 |
-| SLVT share | at most 28% of cells | 5.68% after the tree | cts-groute |
-| insertion delay | at most 350 ps, offsets included | 346.1 ps worst sink, placement parasitics (estimate, not the routed tree) | cts-groute |
-| skew beyond the offsets | at most 80 ps | 53.6 ps, same basis | cts-groute |
-| offset realization | within 20 ps | macros -63.4 ps (table -60, worst member 13.4 ps off), loop operands -44.2 ps (table -40, worst 11.3 ps off), same basis | cts-groute |
-| hold buffers | under 8% of std-cell area | 3.45% after the tree | cts-groute |
-| static IR drop | at most 3% per rail | not measured yet | |
+| SLVT share | at most 28% of cells | 5.68% routed | full-pass |
+| insertion delay | at most 350 ps, offsets included | 337.0 ps worst sink, routed tree | full-pass |
+| skew beyond the offsets | at most 80 ps | 63.7 ps, routed tree | full-pass |
+| offset realization | within 20 ps | macros -81.5 ps (table -60, worst member 33.1 ps off), loop operands -46.4 ps (table -40, worst member 20.6 ps off), routed tree before the ECO: missed | full-pass |
+| hold buffers | under 8% of std-cell area | 3.78% routed | full-pass |
+| static IR drop | at most 3% per rail | VDD 5.97%, VSS 5.02%: missed | full-pass |
 
 Figures come from the runs recorded in [runs/runs.rst](runs/runs.rst). The
 SRAM macro has one typical timing view, so every figure on a path through a
@@ -58,30 +61,33 @@ Closed:
   address register of ring 5 reloaded in every cycle) showed no effect at the
   ports in any probe and is most likely equivalent (doc/verification.rst).
   Coverage: 848 of 848 lines and 257 of 258 branches.
-- On the globally routed database (partial `signoff` runs, run
-  route-signoff): gatesim (24 runs on the synthesized and the layout
-  netlist), equiv, rtl, structure, size, crossings, placement, macros and
-  grid all pass.
-- Own checks: the scan shift simulation passes on every chain of the
-  clock-tree netlist, and the four-state check passes on the synthesized
-  netlist.
+- Detailed routing: clean after five iterations, no antenna violation.
+- On the routed database before the ECO (run full-pass): lock, size,
+  structure, placement, design, grid, lvs, macros, equiv, corners,
+  crossings, coverage, bench, constrained, clocks, exceptions, power,
+  routing and rtl pass.
+- Own checks on that database: the scan shift simulation passes on every
+  chain of its netlist, and the four-state check on the synthesized netlist.
+  The routed clock report misses the macro offset.
 
 Open:
 - The design is about 50% larger than the planned 50,000 cells, mostly in the
   weight engine and its operand delay lines.
-- Detailed routing does not finish in a working session: each router
-  iteration takes about 50 minutes on 8 threads, and most violations are
-  `Rect Only` shapes on M2 and M5 (runs/route-signoff.rst).
-- Hence the timing ECO, GDS, hand-off views, the own checks on the final
-  netlist and the complete `signoff` run in both modes with the IR analysis.
-  The stages after detailed routing have been tried only on unrouted
-  databases.
-- The clock targets on the routed tree.
-- The clock tree names its pair and operand drivers like the nets they
-  drive; the final stage renames those nets, and the tree script should
-  name them apart when the tree is next built. The scan stitching does not
-  write out the chain order that it made, so the scan shift simulation
-  repeats its regrouping of the loop operand flops.
+- The timing ECO on the routed database. Its first attempt rerouted only the
+  changed nets and the router went to 1.1 million violations; the second
+  stopped in legalization, because the resized schedule drivers were locked
+  in place. Both faults are fixed in the script, which now routes every wire
+  again and repairs hold against the shift-mode input floor, but it has not
+  run through.
+- Hence `make signoff` from a clean checkout with the ECO, runs/signoff.csv,
+  and the sign-off figures of the final database.
+- The misses in signoff/pending: setup and hold before the ECO, hold of the
+  functional inputs in shift mode, slew on the scan_en tree, the macro
+  offset on the routed tree, and the static IR drop (VDD 5.97%, VSS 5.02%).
+  The IR drop needs work on the grid or on the feed model; neither has been
+  started.
+- The scan stitching does not write out the chain order that it made, so the
+  scan shift simulation repeats its regrouping of the loop operand flops.
 
 The block is one flat level, so there is no timing across a hierarchy to run.
 
