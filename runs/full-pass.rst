@@ -179,8 +179,14 @@ The causes of the other misses:
   the ECO's repair found 2 of them, so it now repairs with a margin of 20%.
 * IR drop is worst at the north-east macros. Each bump feeds the grid at one
   point on its nearest M9 strap, up to 19.6 um from the bump's centre, and
-  each macro draws 1.5 mW through the M5 straps over its M4 pins. Neither the
-  feed model nor the grid has been reworked yet.
+  each macro draws 1.5 mW through the M5 straps over its M4 pins. A probe
+  with ``signoff run --only ir`` on the same database, with nine feed points
+  2 um apart along the strap under each bump in place of one, gave 3.24% on
+  VDD (22.7 mV, now at the ring 1 macro); its VSS set had a point past the
+  end of a strap and did not run. So most of the drop is the current
+  crowding at a single feed point on the thin M9, and the rest must come
+  from a grid whose M9 straps lie under the bumps. Neither the feed model
+  nor the grid has been changed yet.
 
 Own checks on this database: the scan shift simulation passed on all eight
 chains of the final netlist (302 s), the four-state run passed on the
