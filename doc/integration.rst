@@ -26,7 +26,7 @@ The outline was fixed at RTL freeze.
    * - signal pins
      - west and east edges on M4, south edge on M5
    * - supply pins
-     - ``VDD`` and ``VSS`` as vertical M9 straps, 1.6 um wide at a 21.6 um
+     - ``VDD`` and ``VSS`` as vertical M9 straps, 1.6 um wide at a 10.8 um
        pitch per rail, over the whole height
    * - routing inside
      - signals on M2 to M7, supply on M1, M2 and M5 to M9
@@ -126,9 +126,15 @@ Power
 
 The block takes ``VDD`` and ``VSS`` from the hub's bumps through its M9
 straps. The static IR analysis assumes each rail's bumps on a 50 um grid,
-with the ``VSS`` grid moved by 25 um in both directions, and feeds each rail
-at the point of its nearest M9 strap under each bump
-(signoff/power_sources.toml, written by scripts/ir_sources.tcl). Each ring
-SRAM is counted at 1.5 mW. The chip's own drop from the bumps to the block's
+with the ``VSS`` grid moved by 25 um in both directions and the first
+``VDD`` bump 25 um in from the south-west corner of the die. Each bump is
+taken to land on a 16 um square pad, which joins every M9 strap of its rail
+underneath, and the analysis feeds those straps at points 2 um apart inside
+the pad (signoff/power_sources.toml, written by scripts/ir_sources.tcl). At
+the 10.8 um strap pitch every pad inside the block covers one or two straps
+of its rail. The three ``VSS`` bumps on the east edge cover none and are
+left out. A hub with smaller pads, or with the block placed otherwise
+under its bump grid, must run the analysis again. Each ring SRAM is
+counted at 1.5 mW. The chip's own drop from the bumps to the block's
 straps adds to the block's figure, so the limit of 3% per rail has to be
 shared between the levels.

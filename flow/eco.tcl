@@ -51,14 +51,57 @@ foreach inst [$block getInsts] {
 
 # schedule trim on the routed tree
 # The routed tree can leave a group of the schedule off its offset, since the
-# tree stage placed it on estimated parasitics. Each driver that the tree
-# stage hung for the schedule is sized again, to the buffer whose loads come
-# closest to the offset. A resize keeps the extracted wire of the clock net.
+# tree stage placed it on estimated parasitics. The feed of the macro pairs is
+# sized first, to bring the macros' mean to their offset, and then each driver
+# that the tree stage hung for the schedule, to the buffer whose loads come
+# closest to it. A resize keeps the extracted wire of the clock net.
 set trim_sizes {
-  pair {BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-  operand {BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8}
+  feed {BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  pair {BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  operand {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8}
 }
-set mean [mean_clock_arrival core_clk ss]
+
+# Arrivals are taken as the routed clock report takes them: the late SS
+# arrival of the active edge, against the mean of the registers that have no
+# offset. The signoff helper's mean counts every register at the middle of its
+# early and late arrival, which put the macros 6 to 9 ps off the report.
+proc late_arrivals {pins} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} {
+      continue
+    }
+    dict for {key time} [::clock_arrival::edges $vertex $edge max] {
+      lassign $key clock corner
+      if {$clock eq "core_clk" && $corner eq "ss"} {
+        dict set arrivals [get_full_name $pin] [expr {$time * 1e12}]
+      }
+    }
+  }
+  return $arrivals
+}
+
+set scheduled {}
+foreach row $skew_schedule {
+  lassign $row group sinks offset
+  foreach pin [skew_schedule_pins $sinks] {
+    dict set scheduled [get_full_name $pin] $offset
+  }
+}
+set sum 0.0
+set count 0
+dict for {name time} [late_arrivals [sta::all_registers -clock_pins]] {
+  if {![dict exists $scheduled $name]} {
+    set sum [expr {$sum + $time}]
+    incr count
+  }
+}
+set mean [expr {$sum / $count}]
+puts [format "eco: mean register arrival %.1f ps late at SS" $mean]
+
 set trim_loads {}
 foreach row $skew_schedule {
   lassign $row group sinks offset
@@ -70,26 +113,50 @@ foreach row $skew_schedule {
 }
 
 proc worst_offset_error {loads} {
-  sta::worst_slack_cmd max
+  set pins {}
+  foreach load $loads {
+    lappend pins [lindex $load 0]
+  }
+  set arrivals [late_arrivals $pins]
   set worst 0.0
   foreach load $loads {
     lassign $load pin target
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    set error [expr {abs([dict get $times core_clk ss] * 1e12 - $target)}]
-    set worst [expr {max($worst, $error)}]
+    set name [get_full_name $pin]
+    if {![dict exists $arrivals $name]} {
+      error "eco: no core_clk arrival at $name"
+    }
+    set worst [expr {max($worst, abs([dict get $arrivals $name] - $target))}]
   }
   return $worst
 }
 
-dict for {name loads} $trim_loads {
-  set driver [$block findInst $name]
+proc mean_offset_error {loads} {
+  set pins {}
+  set target 0.0
+  foreach load $loads {
+    lappend pins [lindex $load 0]
+    set target [expr {$target + [lindex $load 1]}]
+  }
+  set arrivals [late_arrivals $pins]
+  if {[dict size $arrivals] != [llength $loads]} {
+    error "eco: [expr {[llength $loads] - [dict size $arrivals]}] loads without a core_clk arrival"
+  }
+  set sum 0.0
+  foreach time [dict values $arrivals] {
+    set sum [expr {$sum + $time}]
+  }
+  return [expr {abs($sum - $target) / [llength $loads]}]
+}
+
+proc trim_driver {name sizes measure loads} {
+  set db [ord::get_db]
+  set driver [[ord::get_db_block] findInst $name]
   set master [[$driver getMaster] getName]
   if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(.*)$} $master -> vt]} {
     error "eco: schedule driver $name is a $master, not a buffer"
   }
-  set sizes [dict get $trim_sizes [expr {[string match macro_clock_pair* $name] ? "pair" : "operand"}]]
   set best $master
-  set best_error [worst_offset_error $loads]
+  set best_error [$measure $loads]
   set start_error $best_error
   foreach size $sizes {
     set candidate [$db findMaster ${size}_ASAP7_75t_$vt]
@@ -97,15 +164,27 @@ dict for {name loads} $trim_loads {
       continue
     }
     $driver swapMaster $candidate
-    set error [worst_offset_error $loads]
+    set error [$measure $loads]
     if {$error < $best_error} {
       set best [$candidate getName]
       set best_error $error
     }
   }
   $driver swapMaster [$db findMaster $best]
-  puts [format "eco: %s %s, worst load %.1f ps from its offset (%.1f ps as %s)" \
-    $name $best $best_error $start_error $master]
+  puts [format "eco: %s %s, %.1f ps from the offset by %s (%.1f ps as %s)" \
+    $name $best $best_error $measure $start_error $master]
+}
+
+set macro_loads {}
+dict for {name loads} $trim_loads {
+  if {[string match macro_clock_pair* $name]} {
+    lappend macro_loads {*}$loads
+  }
+}
+trim_driver macro_clock_feed [dict get $trim_sizes feed] mean_offset_error $macro_loads
+dict for {name loads} $trim_loads {
+  set kind [expr {[string match macro_clock_pair* $name] ? "pair" : "operand"}]
+  trim_driver $name [dict get $trim_sizes $kind] worst_offset_error $loads
 }
 
 # same layers as at global routing
