@@ -55,10 +55,11 @@ foreach inst [$block getInsts] {
 # sized first, to bring the macros' mean to their offset, and then each driver
 # that the tree stage hung for the schedule, to the buffer whose loads come
 # closest to it. A resize keeps the extracted wire of the clock net.
+# BUFx2 on the operand registers broke the 60 ps clock slew limit at TT.
 set trim_sizes {
   feed {BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
   pair {BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-  operand {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8}
+  operand {BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8}
 }
 
 # Arrivals are taken as the routed clock report takes them: the late SS
@@ -262,8 +263,9 @@ if {![design_is_routed]} {
 }
 global_connect
 
+# Extraction drops the router's patches, so the database is written first.
+write_db $build_dir/5_3_eco.odb
+
 set spef_file $build_dir/5_3_eco.spef
 source $flow_dir/extract.tcl
 report_slack "after"
-
-write_db $build_dir/5_3_eco.odb
