@@ -105,7 +105,13 @@ $(SRA_LAYOUT_DIR)/5_3_eco.odb: $(SRA_FLOW_DIR)/eco.tcl $(SRA_LAYOUT_DIR)/5_2_rou
   $(SRA_FLOW_DIR)/extract.tcl $(SRA_SESSION)
 	@$(SRA_LAYOUT_STAGE) $< $@ $(filter-out $<,$^)
 
-$(SRA_LAYOUT_DIR)/6_final.odb: $(SRA_FLOW_DIR)/final.tcl $(SRA_LAYOUT_DIR)/5_3_eco.odb \
+$(SRA_LAYOUT_DIR)/5_4_eco_vt.odb: $(SRA_FLOW_DIR)/eco_vt.tcl $(SRA_LAYOUT_DIR)/5_3_eco.odb \
+  $(SRA_LAYOUT_DIR)/5_3_eco.spef $(SRA_SESSION)
+	@$(SRA_LAYOUT_STAGE) $< $@ $(filter-out $<,$^)
+
+$(SRA_LAYOUT_DIR)/5_3_eco.spef: $(SRA_LAYOUT_DIR)/5_3_eco.odb ;
+
+$(SRA_LAYOUT_DIR)/6_final.odb: $(SRA_FLOW_DIR)/final.tcl $(SRA_LAYOUT_DIR)/5_4_eco_vt.odb \
   $(SRA_FLOW_DIR)/extract.tcl $(SRA_SESSION)
 	@$(SRA_LAYOUT_STAGE) $< $@ $(filter-out $<,$^)
 
@@ -121,7 +127,7 @@ $(SRA_LAYOUT_DIR)/clock_report.txt: $(SRA_REPO_DIR)/scripts/clock_report.tcl $(S
 	  CLOCK_REPORT_TABLE=$@.new openroad -no_init -exit $< > $(SRA_LAYOUT_DIR)/logs/clock_report.log 2>&1; \
 	  status=$$?; cat $@.new; mv $@.new $@; exit $$status
 
-.PHONY: scan-stitch cts global-route route eco final final-report clock-report routed-clock-report
+.PHONY: scan-stitch cts global-route route eco eco-vt final final-report clock-report routed-clock-report
 
 scan-stitch: $(SRA_LAYOUT_DIR)/3_4_scan_stitched.odb
 
@@ -132,6 +138,8 @@ global-route: $(SRA_LAYOUT_DIR)/5_1_global_route.odb
 route: $(SRA_LAYOUT_DIR)/5_2_route.odb
 
 eco: $(SRA_LAYOUT_DIR)/5_3_eco.odb
+
+eco-vt: $(SRA_LAYOUT_DIR)/5_4_eco_vt.odb
 
 final: $(SRA_LAYOUT_DIR)/6_final.odb
 
