@@ -104,9 +104,21 @@ at FF. Overflow and DRC count stay empty until routing.
      - 12,872
      -
 
+   * - make-signoff-1_
+     - 85461d4, scripts of 19b295b from the ECO on; RTL of 6adcc7d
+     - ``make signoff`` from a clean checkout to GDS and ``signoff run --record``: FAIL (21 passed; routing, drc, lvs, slack, clocks, electrical failed; ir open)
+     - -23.2
+     - -31.3
+     - +4.2 (FF), shift +4.2
+     - 0
+     - 28,611 router markers (patches dropped)
+     - 12,897
+     - 86,991 routed, filler not counted
+
 .. _trial-taps4: trial-taps4.rst
 .. _trial-taps3: trial-taps3.rst
 .. _place-taps3: place-taps3.rst
 .. _cts-groute: cts-groute.rst
 .. _route-signoff: route-signoff.rst
 .. _full-pass: full-pass.rst
+.. _make-signoff-1: make-signoff-1.rst

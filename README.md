@@ -9,18 +9,17 @@ flat block on ASAP7 at 1.0 GHz, with eight `fakeram_256x64` macros.
 
 ![Routed layout](doc/images/routed.png)
 
-Routed layout (run full-pass, before the ECO; wires and filler not drawn):
-logic west of centre, the eight ring macros in two rows at the east end, the
-weight engine between them.
+Routed layout (run make-signoff-1; wires and filler not drawn): logic west
+of centre, the eight ring macros in two rows at the east end, the weight
+engine between them.
 
-**Status: not signed off.** Detailed routing now finishes clean (0
-violations after five iterations, 1 h 15 min on 8 threads, run full-pass).
-The timing ECO on the routed database has not yet produced a database, so
-`make signoff` has not run to its end. A `signoff` run on the routed
-database before the ECO, with the final stage run by hand, passed 24
-checks and failed slack, electrical (slew), ir, sdc and record. The sdc
-miss is fixed in the configuration, and the others stand in signoff/pending
-with their figures.
+**Status: not signed off.** `make signoff` has run from a clean checkout to
+GDS, with `signoff run` in both modes and at every corner (run
+make-signoff-1): SIGNOFF FAIL, 21 checks passed. The ECO's database had lost
+the router's patches (routing, drc and lvs), setup at SS missed by 23.2 ps
+on two endpoints, 17 clock pins had 61.2 ps of slew at TT, and VSS drop was
+4.57%. The first three have fixes committed that have not yet run through
+`make signoff`. Every miss stands in signoff/pending with its figure.
 
 ## RTL freeze
 
@@ -33,18 +32,18 @@ report, a review or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C | 1.000 ns | -19.2 ps routed, before the ECO (4 endpoints, TNS -60.6 ps) | full-pass |
-| hold at FF | no violation | -9.5 ps in func (one scan input), -32.2 ps in shift (72 functional inputs), routed, before the ECO | full-pass |
-| throughput | 2 cycles per input and per output sample | 2.000 and 2.000 (`FIGURE` lines of the workload run) | bench, commit 6adcc7d |
-| size | about 50,000 placed cells (ceiling 100,000) | 76,775 placed cells at TAPS 3, over the plan | place-taps3 |
-| starting utilization | 54% | 54.0% at the floorplan, 57.4% after placement, 60.8% routed | place-taps3, full-pass |
+| core_clk at SS, 0.63 V, 100 C | 1.000 ns | -23.2 ps in func (2 endpoints, TNS -31.3 ps): missed | make-signoff-1 |
+| hold at FF | no violation | +4.2 ps in func and in shift | make-signoff-1 |
+| throughput | 2 cycles per input and per output sample | 2 and 2 (bench figures of `signoff`) | make-signoff-1 |
+| size | about 50,000 placed cells (ceiling 100,000) | 86,991 routed cells, filler not counted, over the plan | make-signoff-1 |
+| starting utilization | 54% | 54.0% at the floorplan, 60.9% routed | place-taps3, make-signoff-1 |
 | outline aspect | at most 1.3:1 | 198.3 x 153.4 um core, 1.29 | place-taps3 |
-| SLVT share | at most 28% of cells | 5.68% routed | full-pass |
-| insertion delay | at most 350 ps, offsets included | 337.0 ps worst sink, routed tree | full-pass |
-| skew beyond the offsets | at most 80 ps | 63.7 ps, routed tree | full-pass |
-| offset realization | within 20 ps | macros -81.5 ps (table -60, worst member 33.1 ps off), loop operands -46.4 ps (table -40, worst member 20.6 ps off), routed tree before the ECO: missed | full-pass |
-| hold buffers | under 8% of std-cell area | 3.78% routed | full-pass |
-| static IR drop | at most 3% per rail | VDD 5.97%, VSS 5.02%: missed | full-pass |
+| SLVT share | at most 28% of cells | 5.69% routed | make-signoff-1 |
+| insertion delay | at most 350 ps, offsets included | 337.2 ps worst sink, routed tree | make-signoff-1 |
+| skew beyond the offsets | at most 80 ps | 57.0 ps, routed tree | make-signoff-1 |
+| offset realization | within 20 ps | macros -62.3 ps (table -60, worst member 7.6 ps off), loop operands -45.7 ps (table -40, worst member 21.6 ps off): missed by one group | make-signoff-1 |
+| hold buffers | under 8% of std-cell area | 3.94% routed | make-signoff-1 |
+| static IR drop | at most 3% per rail | VDD 1.87%, VSS 4.57%: missed on VSS | make-signoff-1 |
 
 Figures come from the runs recorded in [runs/runs.rst](runs/runs.rst). The
 SRAM macro has one typical timing view, so every figure on a path through a
@@ -61,31 +60,29 @@ Closed:
   address register of ring 5 reloaded in every cycle) showed no effect at the
   ports in any probe and is most likely equivalent (doc/verification.rst).
   Coverage: 848 of 848 lines and 257 of 258 branches.
-- Detailed routing: clean after five iterations, no antenna violation.
-- On the routed database before the ECO (run full-pass): lock, size,
-  structure, placement, design, grid, lvs, macros, equiv, corners,
-  crossings, coverage, bench, constrained, clocks, exceptions, power,
-  routing and rtl pass.
-- Own checks on that database: the scan shift simulation passes on every
-  chain of its netlist, and the four-state check on the synthesized netlist.
-  The routed clock report misses the macro offset.
+- Detailed routing and the ECO's reroute: clean after five iterations each,
+  no antenna violation.
+- In run make-signoff-1: lock, size, structure, placement, bench, design,
+  equiv, coverage, crossings, grid, macros, parasitics, corners, power,
+  gatesim, rtl, exceptions, constrained, sdc, mutants and goals pass, and so
+  do hold in both modes, slew and capacitance, port skew and VDD drop.
+- Own checks in that run: the scan shift simulation passes on every chain of
+  the final netlist, and the four-state check on the synthesized netlist.
+  The routed clock report passes every target but one operand group.
 
 Open:
 - The design is about 50% larger than the planned 50,000 cells, mostly in the
   weight engine and its operand delay lines.
-- The timing ECO on the routed database. Its first attempt rerouted only the
-  changed nets and the router went to 1.1 million violations; the second
-  stopped in legalization, because the resized schedule drivers were locked
-  in place. Both faults are fixed in the script, which now routes every wire
-  again and repairs hold against the shift-mode input floor, but it has not
-  run through.
-- Hence `make signoff` from a clean checkout with the ECO, runs/signoff.csv,
-  and the sign-off figures of the final database.
-- The misses in signoff/pending: setup and hold before the ECO, hold of the
-  functional inputs in shift mode, slew on the scan_en tree, the macro
-  offset on the routed tree, and the static IR drop (VDD 5.97%, VSS 5.02%).
-  The IR drop needs work on the grid or on the feed model; neither has been
-  started.
+- The misses of run make-signoff-1 in signoff/pending. The ECO now writes its
+  database before extraction (routing, drc and lvs), a threshold-swap stage
+  follows it for the last setup misses (+11.4 ps when tried on that run's
+  ECO database), and the operand trim no longer makes BUFx2 drivers (clock
+  slew at TT). None of these has run through `make signoff` yet.
+- The 12 M2 shapes of the database that are missing from the GDS have not
+  been traced.
+- VSS drop: the east column of VSS bumps lands on no VSS strap and is left
+  out of the analysis. A strap under those bumps is the next grid change.
+- One loop operand group is 21.6 ps from its offset (limit 20 ps).
 - The scan stitching does not write out the chain order that it made, so the
   scan shift simulation repeats its regrouping of the loop operand flops.
 
