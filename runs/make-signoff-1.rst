@@ -148,5 +148,11 @@ routed clock report, on the final database with its extraction:
 
 The macros moved from -81.5 ps (worst member 33.1 ps off) to -62.3 ps
 (7.6 ps), so the trim's new measure and the feed trim did what they were
-for. The worst operand member is operand_clock_buffer_10's group, which
-the trim left at BUFx4 at 20.5 ps on its own measure.
+for. The worst operand member is in operand_clock_buffer_10's group of two
+registers, 21.6 ps early, which no size from BUFx3 to BUFx8 improved. The
+threshold-swap stage now also tries the L, SL and R twins of every schedule
+driver, with the clock pin slew at SS held to 80 ps (a BUFx2 gave 90.1 ps
+at SS where sign-off read 61.2 ps at TT). On this run's ECO database it put
+eight drivers on other thresholds, took that group to 12.9 ps (RVT) and the
+worst operand group it changed to 12.9 ps, and left SS setup at +11.4 ps
+and FF hold at +2.7 ps.
