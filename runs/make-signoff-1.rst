@@ -153,6 +153,6 @@ registers, 21.6 ps early, which no size from BUFx3 to BUFx8 improved. The
 threshold-swap stage now also tries the L, SL and R twins of every schedule
 driver, with the clock pin slew at SS held to 80 ps (a BUFx2 gave 90.1 ps
 at SS where sign-off read 61.2 ps at TT). On this run's ECO database it put
-eight drivers on other thresholds, took that group to 12.9 ps (RVT) and the
-worst operand group it changed to 12.9 ps, and left SS setup at +11.4 ps
-and FF hold at +2.7 ps.
+eight drivers on other thresholds and took that group to 12.9 ps with an
+RVT driver. SS setup was then +11.4 ps after the setup swap and FF hold
++2.7 ps.
