@@ -102,6 +102,56 @@ mode now meets hold (+5.8 ps at SS, +4.2 ps at FF). The electrical check
 passes (worst slew 313 ps at FF against 320 ps), so the slew margin of the
 repair cured the scan_en tree.
 
+Worst paths and congestion
+--------------------------
+
+Worst slack per mode and corner from ``signoff run`` (ps), with the
+endpoint of the worst path where it tells something:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+     - worst setup path
+     - worst hold path
+   * - func, SS
+     - -23.2
+     - +5.8
+     - ``u_cfg_regs.g_subband[3].delay[0]`` to ``u_weight_engine.correlation_operand_i[7]``
+     - ``scan_in[4]`` to an operand line entry's SI
+   * - func, TT
+     - +231.3
+     - +6.4
+     - the same
+     - the same
+   * - func, FF
+     - +345.8
+     - +4.2
+     - ``u_cfg_regs.access_addr[3]`` to ``u_cfg_regs.ack_rdata[0]``
+     - ``u_ring_bank.ring[7].pick[0]`` to ``u_weight_engine.correlation_operand_q[4]`` SI
+   * - shift, SS
+     - +563.0
+     - +5.8
+     - ``core_rst_n`` to its synchronizer's first stage
+     - as in func
+   * - shift, TT
+     - +674.5
+     - +6.4
+     - as at SS
+     - as in func
+   * - shift, FF
+     - +733.4
+     - +4.2
+     - as at SS
+     - as in func
+
+Global routing before detailed routing had no overflow; usage was M2
+51.4%, M3 36.1%, M4 30.1%, M5 8.2%, M6 7.1% and M7 0.1%. Routed wire is
+387,724 um with 813,544 vias (M2 85,797 um, M3 134,921 um, M4 114,908 um,
+M5 33,321 um, M6 18,328 um, M7 449 um).
+
 Misses and their causes
 -----------------------
 
