@@ -84,7 +84,8 @@ that shows the fix. Bench runs are named as in the verification plan
      - minor
      - The flow's SDC leaves ``scan_en`` free. The ``func`` and ``shift``
        sign-off modes set it by case analysis.
-     - sign-off timing, mode ``shift``, FF corner
+     - sign-off timing, mode ``shift``, FF corner (run make-signoff-1:
+       hold +4.2 ps)
    * - R10
      - A coarse delay written in mid-traffic gives loop-delay frames of wrong
        gradient.
@@ -99,7 +100,8 @@ that shows the fix. Bench runs are named as in the verification plan
      - serious
      - Only the weight engine and the residual buffer sit between the rows.
        The inverse FFT and synthesis filter go just west of them.
-     - placement: region utilization and global-route overflow
+     - placement: region utilization and global-route overflow (run
+       make-signoff-1: no overflow, M2 at 51.4%)
    * - R12
      - The 850 ps stage budget ignores scan flop clock-to-Q and clock derate,
        and a 16 x 16 product with its adder does not fit one stage.
@@ -121,19 +123,22 @@ that shows the fix. Bench runs are named as in the verification plan
      - The tree builder builds from the root, with clock wire RC on M5 and
        above and a non-default rule.
      - skew beyond the offsets, measured after the tree and after routing
+       (run make-signoff-1: 57.0 ps routed)
    * - R15
      - One tree net for all eight macro clocks (about 233 fF) gives about
        178 ps of slew and 90 ps of arrival spread.
      - minor
      - One driver per macro pair at the channel mouth, fed from a balanced
        four-leaf net.
-     - clock slew at the macros; offset realization report
+     - clock slew at the macros; offset realization report (run
+       make-signoff-1: macros at -62.3 ps, worst 7.6 ps off, no macro
+       clock pin over the slew limit)
    * - R16
      - At FF the -60 ps macro offset shrinks to about -36 ps, leaving about
        -22 ps of hold margin after tolerances.
      - minor
      - Two hold buffers per macro input are budgeted in the channels.
-     - hold-buffer area share
+     - hold-buffer area share (run make-signoff-1: 3.94%)
    * - R17
      - LMS has no correction for the phase that the outer loop adds. With 4
        samples of loop latency modulo 8, a tone at the centre of subband 1
