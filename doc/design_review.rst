@@ -131,8 +131,9 @@ that shows the fix. Bench runs are named as in the verification plan
      - One driver per macro pair at the channel mouth, fed from a balanced
        four-leaf net.
      - clock slew at the macros; offset realization report (run
-       make-signoff-1: macros at -62.3 ps, worst 7.6 ps off, no macro
-       clock pin over the slew limit)
+       make-signoff-1: macros at -62.3 ps, worst 7.6 ps off; clock slew at
+       TT 47 ps at the south macros but 100 to 110 ps at the north ones,
+       over the 60 ps of the plan, open)
    * - R16
      - At FF the -60 ps macro offset shrinks to about -36 ps, leaving about
        -22 ps of hold margin after tolerances.

@@ -171,6 +171,13 @@ Misses and their causes
   60 ps). The trim had made three operand drivers BUFx2. It no longer
   offers BUFx2.
 * IR drop on VSS, above.
+* Not judged by sign-off, whose clock slew check leaves macros out, but
+  read from its TT timing tables: the clock pins of the four north macros
+  (rings 4 to 7) see 100 to 110 ps of slew, against 47 ps at the south
+  ones and the 60 ps of the plan. The pair drivers sit at the channel
+  mouth, and in the north row the macro clock pin lies at the far end of
+  the macro from it. Moving those drivers to the pins, or sizing for that
+  wire, is open.
 
 The three fixes are committed. They have not yet run through
 ``make signoff``.

@@ -83,6 +83,9 @@ Open:
 - VSS drop: the east column of VSS bumps lands on no VSS strap and is left
   out of the analysis. A strap under those bumps is the next grid change.
 - One loop operand group is 21.6 ps from its offset (limit 20 ps).
+- The clock pins of the four north ring macros see 100 to 110 ps of slew at
+  TT, over the 60 ps of the plan. Sign-off's clock slew check leaves macros
+  out, and the figure was read from its timing tables.
 - The scan stitching does not write out the chain order that it made, so the
   scan shift simulation repeats its regrouping of the loop operand flops.
 
