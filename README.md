@@ -88,6 +88,8 @@ Open:
   out, and the figure was read from its timing tables.
 - The scan stitching does not write out the chain order that it made, so the
   scan shift simulation repeats its regrouping of the loop operand flops.
+- The threshold-swap stage repeats the ECO's procedure for late clock
+  arrivals. The two should share one file once the ECO stage changes again.
 
 The block is one flat level, so there is no timing across a hierarchy to run.
 
