@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 placed cells; this is the ceiling
+# The first estimate was about 50,000 placed cells. Trial synthesis at the
+# smallest TAPS counted 79,296 cells, within this setting's ceiling.
 cells = 100000
 
 [limits]
@@ -90,3 +91,9 @@ max = 2.0
 [[goal]]
 figure = "bench_cycles_per_output"
 max = 2.0
+
+# outline fixed at RTL freeze: 202.608 x 157.680 um, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 31946.0
+max = 31948.0
