@@ -44,9 +44,13 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # ring macros
-# Each row holds two mirrored pairs (MY, then R0), whose pin edges face a
-# shared channel. The rows end at the east edge, one flush with the north and
-# one with the south core edge. Rings 0 to 3 go south and 4 to 7 north, west to east.
+# Each row holds two mirrored pairs whose pin edges face a shared channel. The
+# macro's read data sit at one end of its pin edge and its clock at the other,
+# so the north row stands as MY, R0 and the south row, mirrored in y, as R180,
+# MX. Read data then face the band between the rows, and every clock pin lies
+# at the outer core edge. The rows end at the east edge, one flush with the
+# north and one with the south core edge. Rings 0 to 3 go south and 4 to 7
+# north, west to east.
 set named {}
 foreach macro $macros {
   lappend named [list [$macro getName] $macro]
@@ -67,12 +71,15 @@ set east_r0 [snap_down [expr {$core_urx - $macro_width}] $core_llx $site]
 set east_my [snap_down [expr {$east_r0 - $channel_width - $macro_width}] $core_llx $site]
 set west_r0 [snap_down [expr {$east_my - $pair_gap - $macro_width}] $core_llx $site]
 set west_my [snap_down [expr {$west_r0 - $channel_width - $macro_width}] $core_llx $site]
-set columns [list [list $west_my MY] [list $west_r0 R0] [list $east_my MY] [list $east_r0 R0]]
+set columns [list $west_my $west_r0 $east_my $east_r0]
+set row_orients {south {R180 MX R180 MX} north {MY R0 MY R0}}
 
 set south_y $core_lly
 set north_y [expr {$core_ury - $macro_height}]
 foreach macro $macros index {0 1 2 3 4 5 6 7} {
-  lassign [lindex $columns [expr {$index % 4}]] x orient
+  set row [expr {$index < 4 ? "south" : "north"}]
+  set x [lindex $columns [expr {$index % 4}]]
+  set orient [lindex [dict get $row_orients $row] [expr {$index % 4}]]
   set y [expr {$index < 4 ? $south_y : $north_y}]
   place_macro -macro_name [$macro getName] -location [list $x $y] -orientation $orient -exact
   $macro setPlacementStatus FIRM

@@ -104,6 +104,8 @@ if {[llength $macros] != 8} {
   lappend problems "[llength $macros] macros, planned 8"
 }
 
+# Read data face the band between the rows, and clock pins the outer edge.
+set planned_orients {south {R180 MX} north {MY R0}}
 set channels {}
 dict for {row members} $rows {
   if {[llength $members] != 4} {
@@ -118,8 +120,16 @@ dict for {row members} $rows {
   foreach pair {{0 1} {2 3}} {
     set west [lindex $ordered [lindex $pair 0] 1]
     set east [lindex $ordered [lindex $pair 1] 1]
-    if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
-      lappend problems "$row pair [$west getName], [$east getName] is [$west getOrient], [$east getOrient], planned MY, R0"
+    lassign [dict get $planned_orients $row] west_orient east_orient
+    if {[$west getOrient] ne $west_orient || [$east getOrient] ne $east_orient} {
+      lappend problems "$row pair [$west getName], [$east getName] is [$west getOrient], [$east getOrient], planned $west_orient, $east_orient"
+    }
+    foreach macro [list $west $east] {
+      set clock_y [[[$macro findITerm clk] getBBox] yMin]
+      set read_y [[[$macro findITerm {rd_out[0]}] getBBox] yMin]
+      if {($row eq "north") != ($clock_y > $read_y)} {
+        lappend problems "$row [$macro getName] has its read data at the outer edge and its clock toward the band"
+      }
     }
     set west_box [$west getBBox]
     set east_box [$east getBBox]
@@ -140,7 +150,7 @@ dict for {row members} $rows {
     lappend channels [list $row [$west_box xMax] [$east_box xMin] $mouth_y]
   }
 }
-verdict "macros: eight $macro_master in two rows of four, flush north and south, east half, MY then R0 around a ${channel_width} um channel" $problems
+verdict "macros: eight $macro_master in two rows of four, flush north and south, east half, pairs around a ${channel_width} um channel, read data toward the band" $problems
 
 # keep-outs
 set problems {}
