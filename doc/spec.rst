@@ -561,6 +561,14 @@ frame, captured at the end of its slot 7, and the acknowledge rises after
 that. The register map and the outcome of colliding requests are in the
 interface document.
 
+The register file stands at the west edge, far from the weight engine, so
+the weight engine keeps its own copies of each subband's ``loop_delay``,
+``loop_phase``, ``step_shift`` and ``rate_shift`` beside the logic that uses
+them, registered one cycle after the register file, and reads them one cycle
+after each visit, so every setting still takes effect in the frame given
+above. Only the one-bit ``enable``, ``freeze`` and delay-change flags still
+come straight from the register file.
+
 
 Clock gating and scan
 ---------------------

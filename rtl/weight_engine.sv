@@ -132,16 +132,37 @@ module weight_engine (
     assign bank_rate[subband] = rate;
   end
 
-  // delay hold
+  // Local copies of the settings that the loop and the correlation pipeline
+  // read. The register file sits at the west edge, so its flops drive no
+  // select here. They change only at the edge that ends slot 7, so a copy
+  // read in slot s + 1 holds the value in force in slot s. Each use below
+  // reads them one cycle after its visit, with the registered visit select.
+  logic [7:0][4:0] local_loop_delay;
+  logic [7:0][2:0] local_loop_phase;
+  logic [7:0][4:0] local_step_shift;
+  logic [7:0][4:0] local_rate_shift;
+  logic [7:0]      local_delay_changed;
+
+  always_ff @(posedge clk) begin
+    local_loop_delay <= loop_delay;
+    local_loop_phase <= loop_phase;
+    local_step_shift <= step_shift;
+    local_rate_shift <= rate_shift;
+    local_delay_changed <= delay_changed;
+  end
+
+  // delay hold of 7 + max(L_old, L_new) frames. In slot 0 the local copy
+  // still holds L_old and in slot 1 it holds L_new, so the hold is taken to
+  // 7 + L_old in slot 0 and to 7 + L_new in slot 1.
   logic            hold_clock;
-  logic [7:0][4:0] previous_loop_delay;
   logic [7:0][5:0] hold_length;
   logic [7:0][5:0] hold_count;
+  logic [7:0]      hold_start;
   logic [7:0]      hold;
 
   clock_gate u_hold_gate (
     .clk       (clk),
-    .enable    (slot == 3'd0 || slot == 3'd7),
+    .enable    (slot == 3'd0 || slot == 3'd1 || slot == 3'd7),
     .rst       (rst),
     .scan_en   (scan_en),
     .gated_clk (hold_clock)
@@ -149,11 +170,8 @@ module weight_engine (
 
   always_comb begin
     for (int subband = 0; subband < 8; subband++) begin
-      if (previous_loop_delay[subband] > loop_delay[subband]) begin
-        hold_length[subband] = 6'd7 + 6'(previous_loop_delay[subband]);
-      end else begin
-        hold_length[subband] = 6'd7 + 6'(loop_delay[subband]);
-      end
+      hold_length[subband] = 6'd7 + 6'(local_loop_delay[subband]);
+      hold_start[subband] = delay_changed[subband] | local_delay_changed[subband];
       hold[subband] = (hold_count[subband] != '0) | delay_changed[subband];
     end
   end
@@ -161,12 +179,10 @@ module weight_engine (
   // A new hold never shortens one that is still running
   always_ff @(posedge hold_clock) begin
     if (rst) begin
-      previous_loop_delay <= '0;
       hold_count <= '0;
-    end else if (slot == 3'd0) begin
-      previous_loop_delay <= loop_delay;
+    end else if (slot == 3'd0 || slot == 3'd1) begin
       for (int subband = 0; subband < 8; subband++) begin
-        if (delay_changed[subband] && hold_length[subband] > hold_count[subband]) begin
+        if (hold_start[subband] && hold_length[subband] > hold_count[subband]) begin
           hold_count[subband] <= hold_length[subband];
         end
       end
@@ -214,35 +230,34 @@ module weight_engine (
     assign preset_hold_value[parity] = held_value;
   end
 
-  // correlation pipeline: configuration of frame P+1, sampled one cycle
-  // before the residual and operand are read
+  // correlation pipeline: configuration of frame P+1, taken from the local
+  // copies in the cycle after the visit, when the residual and operand are read
+  logic [7:0] operand_select;
+  logic [5:0] visit_frame_count;
   logic [2:0] correlation_phase;
   logic [4:0] correlation_step;
-  logic       correlation_ready;
-  logic [7:0] operand_select;
-  logic [2:0] phase_selected;
-  logic [4:0] step_selected;
   logic [4:0] delay_selected;
+  logic       correlation_ready;
+
+  always_ff @(posedge clk) begin
+    operand_select <= visit_select;
+    visit_frame_count <= frame_count;
+  end
 
   always_comb begin
-    phase_selected = '0;
-    step_selected = '0;
+    correlation_phase = '0;
+    correlation_step = '0;
     delay_selected = '0;
     for (int subband = 0; subband < 8; subband++) begin
-      phase_selected = phase_selected | (loop_phase[subband] & {3{visit_select[subband]}});
-      step_selected = step_selected | (step_shift[subband] & {5{visit_select[subband]}});
-      delay_selected = delay_selected | (loop_delay[subband] & {5{visit_select[subband]}});
+      correlation_phase = correlation_phase | (local_loop_phase[subband] & {3{operand_select[subband]}});
+      correlation_step = correlation_step | (local_step_shift[subband] & {5{operand_select[subband]}});
+      delay_selected = delay_selected | (local_loop_delay[subband] & {5{operand_select[subband]}});
     end
   end
 
   // Operands made before the reset, or from ring samples of analysis frames
   // before it, sit at taps that a frame count below L + 11 would read.
-  always_ff @(posedge clk) begin
-    correlation_phase <= phase_selected;
-    correlation_step <= step_selected;
-    correlation_ready <= frame_count >= 6'(delay_selected) + 6'd11;
-    operand_select <= visit_select;
-  end
+  assign correlation_ready = visit_frame_count >= 6'(delay_selected) + 6'd11;
 
   // operand delay lines, written with a_f and read at tap 5 + L
   logic [7:0]       operand_new_i;
@@ -286,7 +301,7 @@ module weight_engine (
       .scan_en    (scan_en),
       .shift      (operand_select[subband]),
       .data       ({operand_new_q, operand_new_i}),
-      .tap_select (loop_delay[subband]),
+      .tap_select (local_loop_delay[subband]),
       .tap        (operand_tap[subband])
     );
   end
@@ -499,7 +514,6 @@ module weight_engine (
   // select stage of the loop
   logic [27:0] selected_weight_i;
   logic [27:0] selected_weight_q;
-  logic [4:0]  selected_rate_shift;
   logic [15:0] weight16_i;
   logic [15:0] weight16_q;
   logic [15:0] correlation16_i;
@@ -514,11 +528,17 @@ module weight_engine (
   always_comb begin
     selected_weight_i = '0;
     selected_weight_q = '0;
-    selected_rate_shift = '0;
     for (int subband = 0; subband < 8; subband++) begin
       selected_weight_i = selected_weight_i | (bank_weight_i[subband] & {28{visit_select[subband]}});
       selected_weight_q = selected_weight_q | (bank_weight_q[subband] & {28{visit_select[subband]}});
-      selected_rate_shift = selected_rate_shift | (rate_shift[subband] & {5{visit_select[subband]}});
+    end
+  end
+
+  // rate shift of the visit, from the local copies in the cycle after it
+  always_comb begin
+    visit_rate_shift = '0;
+    for (int subband = 0; subband < 8; subband++) begin
+      visit_rate_shift = visit_rate_shift | (local_rate_shift[subband] & {5{operand_select[subband]}});
     end
   end
 
@@ -567,7 +587,6 @@ module weight_engine (
     phase_operand_weight_q <= weight16_q;
     phase_operand_correlation_i <= correlation16_i;
     phase_operand_correlation_q <= correlation16_q;
-    visit_rate_shift <= selected_rate_shift;
   end
 
   always_ff @(posedge clk) begin
