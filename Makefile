@@ -11,12 +11,13 @@ include scripts/scan_shift/scan_shift.mk
 
 PLACED_ODB := build/flow/3_3_place_dp.odb
 
-.PHONY: help coefficients cases-check unit bench function early ci signoff ir-sources
+.PHONY: help coefficients cases-check unit bench ring-address-gate function early ci signoff ir-sources
 
 help:
 	@echo "make ci          the checks that CI runs"
 	@echo "make bench       the top-level testbench on the RTL"
 	@echo "make unit        the unit tests"
+	@echo "make ring-address-gate  proof that the surviving mutant is equivalent"
 	@echo "make function    signoff lock, design, bench and mutants"
 	@echo "make fourstate   four-state gate-level run of the synthesized netlist after reset"
 	@echo "make place       synthesis through detailed placement"
@@ -38,6 +39,10 @@ unit:
 bench:
 	bash tb/run_bench.sh
 
+# proof that the surviving mutant of ring 5's address gate is equivalent
+ring-address-gate:
+	bash tests/formal/ring_address_gate/run.sh build/formal/ring_address_gate
+
 # sign-off
 function:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/function
@@ -50,6 +55,7 @@ early: $(PLACED_ODB)
 ci:
 	$(MAKE) unit
 	$(MAKE) cases-check
+	$(MAKE) ring-address-gate
 	$(MAKE) function
 	$(MAKE) place SRA_THREADS=8
 	$(MAKE) flow-check

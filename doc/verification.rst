@@ -362,13 +362,44 @@ Mutation testing
 
 ``make function`` draws the sign-off tool's mutants and runs every run on
 each. At commit ffe218a 30 of 30 mutants over all modules and 19 of 20 in
-control logic were caught. The survivor reloads the address register of ring 5
-in every cycle instead of only in its set-up slot. Coarse delay changes among
-0, 1 and 2 at both frame parities, changes while the ring is still unwritten,
-and core resets at every phase were tried against it, and none shows a
-difference at the ports, so it is most likely equivalent. The same draw
-gives the same figures and the same survivor with the loop_phase run that
-uses every loop phase.
+control logic were caught. The survivor enables the clock gate of the address
+and select registers of ring 5 (``address``, ``pick``) in every cycle instead
+of only in its write-load and set-up cycles. Coarse delay changes among 0, 1
+and 2 at both frame parities, changes while the ring is still unwritten, and
+core resets at every phase were tried against it, and none shows a difference
+at the ports. The same draw gives the same figures and the same survivor with
+the loop_phase run that uses every loop phase.
+
+The survivor is equivalent in functional operation, and ``make
+ring-address-gate`` proves it. The extra loads change the macro address only in
+cycles in which the macro is not enabled. At the end of slot 4 the select is
+reloaded with the value it took at the end of slot 3, because the frame count
+and the coarse delay change only at the edge that ends slot 7, and ring 5 is
+read in slot 5. Its ``ring_sample`` output does differ in the other slots,
+where the weight engine ignores it, so only a unit test that checks those slots
+could catch the mutant. Ring 4 differs here. It sets up its read in slot 7 of
+the frame before, so the same mutation there would reload the select after the
+frame count has moved on.
+
+The proof (``tests/formal/ring_address_gate``) runs ``ring_bank`` against a
+copy with the mutation. Both share the real slot counter, register file and
+ring visits of the weight engine, and their other inputs are free. Every cycle
+in which the weight engine takes a ring, its samples must agree, and so must
+every macro input while the macro is enabled. The macros are empty boxes that
+return the same free read data to both copies, which is sound because their
+inputs are shown to agree. The core reset is held for the first two clock
+edges. The scan enable is held low, because the RTL has no scan path. With it
+free, PDR finds a counterexample in which a ``scan_en`` pulse opens the gate of
+the coarse delay register between the set-up and the arrival slot. The proof is
+a k-induction over 12 half-cycles in sby with Yices and takes about 10 s.
+
+``tests/formal/ring_address_gate/run.sh OUT CHANGE DEPTH`` reruns the check on
+other changes, and it fails on two that can be seen. With ``setup-skipped``
+(the ring 5 gate open in every cycle except the set-up slot) the macro
+addresses differ at step 11. With ``ring4-gate`` (the survivor's change on ring
+4) the select of ring 4 differs in the slot before the ring is taken, at step
+69, so this one needs a depth of 80. An undecided induction counts as a
+failure.
 
 
 Gate-level checks of our own
