@@ -115,10 +115,25 @@ Scan
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 5 on
 ``core_clk``, chain 6 on ``ref_clk`` and chain 7 on ``cfg_clk``. No chain mixes
 clocks, so none has a lockup latch. The scan flops have an inverted output
-only, so a chain inverts the shifted data when its length is odd. The chain
-order is written by the flow into build/layout/scan_chains.txt, and the scan
-shift simulation (``make scan-shift``) checks every chain of the final
-netlist against it.
+only, so a chain inverts the shifted data when its length is odd.
+
+The stitching stage writes the chains as it made them into
+build/layout/scan_order.txt, next to the stitched database. Each chain
+starts with a header line that gives its number, its clock and its length in
+flops. The scan-in port follows, then one line per flop from scan in to scan
+out with the instance name as it stands in the netlist and the flop's clock,
+and last the scan-out port. The start of chain 0 reads:
+
+.. code-block:: text
+
+   chain 0 core_clk 2288
+   scan_in scan_in[0]
+   flop u_analysis_filter.window[627]$_SDFF_PP0_ core_clk
+
+The scan shift simulation (``make scan-shift``) traces every chain of the
+final netlist and shifts patterns through it. It fails when the order file is
+missing, holds a line it cannot read, or differs from the netlist in a chain's
+flops, their order or their clocks.
 
 
 Power
@@ -130,11 +145,45 @@ with the ``VSS`` grid moved by 25 um in both directions and the first
 ``VDD`` bump 25 um in from the south-west corner of the die. Each bump is
 taken to land on a 16 um square pad, which joins every M9 strap of its rail
 underneath, and the analysis feeds those straps at points 2 um apart inside
-the pad (signoff/power_sources.toml, written by scripts/ir_sources.tcl). At
-the 10.8 um strap pitch every pad inside the block covers one or two straps
-of its rail. The three ``VSS`` bumps on the east edge cover none and are
-left out. A hub with smaller pads, or with the block placed otherwise
-under its bump grid, must run the analysis again. Each ring SRAM is
+the pad (signoff/power_sources.toml, written by scripts/ir_sources.tcl).
+
+The M8 and M9 straps are derived from this bump plan in the power-grid
+stage. Each rail has five straps per bump pitch, 10 um apart, and the two
+rails alternate every 5 um. The 25 um stagger is then an odd number of half
+pitches, so a strap of the right rail runs under every bump row and column.
+The whole pattern is moved 0.4 um west so that the strap under the east
+column of ``VSS`` bumps (x = 200 um) stays inside the core. Every pad then
+covers exactly one strap of its rail, at most 0.4 um from the bump centre.
+The straps are 1.6 um wide with 3.4 um between the rails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - rail
+     - first centre
+     - last centre
+   * - M8 (horizontal)
+     - ``VDD``
+     - y = 5.0 um
+     - y = 155.0 um
+   * - M8 (horizontal)
+     - ``VSS``
+     - y = 10.0 um
+     - y = 150.0 um
+   * - M9 (vertical)
+     - ``VDD``
+     - x = 4.6 um
+     - x = 194.6 um
+   * - M9 (vertical)
+     - ``VSS``
+     - x = 9.6 um
+     - x = 199.6 um
+
+scripts/ir_sources.tcl stops with an error when a bump over the die lands
+on no M9 strap of its rail, so a bump can't silently drop out of the
+analysis. The bump plan is written in both the power-grid stage and that
+script, and a hub with another plan must change both. Each ring SRAM is
 counted at 1.5 mW. The chip's own drop from the bumps to the block's
 straps adds to the block's figure, so the limit of 3% per rail has to be
 shared between the levels.

@@ -90,6 +90,8 @@ $(SRA_LAYOUT_DIR)/3_4_scan_stitched.odb: $(SRA_FLOW_DIR)/scan_stitch.tcl $(SRA_L
   $(SRA_LAYOUT_DIR)/scan_chains.txt $(SRA_SESSION)
 	@$(SRA_LAYOUT_STAGE) $< $@ $(filter-out $<,$^)
 
+$(SRA_LAYOUT_DIR)/scan_order.txt: $(SRA_LAYOUT_DIR)/3_4_scan_stitched.odb ;
+
 $(SRA_LAYOUT_DIR)/4_1_cts.odb: $(SRA_FLOW_DIR)/cts.tcl $(SRA_LAYOUT_DIR)/3_4_scan_stitched.odb $(SRA_SESSION)
 	@$(SRA_LAYOUT_STAGE) $< $@ $(filter-out $<,$^)
 
@@ -129,7 +131,7 @@ $(SRA_LAYOUT_DIR)/clock_report.txt: $(SRA_REPO_DIR)/scripts/clock_report.tcl $(S
 
 .PHONY: scan-stitch cts global-route route eco eco-vt final final-report clock-report routed-clock-report
 
-scan-stitch: $(SRA_LAYOUT_DIR)/3_4_scan_stitched.odb
+scan-stitch: $(SRA_LAYOUT_DIR)/3_4_scan_stitched.odb $(SRA_LAYOUT_DIR)/scan_order.txt
 
 cts: $(SRA_LAYOUT_DIR)/4_1_cts.odb
 

@@ -25,13 +25,15 @@ foreach inst [$block getInsts] {
 }
 
 # The loop operands form one offset group of the skew schedule, and a chain
-# should enter it once, so they stay together as one block of a chain.
+# should enter it once, so they stay together as one block of a chain. They
+# are keyed by database name like the flops above, because the timing names
+# lack the escapes and would match none of them.
 set operand_names {}
 foreach row $skew_schedule {
   lassign $row group sinks
   if {[lindex $sinks 0] eq "register"} {
     foreach pin [skew_schedule_pins $sinks] {
-      dict set operand_names [get_full_name [get_cells -of_objects $pin]] $group
+      dict set operand_names [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] $group
     }
   }
 }
@@ -88,6 +90,9 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   lappend chains [lrange $others $start [expr {$start + $per_chain - 1}]]
   incr start $per_chain
 }
+if {[llength $operands] != [dict size $operand_names]} {
+  error "scan plan: [llength $operands] of [dict size $operand_names] loop operands found among the core_clk flops"
+}
 if {[llength $operands] > 0} {
   # the block joins the shortest chain
   set shortest 0
@@ -99,6 +104,7 @@ if {[llength $operands] > 0} {
   set chosen [lindex $chains $shortest]
   set middle [expr {[llength $chosen] / 2}]
   lset chains $shortest [concat [lrange $chosen 0 [expr {$middle - 1}]] $operands [lrange $chosen $middle end]]
+  puts "scan plan: [llength $operands] loop operand flops kept together in chain $shortest"
 }
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   dict set plan $chain [list core_clk [safe_end [lindex $chains $chain]]]

@@ -3,50 +3,38 @@
 set stage_input $::env(SRA_BUILD_DIR)/3_3_place_dp.odb
 source $::env(SRA_FLOW_DIR)/open_design.tcl
 
+file delete $build_dir/scan_order.txt
+
 set port_buffer [$db findMaster BUFx2_ASAP7_75t_L]
 set core [$block getCoreArea]
 
 # chain plan
 set chains {}
 set plan [open $build_dir/scan_chains.txt]
+set number 0
 foreach line [split [read $plan] \n] {
-  if {[regexp {^(\d+) (\S+) (\d+) (\S+)$} $line -> chain clock position name]} {
-    dict lappend chains $chain $name
-    dict set chain_clocks $chain $clock
+  incr number
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
   }
+  if {![regexp {^(\d+) (\S+) (\d+) (\S+)$} $line -> chain clock position name]} {
+    error "scan stitch: line $number of the chain plan is not a chain line: $line"
+  }
+  dict lappend chains $chain $name
+  dict set chain_clocks $chain $clock
 }
 close $plan
 
-# The plan keys the loop operands by their STA names, which lack the escapes
-# of the database names, so it scatters them over several chains. They are
-# gathered here into one block in the middle of the shortest core_clk chain.
-set operands {}
-foreach pin [skew_schedule_pins [lindex $skew_schedule 1 1]] {
-  dict set operands [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
-}
-set gathered {}
-dict for {chain names} $chains {
-  set kept {}
-  foreach name $names {
-    if {[dict exists $operands $name]} {
-      lappend gathered $name
-    } else {
-      lappend kept $name
+# offset groups of the skew schedule, by database name
+set groups {}
+foreach row $skew_schedule {
+  lassign $row group sinks
+  if {[lindex $sinks 0] eq "register"} {
+    foreach pin [skew_schedule_pins $sinks] {
+      dict set groups [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] $group
     }
   }
-  dict set chains $chain $kept
 }
-set shortest ""
-dict for {chain names} $chains {
-  if {[dict get $chain_clocks $chain] eq "core_clk" &&
-      ($shortest eq "" || [llength $names] < [llength [dict get $chains $shortest]])} {
-    set shortest $chain
-  }
-}
-set names [dict get $chains $shortest]
-set middle [expr {[llength $names] / 2}]
-dict set chains $shortest [concat [lrange $names 0 [expr {$middle - 1}]] $gathered [lrange $names $middle end]]
-puts "scan stitch: [llength $gathered] loop operand flops gathered into chain $shortest"
 
 # Where a port's pin is, for the buffer that goes beside it
 proc port_location {port} {
@@ -106,23 +94,42 @@ dict for {chain names} $chains {
     $chain [llength $names] $chain $chain]
 }
 
-# A chain must not end on a synchronizer's first stage, and must enter the
-# loop operand group at most once.
+# chain rules
+# Every rule is checked before the stage fails, so one run lists all the
+# faults of a plan.
+set failures {}
+set flop_clocks {}
+set netlist_names {}
 dict for {chain names} $chains {
   if {[string match *first_stage* [lindex $names end]]} {
-    error "scan stitch: chain $chain ends on a synchronizer's first stage"
+    lappend failures "chain $chain ends on a synchronizer's first stage"
   }
-  set entries 0
-  set inside 0
+  set entries {}
+  set inside ""
   foreach name $names {
-    set member [dict exists $operands $name]
-    if {$member && !$inside} {
-      incr entries
+    set group [expr {[dict exists $groups $name] ? [dict get $groups $name] : ""}]
+    if {$group ne "" && $group ne $inside} {
+      dict incr entries $group
     }
-    set inside $member
+    set inside $group
   }
-  if {$entries > 1} {
-    error "scan stitch: chain $chain enters the loop operands $entries times"
+  dict for {group count} $entries {
+    if {$count > 1} {
+      lappend failures "chain $chain enters the $group group $count times"
+    }
+  }
+  foreach name $names {
+    set cell [get_cells $name]
+    dict set netlist_names $name [get_full_name $cell]
+    set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
+    set clocks {}
+    foreach clock [get_property $clock_pin clocks] {
+      lappend clocks [get_name $clock]
+    }
+    dict set flop_clocks $name $clocks
+    if {$clocks ne [list [dict get $chain_clocks $chain]]} {
+      lappend failures "chain $chain on [dict get $chain_clocks $chain] holds $name on {$clocks}"
+    }
   }
 }
 
@@ -138,7 +145,14 @@ foreach inst [$block getInsts] {
   }
 }
 if {$stitched != $flops} {
-  error "scan stitch: $stitched flops in chains, $flops in the design"
+  lappend failures "$stitched flops in chains, $flops in the design"
+}
+
+foreach failure $failures {
+  puts "scan stitch: FAIL $failure"
+}
+if {[llength $failures] > 0} {
+  error "scan stitch: [llength $failures] chain rules broken"
 }
 
 global_connect
@@ -149,3 +163,17 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 write_db $build_dir/3_4_scan_stitched.odb
+
+# Chain order for test, in netlist names, which carry no escapes
+set order [open $build_dir/scan_order.txt w]
+puts $order "# scan chain order from scan in to scan out"
+dict for {chain names} $chains {
+  set clock [dict get $chain_clocks $chain]
+  puts $order "chain $chain $clock [llength $names]"
+  puts $order "scan_in scan_in\[$chain\]"
+  foreach name $names {
+    puts $order "flop [dict get $netlist_names $name] [dict get $flop_clocks $name]"
+  }
+  puts $order "scan_out scan_out\[$chain\]"
+}
+close $order

@@ -8,8 +8,8 @@ module scan_shift_tb;
   localparam int SIGNATURE_BITS = 64;
 
   // Each clock leaves out one pulse in every SKIP cycles, a different number
-  // for each clock, so a chain that runs on another clock than the plan says
-  // loses step with its pattern. The phases keep every input change at least
+  // for each clock, so a chain that runs on another clock than the order file
+  // says loses step with its pattern. The phases keep every input change at least
   // 1 ns away from a rising edge of any clock.
   localparam real CORE_RISE = 5.0;
   localparam real REF_RISE = 8.0;

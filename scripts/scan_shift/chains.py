@@ -1,8 +1,7 @@
 #!/usr/bin/env python3
-"""Scan chains of the plan and of a gate-level netlist, and bad copies of both."""
+"""Scan chains of the order file and of a gate-level netlist, and bad copies of both."""
 
 import argparse
-import fnmatch
 import re
 import sys
 
@@ -15,61 +14,64 @@ def plain(name):
     return name.strip().replace("\\", "")
 
 
-# chain plan
+# chain order
 
-def read_plan(path):
+def read_order(path):
+    """Chains of the order file that the stitching writes.
+
+    A line that does not fit the format stops the run, so a file that cannot
+    be read never passes.
+    """
     chains = {}
     clocks = {}
+    flop_clocks = {}
+    chain = None
+    state = "closed"
+
+    def fail(number, message):
+        sys.exit(f"{path}:{number}: {message}")
+
+    number = 0
     for number, line in enumerate(open(path), 1):
         line = line.strip()
         if not line or line.startswith("#"):
             continue
-        match = re.fullmatch(r"(\d+) (\S+) (\d+) (\S+)", line)
-        if not match:
-            sys.exit(f"{path}:{number}: not a chain line: {line}")
-        chain, clock, position = int(match[1]), match[2], int(match[3])
-        names = chains.setdefault(chain, [])
-        if clocks.setdefault(chain, clock) != clock:
-            sys.exit(f"{path}:{number}: chain {chain} changes clock to {clock}")
-        if position != len(names):
-            sys.exit(f"{path}:{number}: chain {chain} has position {position} after {len(names)} flops")
-        names.append(plain(match[4]))
-    return chains, clocks
-
-
-def operand_patterns(schedule):
-    text = open(schedule).read()
-    match = re.search(r"\{\s*loop_operands\s*\{\s*register\s*\{([^}]*)\}", text)
-    if not match:
-        sys.exit(f"{schedule}: no loop_operands row")
-    return match[1].split()
-
-
-def regroup(chains, clocks, patterns):
-    """Move the loop operand flops as the stitching stage does.
-
-    The plan file is written before this move. The flops leave their chains
-    and go, in plan order, into the middle of the core_clk chain that is
-    shortest without them.
-    """
-    gathered = []
-    kept = {}
-    for chain, names in chains.items():
-        kept[chain] = []
-        for name in names:
-            if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
-                gathered.append(name)
-            else:
-                kept[chain].append(name)
-    shortest = None
-    for chain, names in kept.items():
-        if clocks[chain] == "core_clk" and (shortest is None or len(names) < len(kept[shortest])):
-            shortest = chain
-    if shortest is not None:
-        names = kept[shortest]
-        middle = len(names) // 2
-        kept[shortest] = names[:middle] + gathered + names[middle:]
-    return kept, gathered, shortest
+        fields = line.split()
+        if fields[0] == "chain" and len(fields) == 4 and fields[1].isdigit() and fields[3].isdigit():
+            if state != "closed":
+                fail(number, f"chain {chain} has no scan_out line")
+            chain = int(fields[1])
+            if chain in chains:
+                fail(number, f"chain {chain} appears twice")
+            chains[chain] = []
+            clocks[chain] = fields[2]
+            length = int(fields[3])
+            state = "header"
+        elif fields[0] == "scan_in" and len(fields) == 2:
+            if state != "header" or fields[1] != f"scan_in[{chain}]":
+                fail(number, f"{fields[1]} out of place")
+            state = "flops"
+        elif fields[0] == "flop" and len(fields) == 3:
+            if state != "flops":
+                fail(number, f"flop {fields[1]} outside a chain")
+            name = plain(fields[1])
+            if name in flop_clocks:
+                fail(number, f"flop {name} appears twice")
+            chains[chain].append(name)
+            flop_clocks[name] = fields[2]
+        elif fields[0] == "scan_out" and len(fields) == 2:
+            if state != "flops" or fields[1] != f"scan_out[{chain}]":
+                fail(number, f"{fields[1]} out of place")
+            if len(chains[chain]) != length:
+                fail(number, f"chain {chain} has {len(chains[chain])} flops, its header {length}")
+            state = "closed"
+        else:
+            fail(number, f"not an order line: {line}")
+    if state != "closed":
+        fail(number, f"chain {chain} has no scan_out line")
+    if not chains:
+        fail(number, "no chains")
+    return chains, clocks, flop_clocks
 
 
 # netlist
@@ -190,25 +192,26 @@ class Netlist:
 # check
 
 def check(arguments):
-    chains, clocks = read_plan(arguments.plan)
-    expected, gathered, target = regroup(chains, clocks, operand_patterns(arguments.schedule))
+    chains, clocks, flop_clocks = read_order(arguments.order)
     failures = []
     for chain in range(CHAINS):
         if chain not in chains:
-            failures.append(f"chain {chain} is not in the plan")
+            failures.append(f"chain {chain} is not in the order")
         elif clocks[chain] not in CLOCKS:
             failures.append(f"chain {chain} has unknown clock {clocks[chain]}")
     extra = sorted(set(chains) - set(range(CHAINS)))
     if extra:
-        failures.append(f"plan has chains {extra} beyond scan_in[{CHAINS - 1}]")
-    if gathered:
-        print(f"plan: {len(gathered)} loop operand flops are moved into the middle of chain {target}, "
-              "as the stitching does")
+        failures.append(f"order has chains {extra} beyond scan_in[{CHAINS - 1}]")
+    for chain, names in chains.items():
+        others = [name for name in names if flop_clocks[name] != clocks[chain]]
+        if others:
+            failures.append(f"chain {chain} on {clocks[chain]} lists {len(others)} flops on other clocks, "
+                            f"first {others[0]}")
 
     with open(arguments.plusargs, "w") as out:
         for chain in sorted(set(chains) & set(range(CHAINS))):
             if clocks[chain] in CLOCKS:
-                out.write(f"+length{chain}={len(expected[chain])}\n")
+                out.write(f"+length{chain}={len(chains[chain])}\n")
                 out.write(f"+clock{chain}={CLOCKS.index(clocks[chain])}\n")
 
     netlist = Netlist(arguments.netlist)
@@ -216,34 +219,40 @@ def check(arguments):
     print(f"{len(netlist.cells)} cells, {len(all_flops)} scan flops")
     memo = {}
     on_chain = {}
-    header = f"{'chain':<6}{'clock':<10}{'plan':>6}{'stitched':>10}{'traced':>8}{'inverters':>11}  order"
+    header = f"{'chain':<6}{'clock':<10}{'order':>7}{'traced':>8}{'inverters':>11}  result"
     print(header)
     for chain in range(CHAINS):
         flops, inversions, end = netlist.trace(chain)
         for flop in flops:
             on_chain.setdefault(flop, []).append(chain)
-        want = expected.get(chain, [])
+        want = chains.get(chain, [])
         notes = []
         if end != "scan_in":
             notes.append(f"broken, ends at {end}")
             failures.append(f"chain {chain} does not reach scan_in[{chain}] ({end})")
         if chain not in chains:
-            notes.append("not in the plan")
+            notes.append("not in the order")
         elif flops == want:
-            notes.append("as planned")
+            notes.append("as ordered")
         else:
             index = next((i for i, (a, b) in enumerate(zip(flops, want)) if a != b), min(len(flops), len(want)))
             notes.append(f"differs from position {index}")
-            failures.append(f"chain {chain} differs from the plan from position {index}")
+            failures.append(f"chain {chain} differs from the order from position {index}")
         if inversions % 2:
             notes.append("inverting buffer path")
             failures.append(f"chain {chain} has an odd number of inverters outside the flops")
-        seen_clocks = {netlist.clock_of(netlist.cells[flop][1].get("CLK", ""), memo) for flop in flops}
-        if chain in clocks and seen_clocks - {clocks[chain]}:
-            notes.append(f"clocks {sorted(seen_clocks)}")
-            failures.append(f"chain {chain} has flops on {sorted(seen_clocks - {clocks[chain]})}")
-        print(f"{chain:<6}{clocks.get(chain, '-'):<10}{len(chains.get(chain, [])):>6}{len(want):>10}"
-              f"{len(flops):>8}{inversions:>11}  {', '.join(notes)}")
+        wrong_clock = []
+        for flop in flops:
+            clock = netlist.clock_of(netlist.cells[flop][1].get("CLK", ""), memo)
+            if flop in flop_clocks and clock != flop_clocks[flop]:
+                wrong_clock.append((flop, clock))
+        if wrong_clock:
+            flop, clock = wrong_clock[0]
+            notes.append(f"{len(wrong_clock)} flops on another clock")
+            failures.append(f"chain {chain} has {len(wrong_clock)} flops on another clock than the order gives, "
+                            f"first {flop} on {clock}")
+        print(f"{chain:<6}{clocks.get(chain, '-'):<10}{len(want):>7}{len(flops):>8}{inversions:>11}  "
+              f"{', '.join(notes)}")
 
     # structure outside the chains
     unchained = [flop for flop in all_flops if flop not in on_chain]
@@ -343,32 +352,66 @@ def break_link(arguments):
     print(f"chain {arguments.chain}: SI of {flop}, position {position}, {what}")
 
 
-def drop_flop(arguments):
-    lines = open(arguments.plan).read().splitlines()
-    out = []
-    dropped = None
-    for line in lines:
+def chain_lines(lines, chain):
+    """Indices of the header and of the flop lines of one chain."""
+    header = None
+    flops = []
+    for index, line in enumerate(lines):
         fields = line.split()
-        if len(fields) == 4 and fields[0] == str(arguments.chain) and fields[2].isdigit():
-            position = int(fields[2])
-            if position == arguments.position:
-                dropped = fields[3]
-                continue
-            if dropped is not None and position > arguments.position:
-                fields[2] = str(position - 1)
-                line = " ".join(fields)
-        out.append(line)
-    if dropped is None:
+        if fields[:1] == ["chain"]:
+            if header is not None:
+                break
+            if fields[1:2] == [str(chain)]:
+                header = index
+        elif header is not None and fields[:1] == ["flop"]:
+            flops.append(index)
+    if header is None:
+        sys.exit(f"chain {chain} is not in the order")
+    return header, flops
+
+
+def drop_flop(arguments):
+    lines = open(arguments.order).read().splitlines()
+    header, flops = chain_lines(lines, arguments.chain)
+    if not 0 <= arguments.position < len(flops):
         sys.exit(f"chain {arguments.chain} has no position {arguments.position}")
-    open(arguments.out, "w").write("\n".join(out) + "\n")
-    print(f"plan chain {arguments.chain}: {dropped} at position {arguments.position} left out")
+    dropped = lines.pop(flops[arguments.position]).split()[1]
+    fields = lines[header].split()
+    lines[header] = " ".join(fields[:3] + [str(int(fields[3]) - 1)])
+    open(arguments.out, "w").write("\n".join(lines) + "\n")
+    print(f"order chain {arguments.chain}: {dropped} at position {arguments.position} left out")
+
+
+def swap_flops(arguments):
+    lines = open(arguments.order).read().splitlines()
+    _, flops = chain_lines(lines, arguments.chain)
+    first, second = arguments.position, arguments.position + 1
+    if second >= len(flops):
+        sys.exit(f"chain {arguments.chain} has no position {second}")
+    lines[flops[first]], lines[flops[second]] = lines[flops[second]], lines[flops[first]]
+    open(arguments.out, "w").write("\n".join(lines) + "\n")
+    print(f"order chain {arguments.chain}: positions {first} and {second} swapped")
+
+
+def move_chain(arguments):
+    """The whole chain, header and flops, on another clock."""
+    lines = open(arguments.order).read().splitlines()
+    header, flops = chain_lines(lines, arguments.chain)
+    fields = lines[header].split()
+    lines[header] = " ".join(fields[:2] + [arguments.clock] + fields[3:])
+    for index in flops:
+        lines[index] = " ".join(lines[index].split()[:2] + [arguments.clock])
+    open(arguments.out, "w").write("\n".join(lines) + "\n")
+    print(f"order chain {arguments.chain}: moved from {fields[2]} to {arguments.clock}")
 
 
 def drop_chain(arguments):
-    lines = open(arguments.plan).read().splitlines()
-    out = [line for line in lines if not line.startswith(f"{arguments.chain} ")]
+    lines = open(arguments.order).read().splitlines()
+    header, flops = chain_lines(lines, arguments.chain)
+    end = flops[-1] + 2 if flops else header + 3
+    out = lines[:header] + lines[end:]
     open(arguments.out, "w").write("\n".join(out) + "\n")
-    print(f"plan: chain {arguments.chain} left out, {len(lines) - len(out)} lines")
+    print(f"order: chain {arguments.chain} left out, {len(lines) - len(out)} lines")
 
 
 # simulation report
@@ -415,9 +458,8 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
 
     command = commands.add_parser("check")
-    command.add_argument("--plan", required=True)
+    command.add_argument("--order", required=True)
     command.add_argument("--netlist", required=True)
-    command.add_argument("--schedule", required=True)
     command.add_argument("--plusargs", required=True)
     command.set_defaults(run=check)
 
@@ -435,14 +477,28 @@ def main():
     command.set_defaults(run=break_link)
 
     command = commands.add_parser("drop-flop")
-    command.add_argument("--plan", required=True)
+    command.add_argument("--order", required=True)
     command.add_argument("--chain", type=int, required=True)
     command.add_argument("--position", type=int, required=True)
     command.add_argument("--out", required=True)
     command.set_defaults(run=drop_flop)
 
+    command = commands.add_parser("swap-flops")
+    command.add_argument("--order", required=True)
+    command.add_argument("--chain", type=int, required=True)
+    command.add_argument("--position", type=int, required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=swap_flops)
+
+    command = commands.add_parser("move-chain")
+    command.add_argument("--order", required=True)
+    command.add_argument("--chain", type=int, required=True)
+    command.add_argument("--clock", required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=move_chain)
+
     command = commands.add_parser("drop-chain")
-    command.add_argument("--plan", required=True)
+    command.add_argument("--order", required=True)
     command.add_argument("--chain", type=int, required=True)
     command.add_argument("--out", required=True)
     command.set_defaults(run=drop_chain)

@@ -4,10 +4,8 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/scan_shift"
 kit="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell"
 chains="$root/scripts/scan_shift/chains.py"
-schedule="$root/flow/skew_schedule.tcl"
 cd "$root"
 
 selftest=0
@@ -20,7 +18,8 @@ while [ $# -gt 0 ]; do
 done
 
 netlist="${SCAN_NETLIST:-build/views/sra_aligner.v}"
-plan="${SCAN_CHAINS:-build/layout/scan_chains.txt}"
+order="${SCAN_ORDER:-build/layout/scan_order.txt}"
+build="${SCAN_SHIFT_WORK:-build/scan_shift}"
 mkdir -p "$build"
 
 # cell models
@@ -79,11 +78,11 @@ run_plusargs() {
 # The structural trace and the simulations are all run and reported even
 # when one of them fails, so a bad input shows in each.
 check() {
-  local name=$1 image=$2 source=$3 chain_plan=$4
+  local name=$1 image=$2 source=$3 chain_order=$4
   shift 4
   local runs=("$@")
   local status=0 start=$SECONDS run logs=() pids=() complete=
-  for file in "$source" "$chain_plan"; do
+  for file in "$source" "$chain_order"; do
     if [ ! -f "$file" ]; then
       echo "$name: no file $file"
       return 1
@@ -91,7 +90,7 @@ check() {
   done
 
   rm -f "$build/$name.plusargs" "$build/$name".*.log
-  python3 "$chains" check --plan "$chain_plan" --netlist "$source" --schedule "$schedule" \
+  python3 "$chains" check --order "$chain_order" --netlist "$source" \
     --plusargs "$build/$name.plusargs" > "$build/$name.trace.log" 2>&1 || status=1
   sed "s/^/$name: /" "$build/$name.trace.log"
   if [ ! -s "$build/$name.plusargs" ] || [ ! -f "$build/$image.vvp" ]; then
@@ -119,9 +118,9 @@ check() {
 if [ $selftest -eq 0 ]; then
   start=$SECONDS
   echo "netlist $netlist"
-  echo "plan $plan"
+  echo "order $order"
   compile shift "$netlist"
-  if check shift shift "$netlist" "$plan" 0 1 2 3; then
+  if check shift shift "$netlist" "$order" 0 1 2 3; then
     echo "scan_shift: 1 passed, 0 failed in $((SECONDS - start)) s"
     exit 0
   fi
@@ -130,62 +129,81 @@ if [ $selftest -eq 0 ]; then
 fi
 
 # self-test on bad inputs, each of which must fail
-# Each case runs only the run with random data in the chain named here, and
-# is caught when the runner fails and the simulation itself reports that
-# chain. With a chain left out of the plan the testbench stops at once.
+# A case is caught when the runner fails and the failing chain shows where
+# the case says: in the simulation (sim), in the structural trace (trace) or
+# in the reading of the order file (order). With a chain left out of the
+# order the testbench stops at once.
 start=$SECONDS
 compile shift "$netlist" || exit 1
 python3 "$chains" break --netlist "$netlist" --chain 3 --position 1000 \
   --out "$build/netlist_skip.v" || exit 1
 python3 "$chains" break --netlist "$netlist" --chain 7 --position 40 --tie \
   --out "$build/netlist_tied.v" || exit 1
-python3 "$chains" drop-flop --plan "$plan" --chain 6 --position 400 \
-  --out "$build/plan_short.txt" || exit 1
-python3 "$chains" drop-chain --plan "$plan" --chain 5 \
-  --out "$build/plan_no_chain.txt" || exit 1
-sed 's/^7 cfg_clk /7 ref_clk /' "$plan" > "$build/plan_clock.txt"
+python3 "$chains" drop-flop --order "$order" --chain 6 --position 400 \
+  --out "$build/order_short.txt" || exit 1
+python3 "$chains" move-chain --order "$order" --chain 7 --clock ref_clk \
+  --out "$build/order_clock.txt" || exit 1
+python3 "$chains" swap-flops --order "$order" --chain 2 --position 700 \
+  --out "$build/order_swap.txt" || exit 1
+python3 "$chains" drop-chain --order "$order" --chain 5 \
+  --out "$build/order_no_chain.txt" || exit 1
+sed '0,/^flop /s/^\(flop [^ ]*\) .*/\1/' "$order" > "$build/order_garbled.txt"
 compile skip "$build/netlist_skip.v" || exit 1
 compile tied "$build/netlist_tied.v" || exit 1
 
-cases=(skip tied short clock no_chain no_netlist)
-declare -A failing=([skip]=3 [tied]=7 [short]=6 [clock]=7 [no_chain]=5 [no_netlist]=)
+cases=(skip tied short clock swap no_chain garbled no_order no_netlist)
+declare -A evidence=([skip]="sim 3" [tied]="sim 7" [short]="sim 6" [clock]="sim 7" [swap]="trace 2"
+  [no_chain]="sim 5" [garbled]="order 4" [no_order]="" [no_netlist]="")
 run_case() {
   case $1 in
-    skip) check skip skip "$build/netlist_skip.v" "$plan" 1 ;;
-    tied) check tied tied "$build/netlist_tied.v" "$plan" 3 ;;
-    short) check short shift "$netlist" "$build/plan_short.txt" 3 ;;
-    clock) check clock shift "$netlist" "$build/plan_clock.txt" 3 ;;
-    no_chain) check no_chain shift "$netlist" "$build/plan_no_chain.txt" 2 ;;
-    no_netlist) check no_netlist shift "$build/missing.v" "$plan" 0 ;;
+    skip) check skip skip "$build/netlist_skip.v" "$order" 1 ;;
+    tied) check tied tied "$build/netlist_tied.v" "$order" 3 ;;
+    short) check short shift "$netlist" "$build/order_short.txt" 3 ;;
+    clock) check clock shift "$netlist" "$build/order_clock.txt" 3 ;;
+    swap) check swap shift "$netlist" "$build/order_swap.txt" 3 ;;
+    no_chain) check no_chain shift "$netlist" "$build/order_no_chain.txt" 2 ;;
+    garbled) check garbled shift "$netlist" "$build/order_garbled.txt" 3 ;;
+    no_order) check no_order shift "$netlist" "$build/missing_order.txt" 0 ;;
+    no_netlist) check no_netlist shift "$build/missing.v" "$order" 0 ;;
   esac
 }
 
-# four simulations at once, then the two cases that stop at once
+# five simulations at once, then the cases that stop at once
 declare -A pids statuses
-for case in skip tied short clock; do
+for case in skip tied short clock swap; do
   run_case "$case" > "$build/selftest_$case.out" 2>&1 &
   pids[$case]=$!
 done
-for case in skip tied short clock; do
+for case in skip tied short clock swap; do
   wait "${pids[$case]}"
   statuses[$case]=$?
 done
-for case in no_chain no_netlist; do
+for case in no_chain garbled no_order no_netlist; do
   run_case "$case" > "$build/selftest_$case.out" 2>&1
   statuses[$case]=$?
 done
+
+# where each case must show
+shown() {
+  local case=$1 kind where
+  read -r kind where <<< "${evidence[$case]}"
+  case $kind in
+    sim) grep -q "^scan_shift: chain=$where .* result=FAIL$\|^scan_shift: FAIL chain $where " "$build/$case".run*.log ;;
+    trace) grep -q "^trace: FAIL chain $where " "$build/$case.trace.log" ;;
+    order) grep -q "^$build/order_$case.txt:$where: " "$build/$case.trace.log" ;;
+    *) true ;;
+  esac
+}
 
 passed=0
 failed=0
 for case in "${cases[@]}"; do
   cat "$build/selftest_$case.out"
-  chain=${failing[$case]}
   if [ "${statuses[$case]}" -eq 0 ]; then
     echo "$case: the check passed on a bad input"
     failed=$((failed + 1))
-  elif [ -n "$chain" ] && ! grep -q "^scan_shift: chain=$chain .* result=FAIL$\|^scan_shift: FAIL chain $chain " \
-      "$build/$case".run*.log; then
-    echo "$case: the runner failed, but the simulation did not report chain $chain"
+  elif ! shown "$case"; then
+    echo "$case: the runner failed, but not as expected (${evidence[$case]})"
     failed=$((failed + 1))
   else
     echo "$case: the check failed as it must"

@@ -2,14 +2,20 @@
 
 SCAN_SHIFT_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 
+# netlist, chain order and work folder, relative to the repository
+SCAN_NETLIST ?= build/views/sra_aligner.v
+SCAN_ORDER ?= build/layout/scan_order.txt
+SCAN_SHIFT_WORK ?= build/scan_shift
+SCAN_SHIFT_RUN := SCAN_NETLIST=$(SCAN_NETLIST) SCAN_ORDER=$(SCAN_ORDER) SCAN_SHIFT_WORK=$(SCAN_SHIFT_WORK) \
+  bash $(SCAN_SHIFT_DIR)/run.sh
+
 .PHONY: scan-shift scan-shift-selftest
 
-# SCAN_NETLIST and SCAN_CHAINS select another netlist and chain plan
 scan-shift:
-	bash $(SCAN_SHIFT_DIR)/run.sh
+	$(SCAN_SHIFT_RUN)
 
-# a broken chain link, a tied scan input, a plan one flop short, a plan with a
-# chain on the wrong clock, a plan without a chain and a missing netlist, all of
-# which must fail
+# A broken chain link, a tied scan input, and order files one flop short, with
+# a chain on the wrong clock, with two flops swapped, without a chain, with an
+# unreadable line or missing, and a missing netlist. Every one must fail.
 scan-shift-selftest:
-	bash $(SCAN_SHIFT_DIR)/run.sh --selftest
+	$(SCAN_SHIFT_RUN) --selftest
