@@ -101,9 +101,11 @@ set mean [mean_clock_arrival core_clk ss]
 puts [format "cts: mean register arrival of core_clk at SS %.1f ps" $mean]
 
 # ring macros
-# Each pair gets a driver at its channel mouth, and the four drivers hang on a
-# net of their own whose driver sits in the middle, so the four leaves see the
-# same wire.
+# Each pair gets a driver in its channel beside the two clock pins, at the
+# outer core edge, and the four drivers hang on a net of their own whose
+# driver sits in the middle, so the four leaves see the same wire. A driver
+# at the channel mouth left 45 um of pair net, and the north pins saw 100 to
+# 110 ps of slew at TT.
 # A macro clock pin is 25 fF, so a pair is driven as hard as a tree leaf.
 set pair_buffer BUFx16f_ASAP7_75t_SL
 set feed_buffer BUFx24_ASAP7_75t_SL
@@ -115,34 +117,37 @@ foreach inst $macros {
 }
 set south_y [lindex [lsort -integer [dict keys $rows]] 0]
 set pair_index 0
-set mouths {}
+set drivers {}
 set hung {}
 foreach y [lsort -integer [dict keys $rows]] {
   set row [lsort -integer -index 0 [dict get $rows $y]]
   foreach {left right} $row {
     set left [lindex $left 1]
     set right [lindex $right 1]
-    set mouth_x [expr {([[$left getBBox] xMax] + [[$right getBBox] xMin]) / 2}]
+    set channel_x [expr {([[$left getBBox] xMax] + [[$right getBBox] xMin]) / 2}]
+    set clock_y [[[$left findITerm clk] getBBox] yMin]
+    set master [$db findMaster $pair_buffer]
+    set driver [odb::dbInst_create $block $master macro_clock_pair_buffer_$pair_index]
+    set driver_x [expr {$channel_x - [$master getWidth] / 2}]
     if {$y == $south_y} {
-      set mouth_y [expr {[[$left getBBox] yMax] + round(($macro_halo + 0.5) * $dbu)}]
+      set driver_y $clock_y
     } else {
-      set mouth_y [expr {[[$left getBBox] yMin] - round(($macro_halo + 1.5) * $dbu)}]
+      set driver_y [expr {$clock_y - [$master getHeight]}]
     }
-    set driver [odb::dbInst_create $block [$db findMaster $pair_buffer] macro_clock_pair_buffer_$pair_index]
-    $driver setLocation $mouth_x $mouth_y
+    $driver setLocation $driver_x $driver_y
     $driver setPlacementStatus PLACED
     set net [odb::dbNet_create $block macro_clock_pair_$pair_index]
     $net setSigType CLOCK
     [$driver findITerm Y] connect $net
     [$left findITerm clk] connect $net
     [$right findITerm clk] connect $net
-    lappend mouths [list $mouth_x $mouth_y]
+    lappend drivers [list $channel_x $driver_y]
     lappend pairs $driver
     incr pair_index
   }
 }
 set feed [odb::dbInst_create $block [$db findMaster $feed_buffer] macro_clock_feed]
-$feed setLocation {*}[center $mouths]
+$feed setLocation {*}[center $drivers]
 $feed setPlacementStatus PLACED
 set leaves [odb::dbNet_create $block macro_clock_leaves]
 $leaves setSigType CLOCK
