@@ -12,10 +12,15 @@ source $platform_dir/liberty_suppressions.tcl
 suppress_message STA 1111
 suppress_message STA 1140
 
-# SS for setup, FF for hold; the macro has one typical view for both
-define_corners ss ff
+# SS for setup, FF for hold; the macro has one typical view for every corner
+# The clock report adds TT, where the clock slew limit of 60 ps is set.
+if {![info exists session_corners]} {
+  set session_corners {ss ff}
+}
+define_corners {*}$session_corners
 set lib_dir $platform_dir/lib/NLDM
-foreach corner {ss ff} tag {SS FF} {
+foreach corner $session_corners {
+  set tag [string toupper $corner]
   foreach vt {LVT SLVT RVT} {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
