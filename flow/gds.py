@@ -44,6 +44,27 @@ top = layout.cell(args.top)
 if top is None:
     sys.exit(f"gds: {args.def_file} has no cell {args.top}")
 
+# The reader joins a first or last segment shorter than half the wire width
+# into its neighbour ("Joining path ... short-edged begin or end segments").
+# The joint then loses its half-width extension, which cuts 6 nm off a wire
+# that ends in a 3 nm pin stub. We split such paths into one path per
+# segment again, with the extensions that the reader gives separate segments.
+joined_paths = 0
+for layer_index in layout.layer_indexes():
+    shapes = top.shapes(layer_index)
+    for shape in [shape for shape in shapes.each(db.Shapes.SPaths) if shape.path.num_points() > 2]:
+        path = shape.path
+        points = list(path.each_point())
+        half_width = path.width // 2
+        for index in range(len(points) - 1):
+            begin_extension = path.bgn_ext if index == 0 else half_width
+            end_extension = path.end_ext if index == len(points) - 2 else half_width
+            segment = db.Path(points[index:index + 2], path.width, begin_extension, end_extension, path.round)
+            shapes.insert(segment, shape.prop_id)
+        shapes.erase(shape)
+        joined_paths += 1
+print(f"gds: {joined_paths} joined paths split into segments")
+
 # Every master comes in from its LEF as pins and outline. Clear them so that
 # the cell GDS alone defines them. Vias and DEF fill stay.
 masters = set()
