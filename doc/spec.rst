@@ -610,10 +610,15 @@ Data flow west to east, and the floorplan follows them.
    * - band between the ring rows, against the east edge
      - ``weight_engine``, ``residual_buffer``
 
-In each ring row the macros stand in pairs, mirrored (MY, then R0), so that
-the pins of a pair face a shared channel of about 10 um. The channel holds the
-ring's holding, address and half-word-select registers and the hold buffers of
-the macro inputs. Soft blockages keep other logic out of the channel mouths.
+In each ring row the macros stand in mirrored pairs, so that the pins of a
+pair face a shared channel of about 10 um. A macro's pins run along one edge,
+with the read data at one end and the address, write enable and clock at the
+other. The north row stands as MY, R0 and the south row, mirrored in y, as
+R180, MX, so the read data of every ring face the band between the rows, where
+the ring select and the weight engine are, and every clock pin lies at the
+outer core edge. The channel holds the ring's holding, address and
+half-word-select registers and the hold buffers of the macro inputs. Soft
+blockages keep other logic out of the channel mouths.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -642,14 +647,39 @@ Signals use M1 to M7. M8 and M9 carry power only.
 Main sizes
 ~~~~~~~~~~
 
-The plan estimated about 47,000 cells. The first synthesis at ``TAPS`` 3 counted
-79,296 cells, of which 14,607 are flops, in 10,683 um2 of standard cells. The
-weight engine is the largest unit, with about 34,000 cells, and its operand
-delay lines (4,736 flops) alone are about a fifth of the flops. With the eight
-macros (``8 * 16.72 * 42.0 = 5,618`` um2) the cells take 16,301 um2, so 54%
-gives a core of about 30,200 um2, 198.3 x 153.4 um at an aspect of 1.29. Two
-ring rows of four macros in pairs need ``4 * 16.72 + 2 * 10 + 4`` um, about
-91 um of width, so the rings start near x = 110 um and the band between the
+The planned size is the count of the trial synthesis at ``TAPS`` 3, the
+smallest value that the architecture accepts: 79,296 cells, of which 14,607
+are flops, in 10,683 um2 of standard cells. The first estimate of about 50,000
+cells was low, mostly in the weight engine and its operand delay lines (4,736
+flops). A synthesis of the same RTL with the hierarchy kept (89,959 cells,
+since no logic is shared across unit boundaries) gives the shares by unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - share of cells
+   * - ``weight_engine``
+     - 51.5%
+   * - ``synthesis_filter``
+     - 16.4%
+   * - ``analysis_filter``
+     - 9.8%
+   * - ``fft8``
+     - 6.0%
+   * - ``ifft8``
+     - 5.9%
+   * - ``ring_bank``
+     - 3.6%
+   * - ``ref_fifo``
+     - 3.1%
+   * - ``cfg_regs``, ``cfg_port``, ``residual_buffer``, ``frame_timer`` and resets
+     - 3.7%
+
+With the eight macros (``8 * 16.72 * 42.0 = 5,618`` um2) the cells take
+16,301 um2, so 54% gives a core of about 30,200 um2, 198.3 x 153.4 um at an
+aspect of 1.29. Two ring rows of four macros in pairs need
+``4 * 16.72 + 2 * 10 + 4`` um, about 91 um of width, so the rings start near x = 110 um and the band between the
 rows is about 70 um tall. The placement records in runs/ give the figures of
 each run.
 
@@ -692,8 +722,12 @@ The schedule is one table in ``flow/skew_schedule.tcl``, written once per
 module type and expanded over the eight rings and the per-subband registers.
 Before the tree the SDC models it as clock latencies. After the tree, the macro
 clock pins and the loop-operand registers are joined to tree nets whose arrival
-is the offset earlier than the mean. The macros get one driver per pair at the
-channel mouth, fed from a balanced four-leaf net. No offset goes on a register
+is the offset earlier than the mean. The macros get one driver per pair, in the
+channel beside the two clock pins at the outer edge, fed from a balanced
+four-leaf net. A driver at the channel mouth would leave about 45 um of pair
+net, and the north clock pins saw 100 to 110 ps of slew at TT in run
+make-signoff-1. Macro clock pins are held to the same 60 ps at TT as register
+clock pins, by the clock report. No offset goes on a register
 that faces a port. An offset made of buffer delay shrinks at FF to about 0.6 of
 its SS value, and the hold budget allows for that.
 

@@ -331,10 +331,10 @@ figures are:
      - covered
      - figure
    * - lines
-     - 848 of 848
+     - 849 of 849
      - 100%
    * - branches
-     - 257 of 258
+     - 255 of 256
      - 99.6%
 
 Most points are reached by several runs. A few are reached by one run only.
@@ -345,7 +345,7 @@ stimulus has to extend an existing run.
 
 The missed branch is the implicit else after ``else if (slot == 3'd7)`` in
 the delay-hold counter of ``weight_engine``. That bank is clocked through a
-clock gate that opens only in slots 0 and 7 or in reset, so the else arm can
+clock gate that opens only in slots 0, 1 and 7 or in reset, so the else arm can
 be reached only with the gate forced open by ``scan_en``, which is 0 in
 functional use.
 
@@ -416,18 +416,18 @@ must fail on three bad netlists.
 ``make scan-shift`` shifts data through the eight scan chains of the
 gate-level netlist in Icarus Verilog, with ``scan_en`` at 1 and every clock at
 10 ns. It reads the hand-off netlist ``build/views/sra_aligner.v`` and the
-chain plan ``build/layout/scan_chains.txt``, or the files named by
-``SCAN_NETLIST`` and ``SCAN_CHAINS``. The stitching moves the loop operand
-flops into the middle of one core_clk chain after the plan is written, so the
-expected chains are the plan with that move, and a trace of the netlist from
-each ``scan_out`` back to ``scan_in`` must match them flop by flop. Over four
+chain order that the stitching wrote, ``build/layout/scan_order.txt``, or the
+files named by ``SCAN_NETLIST`` and ``SCAN_ORDER``. A trace of the netlist
+from each ``scan_out`` back to ``scan_in`` must match the order file flop by
+flop, with each flop's clock. Over four
 parallel runs each chain gets a random pattern 64 bits longer than itself
 once, all ones once and all zeros twice. Every output bit after the fill must
 be the input delayed by the chain length, inverted for an odd length, and
 never X or Z. Each clock skips one pulse at a different interval, so a chain
 on the wrong clock loses step. ``make scan-shift-selftest`` must fail on a
-skipped link, a tied scan input, a plan one flop short, a chain on the wrong
-clock, a missing chain and a missing netlist.
+skipped link, a tied scan input, order files one flop short, with a chain on
+the wrong clock, with two flops swapped, without a chain, with an unreadable
+line or missing, and a missing netlist.
 
 The figures below are from the netlist of the clock-tree database, not from
 the final netlist. Every chain passed with no mismatch and no unknown bit in
@@ -475,5 +475,7 @@ the final netlist. Every chain passed with no mismatch and no unknown bit in
 
 Weaknesses: the all-ones and all-zeros patterns cannot measure a chain's
 length, so only the random run does, and it alone checks each chain's clock.
-The expected chains repeat the move that the stitching script makes, because
-the stitching does not write out the order that it made.
+Two swapped flops keep every chain's length, so only the trace against the
+order file catches them. If the order file is deleted while the stitched
+database is kept, the stage is not run again and the simulation fails for the
+missing file.
