@@ -1,101 +1,123 @@
-# Timing ECO on the routed database: repair on extracted parasitics, then
-# route only the nets whose pins changed
+# Timing ECO on the routed database: threshold swaps on extracted parasitics
 
 set ::clock_tree_built 1
 set stage_input $::env(SRA_BUILD_DIR)/5_2_route.odb
 source $::env(SRA_FLOW_DIR)/open_design.tcl
-
-set report_dir $build_dir/reports
-file mkdir $report_dir
-set setup_margin 5
-set hold_margin 5
+source $flow_dir/arrivals.tcl
 
 set spef_file $build_dir/5_2_route.spef
 source $flow_dir/extract.tcl
 
+# Every change here keeps the cell's outline and pin shapes, so no wire is
+# touched and the router is not run again. Repair that needs a new or moved
+# cell belongs to the global-route stage.
+set setup_margin 5.0
+set hold_margin 5.0
+set max_passes 10
+
+proc worst_slack {scene side} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
+}
+
 proc report_slack {label} {
   foreach scene {ss ff} {
     foreach side {max min} {
-      set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
       set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]]
       puts [format "eco %s: %s %s, worst slack %.1f ps, TNS %.1f ps" $label $scene \
-        [expr {$side eq "max" ? "setup" : "hold"}] $worst $total]
+        [expr {$side eq "max" ? "setup" : "hold"}] [worst_slack $scene $side] $total]
     }
   }
 }
 
-# pins and places of every signal net, to find the nets that the repair touches
-proc net_signatures {block} {
-  set signatures {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        [$inst getLocation] [$inst getOrient]]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
-report_slack "before"
-set before [net_signatures $block]
-set masters_before {}
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
-
-# schedule trim on the routed tree
-# The routed tree can leave a group of the schedule off its offset, since the
-# tree stage placed it on estimated parasitics. The feed of the macro pairs is
-# sized first, to bring the macros' mean to their offset, and then each driver
-# that the tree stage hung for the schedule, to the buffer whose loads come
-# closest to it. A resize keeps the extracted wire of the clock net.
-# BUFx2 on the operand registers broke the 60 ps clock slew limit at TT.
-set trim_sizes {
-  feed {BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-  pair {BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-  operand {BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8}
-}
-
-# Arrivals are taken as the routed clock report takes them: the late SS
-# arrival of the active edge, against the mean of the registers that have no
-# offset. The signoff helper's mean counts every register at the middle of its
-# early and late arrival, which put the macros 6 to 9 ps off the report.
-proc late_arrivals {pins} {
-  sta::worst_slack_cmd max
-  set arrivals {}
-  foreach pin $pins {
-    set vertex [lindex [$pin vertices] 0]
-    set edge [::clock_arrival::active_edge $vertex]
-    if {$edge eq ""} {
-      continue
-    }
-    dict for {key time} [::clock_arrival::edges $vertex $edge max] {
-      lassign $key clock corner
-      if {$clock eq "core_clk" && $corner eq "ss"} {
-        dict set arrivals [get_full_name $pin] [expr {$time * 1e12}]
+# The twin of a cell at another threshold, if its outline and pin shapes are
+# the same
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
-  return $arrivals
+  return [lsort $shapes]
 }
 
+proc threshold_twin {master vt} {
+  if {![regsub {_ASAP7_75t_(L|SL|R)$} [$master getName] "_ASAP7_75t_$vt" name]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster $name]
+  if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]
+      || [pin_shapes $twin] ne [pin_shapes $master]} {
+    return ""
+  }
+  return $twin
+}
+
+# Cells of a path are collected before any swap, since a swap leaves the
+# timer's paths invalid. Registers, clock gates and macros keep their threshold.
+proc data_cells {path_end} {
+  set cells {}
+  foreach pin [lrange [[$path_end path] pins] 1 end] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(SDF|DFF|ICG)} [$master getName]]} {
+      continue
+    }
+    dict set cells [$inst getName] [list $inst [$pin instance]]
+  }
+  return $cells
+}
+
+# worst slack over the outputs of a cell
+proc output_slack {cell side} {
+  set worst inf
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_$side]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+shift_input_floor
+# A swap keeps the parasitics of the cell's own nets but drops the reduced
+# parasitics of the nets that feed it, which put SS setup at -760 ps with the
+# cell swapped back. Every batch of swaps is therefore followed by a new read
+# of the SPEF, which still holds since no wire moves.
+proc read_parasitics {} {
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::spef_file
+  }
+}
+
+report_slack "before"
+set instance_count [llength [$block getInsts]]
+set wire_count [llength [lsearch -all -not [lmap net [$block getNets] {$net getWire}] NULL]]
+
+# schedule trim by threshold
+# The global-route stage sizes the schedule's drivers on estimated parasitics,
+# and a threshold twin moves their loads by a few more ps on the routed tree.
+# A loop operand group of two registers was 21.6 ps early with its driver at
+# LVT and 12.9 ps with RVT.
 set scheduled {}
 foreach row $skew_schedule {
   lassign $row group sinks offset
   foreach pin [skew_schedule_pins $sinks] {
-    dict set scheduled [get_full_name $pin] $offset
+    dict set scheduled $pin $offset
   }
 }
+set scheduled_names [lmap pin [dict keys $scheduled] {get_full_name $pin}]
 set sum 0.0
 set count 0
-dict for {name time} [late_arrivals [sta::all_registers -clock_pins]] {
-  if {![dict exists $scheduled $name]} {
+dict for {name time} [dict get [late_arrivals [sta::all_registers -clock_pins]] core_clk] {
+  if {$name ni $scheduled_names} {
     set sum [expr {$sum + $time}]
     incr count
   }
@@ -103,167 +125,230 @@ dict for {name time} [late_arrivals [sta::all_registers -clock_pins]] {
 set mean [expr {$sum / $count}]
 puts [format "eco: mean register arrival %.1f ps late at SS" $mean]
 
-set trim_loads {}
-foreach row $skew_schedule {
-  lassign $row group sinks offset
-  foreach pin [skew_schedule_pins $sinks] {
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    set driver [[$net getFirstOutput] getInst]
-    dict lappend trim_loads [$driver getName] [list $pin [expr {$mean + $offset}]]
-  }
-}
-
 proc worst_offset_error {loads} {
-  set pins {}
-  foreach load $loads {
-    lappend pins [lindex $load 0]
-  }
-  set arrivals [late_arrivals $pins]
+  set arrivals [late_arrivals [dict keys $loads]]
   set worst 0.0
-  foreach load $loads {
-    lassign $load pin target
+  dict for {pin target} $loads {
     set name [get_full_name $pin]
-    if {![dict exists $arrivals $name]} {
+    if {![dict exists $arrivals core_clk $name]} {
       error "eco: no core_clk arrival at $name"
     }
-    set worst [expr {max($worst, abs([dict get $arrivals $name] - $target))}]
+    set worst [expr {max($worst, abs([dict get $arrivals core_clk $name] - $target))}]
   }
   return $worst
 }
 
-proc mean_offset_error {loads} {
-  set pins {}
-  set target 0.0
-  foreach load $loads {
-    lappend pins [lindex $load 0]
-    set target [expr {$target + [lindex $load 1]}]
+# The clock pin slew limit is 60 ps at TT. Behind a BUFx2 a register clock pin
+# had 61.2 ps at TT and 90.1 ps at SS, so SS is held to 80 ps.
+set max_clock_slew 80.0
+
+proc worst_load_slew {loads} {
+  set worst 0.0
+  foreach pin [dict keys $loads] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
-  set arrivals [late_arrivals $pins]
-  if {[dict size $arrivals] != [llength $loads]} {
-    error "eco: [expr {[llength $loads] - [dict size $arrivals]}] loads without a core_clk arrival"
-  }
-  set sum 0.0
-  foreach time [dict values $arrivals] {
-    set sum [expr {$sum + $time}]
-  }
-  return [expr {abs($sum - $target) / [llength $loads]}]
+  return $worst
 }
 
-proc trim_driver {name sizes measure loads} {
-  set db [ord::get_db]
-  set driver [[ord::get_db_block] findInst $name]
-  set master [[$driver getMaster] getName]
-  if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(.*)$} $master -> vt]} {
-    error "eco: schedule driver $name is a $master, not a buffer"
-  }
-  set best $master
-  set best_error [$measure $loads]
-  set start_error $best_error
-  foreach size $sizes {
-    set candidate [$db findMaster ${size}_ASAP7_75t_$vt]
-    if {$candidate eq "NULL"} {
-      continue
+set driver_loads {}
+dict for {pin offset} $scheduled {
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  set driver [[$net getFirstOutput] getInst]
+  dict set driver_loads [$driver getName] $pin [expr {$mean + $offset}]
+}
+
+# Every driver is tried at one threshold at a time, all together, so that the
+# SPEF is read once for each threshold.
+set masters {}
+set errors {}
+dict for {name loads} $driver_loads {
+  dict set masters $name [[$block findInst $name] getMaster]
+  dict set errors $name {}
+}
+foreach vt {L SL R} {
+  dict for {name master} $masters {
+    set twin [threshold_twin $master $vt]
+    if {$twin ne ""} {
+      [$block findInst $name] swapMaster $twin
     }
-    $driver swapMaster $candidate
-    set error [$measure $loads]
+  }
+  read_parasitics
+  dict for {name loads} $driver_loads {
+    set twin [threshold_twin [dict get $masters $name] $vt]
+    if {$twin ne "" && [worst_load_slew $loads] <= $max_clock_slew} {
+      dict set errors $name $vt [worst_offset_error $loads]
+    }
+  }
+}
+dict for {name master} $masters {
+  set start_vt [regsub {^.*_ASAP7_75t_} [$master getName] {}]
+  set best $master
+  set best_error inf
+  if {[dict exists $errors $name $start_vt]} {
+    set best_error [dict get $errors $name $start_vt]
+  }
+  set start_error $best_error
+  dict for {vt error} [dict get $errors $name] {
     if {$error < $best_error} {
-      set best [$candidate getName]
+      set best [threshold_twin $master $vt]
       set best_error $error
     }
   }
-  $driver swapMaster [$db findMaster $best]
-  puts [format "eco: %s %s, %.1f ps from the offset by %s (%.1f ps as %s)" \
-    $name $best $best_error $measure $start_error $master]
-}
-
-set macro_loads {}
-dict for {name loads} $trim_loads {
-  if {[string match macro_clock_pair* $name]} {
-    lappend macro_loads {*}$loads
+  [$block findInst $name] swapMaster $best
+  if {$best ne $master} {
+    puts [format "eco: %s %s, worst load %.1f ps from its offset (%.1f ps as %s)" \
+      $name [$best getName] $best_error $start_error [$master getName]]
   }
 }
-trim_driver macro_clock_feed [dict get $trim_sizes feed] mean_offset_error $macro_loads
-dict for {name loads} $trim_loads {
-  set kind [expr {[string match macro_clock_pair* $name] ? "pair" : "operand"}]
-  trim_driver $name [dict get $trim_sizes $kind] worst_offset_error $loads
-}
+read_parasitics
 
-# same layers as at global routing
-# global-route capacity held back per layer
-# The detailed router spent most of its time on a crowded M2 when every layer
-# kept 0.25, while M5 to M7 stayed nearly empty.
-set routing_layer_adjustments {M2 0.6 M3 0.45 M4 0.3 M5 0.15 M6 0.15 M7 0.15}
-foreach {layer adjustment} $routing_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-$max_routing_layer
-global_route -start_incremental
-# Sign-off found 65 SE pins of the scan_en tree over the slew limit on the
-# routed database where this repair found 2, so it keeps a margin.
-repair_design -slew_margin 20 -cap_margin 20 -verbose
-repair_timing -setup -setup_margin $setup_margin -verbose
-
-# shift-mode input floor
-# In shift mode the functional inputs have no minimum delay, while the flow's
-# constraints give them the func budget. Hold is repaired against the floor.
-foreach {clock ports} {
-  core_clk {res_data[*] res_index[*] res_valid}
-  ref_clk {ref_data[*] ref_valid}
-  cfg_clk {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}
-} {
-  set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $ports]
-}
-repair_timing -hold -hold_margin $hold_margin -verbose
-
-# Only new and resized cells move in legalization.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# hold by threshold
+# A cell on a path under the hold margin goes one threshold slower (SLVT to
+# LVT, LVT to RVT) where its output keeps the setup margin. RVT is kept out of
+# synthesis and repair, but as a same-footprint twin it is the one hold fix
+# left once the wires are drawn.
+set slowed {}
+for {set pass 1} {$pass <= $max_passes} {incr pass} {
+  set path_ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $hold_margin]
+  if {[llength $path_ends] == 0} {
+    break
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-set after [net_signatures $block]
-set changed 0
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    incr changed
+  set cells {}
+  foreach path_end $path_ends {
+    set cells [dict merge $cells [data_cells $path_end]]
   }
-}
-puts "eco: $changed nets changed"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-
-# The router went through the whole block again even with nothing changed,
-# and with the changed nets' wires alone destroyed it reached 1.1 million
-# violations 60% into its first pass. Every wire is routed again from the
-# guides instead, which is the detailed routing stage that routed clean.
-if {$changed > 0} {
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
+  set batch {}
+  dict for {name cell} $cells {
+    lassign $cell inst sta_cell
+    set master [$inst getMaster]
+    if {![regexp {_ASAP7_75t_(L|SL)$} [$master getName] -> vt]} {
       continue
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    set twin [threshold_twin $master [dict get {SL L L R} $vt]]
+    if {$twin ne ""} {
+      $inst swapMaster $twin
+      lappend batch [list $name $inst $sta_cell $master]
     }
   }
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer
-  detailed_route -output_drc $report_dir/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+  if {[llength $batch] == 0} {
+    break
+  }
+  read_parasitics
+  set count 0
+  set reverted 0
+  foreach entry $batch {
+    lassign $entry name inst sta_cell master
+    if {[output_slack $sta_cell max] < $setup_margin} {
+      $inst swapMaster $master
+      incr reverted
+    } else {
+      if {$name ni $slowed} {
+        lappend slowed $name
+      }
+      incr count
+    }
+  }
+  if {$reverted > 0} {
+    read_parasitics
+  }
+  puts [format "eco: hold pass %d, %d paths under %.1f ps, %d cells one threshold slower, worst hold now %.1f ps at FF" \
+    $pass [llength $path_ends] $hold_margin $count [worst_slack ff min]]
+  if {$count == 0} {
+    break
+  }
+}
+puts "eco: [llength $slowed] cells made slower for hold"
+
+# setup by threshold, the last step
+# Each pass swaps the LVT cells on every path under the setup margin to SLVT,
+# unless the swap takes hold at the cell's output below zero.
+set swapped {}
+for {set pass 1} {$pass <= $max_passes} {incr pass} {
+  set path_ends [find_timing_paths -path_delay max -scenes ss -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $setup_margin]
+  if {[llength $path_ends] == 0} {
+    break
+  }
+  set cells {}
+  foreach path_end $path_ends {
+    set cells [dict merge $cells [data_cells $path_end]]
+  }
+  set batch {}
+  dict for {name cell} $cells {
+    lassign $cell inst sta_cell
+    set master [$inst getMaster]
+    if {$name in $slowed || ![string match *_L [$master getName]]} {
+      continue
+    }
+    set twin [threshold_twin $master SL]
+    if {$twin ne ""} {
+      lappend batch [list $name $inst $sta_cell $master [output_slack $sta_cell min]]
+    }
+  }
+  if {[llength $batch] == 0} {
+    break
+  }
+  foreach entry $batch {
+    lassign $entry name inst sta_cell master
+    $inst swapMaster [threshold_twin $master SL]
+  }
+  read_parasitics
+  set count 0
+  set reverted 0
+  foreach entry $batch {
+    lassign $entry name inst sta_cell master hold_before
+    set hold_after [output_slack $sta_cell min]
+    if {$hold_after < 0 && $hold_after < $hold_before} {
+      $inst swapMaster $master
+      incr reverted
+    } else {
+      lappend swapped $name
+      incr count
+    }
+  }
+  if {$reverted > 0} {
+    read_parasitics
+  }
+  puts [format "eco: setup pass %d, %d paths under %.1f ps, %d cells to SLVT, worst setup now %.1f ps at SS" \
+    $pass [llength $path_ends] $setup_margin $count [worst_slack ss max]]
+  if {$count == 0} {
+    break
+  }
+}
+puts "eco: [llength $swapped] cells swapped to SLVT for setup"
+
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL $name]} {
+    incr slvt
+  }
+}
+puts [format "eco: SLVT cells %.2f percent (%d of %d)" [expr {100.0 * $slvt / $cells}] $slvt $cells]
+
+if {[llength [$block getInsts]] != $instance_count
+    || [llength [lsearch -all -not [lmap net [$block getNets] {$net getWire}] NULL]] != $wire_count} {
+  error "eco: cells or wires changed"
 }
 if {![design_is_routed]} {
   error "eco: some nets are not routed"
 }
-global_connect
+foreach scene {ss ff} {
+  foreach side {max min} {
+    if {[worst_slack $scene $side] < 0} {
+      puts [format "eco: %s %s still misses by %.1f ps and needs a cell change before detailed routing" \
+        $scene [expr {$side eq "max" ? "setup" : "hold"}] [worst_slack $scene $side]]
+    }
+  }
+}
 
-# Extraction drops the router's patches, so the database is written first.
+# Extraction once dropped the router's patches, so the database is written first.
 write_db $build_dir/5_3_eco.odb
 
 set spef_file $build_dir/5_3_eco.spef

@@ -1,10 +1,10 @@
 # Filler cells, then the final database and DEF
 
 set ::clock_tree_built 1
-set stage_input $::env(SRA_BUILD_DIR)/5_4_eco_vt.odb
+set stage_input $::env(SRA_BUILD_DIR)/5_3_eco.odb
 source $::env(SRA_FLOW_DIR)/open_design.tcl
 
-# Filler goes in after routing, since the ECO stage moves cells. Decap cells
+# Filler goes in last, after the threshold swaps of the ECO. Decap cells
 # are left out because their M1 shapes can break spacing to routed wires.
 # Filler goes by threshold implant, so each VT in use needs its own.
 set filler_cells {}

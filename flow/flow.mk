@@ -96,7 +96,7 @@ $(SRA_LAYOUT_DIR)/4_1_cts.odb: $(SRA_FLOW_DIR)/cts.tcl $(SRA_LAYOUT_DIR)/3_4_sca
 	@$(SRA_LAYOUT_STAGE) $< $@ $(filter-out $<,$^)
 
 $(SRA_LAYOUT_DIR)/5_1_global_route.odb: $(SRA_FLOW_DIR)/global_route.tcl $(SRA_LAYOUT_DIR)/4_1_cts.odb \
-  $(SRA_FLOW_DIR)/func.sdc $(SRA_SESSION)
+  $(SRA_FLOW_DIR)/arrivals.tcl $(SRA_FLOW_DIR)/setup_classes.tcl $(SRA_FLOW_DIR)/func.sdc $(SRA_SESSION)
 	@$(SRA_LAYOUT_STAGE) $< $@ $(filter-out $<,$^)
 
 $(SRA_LAYOUT_DIR)/5_2_route.odb: $(SRA_FLOW_DIR)/detail_route.tcl $(SRA_LAYOUT_DIR)/5_1_global_route.odb \
@@ -104,16 +104,12 @@ $(SRA_LAYOUT_DIR)/5_2_route.odb: $(SRA_FLOW_DIR)/detail_route.tcl $(SRA_LAYOUT_D
 	@$(SRA_LAYOUT_STAGE) $< $@ $(filter-out $<,$^)
 
 $(SRA_LAYOUT_DIR)/5_3_eco.odb: $(SRA_FLOW_DIR)/eco.tcl $(SRA_LAYOUT_DIR)/5_2_route.odb \
-  $(SRA_FLOW_DIR)/extract.tcl $(SRA_SESSION)
-	@$(SRA_LAYOUT_STAGE) $< $@ $(filter-out $<,$^)
-
-$(SRA_LAYOUT_DIR)/5_4_eco_vt.odb: $(SRA_FLOW_DIR)/eco_vt.tcl $(SRA_LAYOUT_DIR)/5_3_eco.odb \
-  $(SRA_LAYOUT_DIR)/5_3_eco.spef $(SRA_SESSION)
+  $(SRA_FLOW_DIR)/arrivals.tcl $(SRA_FLOW_DIR)/extract.tcl $(SRA_SESSION)
 	@$(SRA_LAYOUT_STAGE) $< $@ $(filter-out $<,$^)
 
 $(SRA_LAYOUT_DIR)/5_3_eco.spef: $(SRA_LAYOUT_DIR)/5_3_eco.odb ;
 
-$(SRA_LAYOUT_DIR)/6_final.odb: $(SRA_FLOW_DIR)/final.tcl $(SRA_LAYOUT_DIR)/5_4_eco_vt.odb \
+$(SRA_LAYOUT_DIR)/6_final.odb: $(SRA_FLOW_DIR)/final.tcl $(SRA_LAYOUT_DIR)/5_3_eco.odb \
   $(SRA_FLOW_DIR)/extract.tcl $(SRA_SESSION)
 	@$(SRA_LAYOUT_STAGE) $< $@ $(filter-out $<,$^)
 
@@ -124,12 +120,12 @@ $(SRA_LAYOUT_DIR)/final_summary_%.txt: $(SRA_FLOW_DIR)/final_report.tcl $(SRA_LA
 	@SRA_REPORT_MODE=$* $(SRA_LAYOUT_STAGE) $< $@ $(filter-out $<,$^)
 
 $(SRA_LAYOUT_DIR)/clock_report.txt: $(SRA_REPO_DIR)/scripts/clock_report.tcl $(SRA_LAYOUT_DIR)/6_final.odb \
-  $(SRA_LAYOUT_DIR)/6_final.spef $(SRA_SESSION)
+  $(SRA_LAYOUT_DIR)/6_final.spef $(SRA_FLOW_DIR)/arrivals.tcl $(SRA_SESSION)
 	$(SRA_LAYOUT_ENV) CLOCK_REPORT_ODB=$(SRA_LAYOUT_DIR)/6_final.odb CLOCK_REPORT_SPEF=$(SRA_LAYOUT_DIR)/6_final.spef \
 	  CLOCK_REPORT_TABLE=$@.new openroad -no_init -exit $< > $(SRA_LAYOUT_DIR)/logs/clock_report.log 2>&1; \
 	  status=$$?; cat $@.new; mv $@.new $@; exit $$status
 
-.PHONY: scan-stitch cts global-route route eco eco-vt final final-report clock-report routed-clock-report
+.PHONY: scan-stitch cts global-route route eco final final-report clock-report routed-clock-report
 
 scan-stitch: $(SRA_LAYOUT_DIR)/3_4_scan_stitched.odb $(SRA_LAYOUT_DIR)/scan_order.txt
 
@@ -140,8 +136,6 @@ global-route: $(SRA_LAYOUT_DIR)/5_1_global_route.odb
 route: $(SRA_LAYOUT_DIR)/5_2_route.odb
 
 eco: $(SRA_LAYOUT_DIR)/5_3_eco.odb
-
-eco-vt: $(SRA_LAYOUT_DIR)/5_4_eco_vt.odb
 
 final: $(SRA_LAYOUT_DIR)/6_final.odb
 

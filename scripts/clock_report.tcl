@@ -3,6 +3,7 @@
 
 set ::clock_tree_built 1
 set stage_input $::env(CLOCK_REPORT_ODB)
+set session_corners {ss ff tt}
 source $::env(SRA_FLOW_DIR)/open_design.tcl
 
 set max_insertion 350.0
@@ -10,10 +11,11 @@ set max_skew 80.0
 set offset_tolerance 20.0
 set max_hold_share 8.0
 set max_slvt_share 28.0
+set max_macro_clock_slew 60.0
 
 # extracted parasitics of the routed tree where given, else the placement estimate
 if {[info exists ::env(CLOCK_REPORT_SPEF)]} {
-  foreach corner {ss ff} {
+  foreach corner $session_corners {
     read_spef -corner $corner $::env(CLOCK_REPORT_SPEF)
   }
 } else {
@@ -33,21 +35,8 @@ proc verdict {name value limit pass} {
 }
 
 # late SS arrival of the active edge at every sink, in ps
-sta::worst_slack_cmd max
-set arrivals {}
-foreach pin [sta::all_registers -clock_pins] {
-  set vertex [lindex [$pin vertices] 0]
-  set edge [::clock_arrival::active_edge $vertex]
-  if {$edge eq ""} {
-    continue
-  }
-  dict for {key time} [::clock_arrival::edges $vertex $edge max] {
-    lassign $key clock corner
-    if {$corner eq "ss"} {
-      dict set arrivals $clock [get_full_name $pin] [expr {$time * 1e12}]
-    }
-  }
-}
+source $::env(SRA_FLOW_DIR)/arrivals.tcl
+set arrivals [late_arrivals [sta::all_registers -clock_pins]]
 
 # scheduled offset of each sink
 set offsets {}
@@ -120,6 +109,37 @@ foreach row $skew_schedule {
   verdict "$group worst member from the table, ps" [format %.1f $worst] "<= $offset_tolerance" \
     [expr {$worst <= $offset_tolerance}]
 }
+
+# macro clock slew at TT
+# Sign-off holds register clock pins to 60 ps at TT and leaves the macros out,
+# so the macro clock pins are held to the same limit here.
+set tt_scene [list [sta::find_scene tt]]
+set picosecond [sta::time_sta_ui 1e-12]
+set macro_pins 0
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [sta::all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  incr macro_pins
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set slew [expr {[$vertex slew_scenes_string $edge $tt_scene max 0 3] / $picosecond}]
+      if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+  }
+}
+if {$macro_pins == 0} {
+  error "clock report: no macro clock pin found"
+}
+puts "worst macro clock slew at TT on $worst_pin"
+verdict "macro clock slew at TT, ps ($macro_pins pins)" [format %.1f $worst_slew] "<= $max_macro_clock_slew" \
+  [expr {$worst_slew <= $max_macro_clock_slew}]
 
 # hold buffers and threshold voltages
 set dbu [$block getDbUnitsPerMicron]

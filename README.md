@@ -110,7 +110,7 @@ Icarus Verilog, KLayout's Python module and Python 3 with NumPy.
 | `make place` | synthesis, floorplan, power grid, scan swap and placement |
 | `make flow-check`, `make floorplan-check` | the checks on the placed database |
 | `make early` | `signoff run --early` on the placed database |
-| `make cts`, `make global-route`, `make route`, `make eco`, `make eco-vt`, `make final` | scan stitching and the clock tree with the skew schedule, global routing with repair, detailed routing, the timing ECO on the routed database, the threshold swap for the last setup misses, filler and the final database |
+| `make cts`, `make global-route`, `make route`, `make eco`, `make final` | scan stitching and the clock tree with the skew schedule, global routing with every repair that adds or moves cells, detailed routing, the routed ECO of same-footprint threshold swaps, filler and the final database |
 | `make final-report`, `make routed-clock-report` | timing per mode on extracted parasitics, and the clock targets on the routed tree |
 | `make gds`, `make views` | the GDS, and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC, pin order) in build/views/ |
 | `make scan-shift`, `make fourstate` | the own gate-level checks (each with a `-selftest` target that must fail on bad inputs) |
