@@ -5,6 +5,8 @@ The plan was read against the requirements by people who had no part in
 writing it, each working concrete cases through it: ordinary operation, limits
 and mode changes, and budgets. Every finding below comes with the case that
 shows it. A second reading of the plan and the requirements added R17 to R21.
+The amendments after the first full pass were read the same way (A1 to A4),
+and the closing work on that pass added R22 to R26.
 The table keeps the case, how serious it is, what changed, and the test or run
 that shows the fix. Bench runs are named as in the verification plan
 (Subband reference aligner: verification).
@@ -187,3 +189,73 @@ that shows the fix. Bench runs are named as in the verification plan
        request. A read that the core has completed may be acknowledged with its
        value from before the reset.
      - bench run ``read_reset``
+   * - A1
+     - If the readback bank's clock gate took the core reset, a core reset in
+       the 16 to 24 ns in which the register port samples a finished read
+       would reload the word while ``cfg_ack`` rises.
+     - serious as stated
+     - None needed. The readback word is gated by its load strobe alone, with
+       no reset term (R21).
+     - bench runs ``read_reset`` and ``reset_min``
+   * - A2
+     - With loop delay 31, a residual used one frame after it arrived would
+       need an operand 32 frames back, one more than a 32-entry line holds.
+     - minor as stated
+     - None needed. Every residual is used exactly two frames after it
+       arrives, so the lag is fixed and 32 entries cover loop delay 31.
+     - bench runs ``delays`` and ``holds``
+   * - A3
+     - Nothing in the amended plan brought the loop-operand member that sat
+       21.6 ps from its offset (run make-signoff-1) back within 20 ps.
+     - minor
+     - The schedule drivers are sized on global-route parasitics before
+       detailed routing and trimmed by threshold on the routed database. The
+       clock report gives the worst member of each group.
+     - routed clock report of run make-signoff-2
+   * - A4
+     - The plan still held the weight of a subband whose coarse plus loop
+       delay passed 511, and gave one ring write per frame, both obsolete once
+       the LMS reads the operand line.
+     - minor
+     - Plan text corrected. Every coarse delay adapts at every loop delay.
+     - bench run ``delays``
+   * - R22
+     - A register-file flop in the west drove the operand-line tap selects of
+       the weight engine through a 114-load buffer, the worst setup path at
+       SS in run make-signoff-1 (-23.2 ps).
+     - serious
+     - The weight engine keeps its own copies of loop delay, loop phase, step
+       shift and rate shift, one cycle after the register file. Writes still
+       take effect in the frame after they are served.
+     - unit tests, bench, mutants; setup classes at global route of run
+       make-signoff-2
+   * - R23
+     - The south ring row read out away from the band and the pair clock
+       drivers stood at the channel mouths, 42 to 45 um from the north clock
+       pins, which saw 100 to 110 ps of slew at TT.
+     - serious
+     - South row as R180 and MX, so every ring reads toward the band and every
+       clock pin lies at the outer edge. Each pair's driver stands in its
+       channel beside its two clock pins.
+     - floorplan check; macro clock slew line of the clock report
+   * - R24
+     - The routed ECO destroyed every wire and routed the whole block again,
+       which took back the setup that its repair had won.
+     - serious
+     - Repair that adds or moves cells runs before detailed routing with a
+       margin from the measured loss. The routed ECO only swaps cells within
+       their footprint and touches no wire.
+     - run record eco-reroute-probe; ECO log of run make-signoff-2
+   * - R25
+     - The east column of VSS bumps landed on no VSS strap, and VSS drop
+       reached 4.57% at the south-east macro.
+     - serious
+     - M8 and M9 offsets follow from the bump grid, and the feed-point script
+       fails on a bump that lands on no strap of its rail.
+     - IR check of run make-signoff-2
+   * - R26
+     - Extraction dropped the router's patches before the ECO wrote its
+       database, so sign-off found 28,611 routing markers.
+     - serious
+     - The ECO writes its database before extraction.
+     - routing, drc and lvs checks of run make-signoff-2

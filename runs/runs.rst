@@ -115,6 +115,50 @@ at FF. Overflow and DRC count stay empty until routing.
      - 12,897
      - 86,991 routed, filler not counted
 
+   * - size-by-unit_
+     - RTL of 6adcc7d, synthesis with the hierarchy kept
+     - synthesis (cell shares by unit)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 89,959 synthesized (flat: 79,296)
+
+   * - eco-reroute-probe_
+     - routed database of make-signoff-1, scripts of 0ac1d34
+     - detailed routing after a 7-net repair, stopped at 30% of iteration 0
+     - -19.1 routed
+     - -60.3
+     -
+     - 0
+     - 626 at 30% of iteration 0
+     -
+     -
+
+   * - gds-shapes_
+     - final database of make-signoff-1, gds.py of e8a844d
+     - GDS streamed again
+     -
+     -
+     -
+     -
+     - 12 M2 wire ends missing before, 0 after
+     -
+     -
+
+   * - floorplan-probe_
+     - netlist of make-signoff-1, floorplan of e1f4ec2, tree of c413bd0
+     - global routing
+     - +2.7 at global route
+     - 0
+     - +10.0
+     - 0
+     -
+     -
+     -
+
 .. _trial-taps4: trial-taps4.rst
 .. _trial-taps3: trial-taps3.rst
 .. _place-taps3: place-taps3.rst
@@ -122,3 +166,7 @@ at FF. Overflow and DRC count stay empty until routing.
 .. _route-signoff: route-signoff.rst
 .. _full-pass: full-pass.rst
 .. _make-signoff-1: make-signoff-1.rst
+.. _size-by-unit: size-by-unit.rst
+.. _eco-reroute-probe: eco-reroute-probe.rst
+.. _gds-shapes: gds-shapes.rst
+.. _floorplan-probe: floorplan-probe.rst
