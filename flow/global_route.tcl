@@ -108,6 +108,14 @@ proc mean_offset_error {loads} {
   return [expr {abs($sum) / [llength $loads]}]
 }
 
+# A resize leaves the driver's nets without parasitics, so the timer saw them
+# as bare pins and the pairs after the first one came out 80 to 100 ps off.
+# Every trial is therefore measured on a new estimate.
+proc estimate_routed {} {
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+}
+
 proc trim_driver {name sizes measure loads} {
   set driver [get_cells $name]
   set master [get_property $driver ref_name]
@@ -123,6 +131,7 @@ proc trim_driver {name sizes measure loads} {
       continue
     }
     replace_cell $driver [lindex $candidate 0]
+    estimate_routed
     set error [$measure $loads]
     if {$error < $best_error} {
       set best ${size}_ASAP7_75t_$vt
@@ -130,6 +139,7 @@ proc trim_driver {name sizes measure loads} {
     }
   }
   replace_cell $driver [lindex [get_lib_cells */$best] 0]
+  estimate_routed
   puts [format "global route: %s %s, %.1f ps from the offset by %s (%.1f ps as %s)" \
     $name $best $best_error $measure $start_error $master]
 }
@@ -149,11 +159,9 @@ dict for {name loads} $trim_loads {
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_schedule.rpt
 
-# The resized drivers leave their nets' parasitics marked invalid, and the
-# next repair stopped with EST-0104 (inconsistent parasitics state) even
-# after a new global-route estimate. A placement estimate clears the marks.
-estimate_parasitics -placement
-estimate_parasitics -global_routing
+# A repair after a resize stopped with EST-0104 (inconsistent parasitics
+# state) unless a placement estimate came before the global-route one.
+estimate_routed
 
 # electrical repair
 # Sign-off found 65 SE pins of the scan_en tree over the slew limit on the
