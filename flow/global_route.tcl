@@ -36,132 +36,13 @@ report_worst_slack -max
 report_worst_slack -min
 source $flow_dir/arrivals.tcl
 
-# schedule drivers by buffer size
-# The tree stage placed the schedule on estimated parasitics, which can leave a
-# group off its offset. The feed of the macro pairs is sized first, to bring
-# the macros' mean to their offset, and then each driver that the tree stage
-# hung for the schedule, to the buffer whose loads come closest to it.
-# BUFx2 on the operand registers broke the 60 ps clock slew limit at TT.
-set trim_sizes {
-  feed {BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-  pair {BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-  operand {BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8}
-}
-
-set scheduled {}
-foreach row $skew_schedule {
-  lassign $row group sinks offset
-  foreach pin [skew_schedule_pins $sinks] {
-    dict set scheduled [get_full_name $pin] $offset
-  }
-}
-set sum 0.0
-set count 0
-dict for {name time} [dict get [late_arrivals [sta::all_registers -clock_pins]] core_clk] {
-  if {![dict exists $scheduled $name]} {
-    set sum [expr {$sum + $time}]
-    incr count
-  }
-}
-set mean [expr {$sum / $count}]
-puts [format "global route: mean register arrival %.1f ps late at SS" $mean]
-
-set trim_loads {}
-foreach row $skew_schedule {
-  lassign $row group sinks offset
-  foreach pin [skew_schedule_pins $sinks] {
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    set driver [[$net getFirstOutput] getInst]
-    dict lappend trim_loads [$driver getName] [list $pin [expr {$mean + $offset}]]
-  }
-}
-
-proc load_arrivals {loads} {
-  set pins [lmap load $loads {lindex $load 0}]
-  set arrivals [dict get [late_arrivals $pins] core_clk]
-  foreach load $loads {
-    set name [get_full_name [lindex $load 0]]
-    if {![dict exists $arrivals $name]} {
-      error "global route: no core_clk arrival at $name"
-    }
-  }
-  return $arrivals
-}
-
-proc worst_offset_error {loads} {
-  set arrivals [load_arrivals $loads]
-  set worst 0.0
-  foreach load $loads {
-    lassign $load pin target
-    set worst [expr {max($worst, abs([dict get $arrivals [get_full_name $pin]] - $target))}]
-  }
-  return $worst
-}
-
-proc mean_offset_error {loads} {
-  set arrivals [load_arrivals $loads]
-  set sum 0.0
-  foreach load $loads {
-    lassign $load pin target
-    set sum [expr {$sum + [dict get $arrivals [get_full_name $pin]] - $target}]
-  }
-  return [expr {abs($sum) / [llength $loads]}]
-}
-
-# A resize leaves the driver's nets without parasitics, so the timer saw them
-# as bare pins and the pairs after the first one came out 80 to 100 ps off.
-# Every trial is therefore measured on a new estimate.
-proc estimate_routed {} {
-  estimate_parasitics -placement
-  estimate_parasitics -global_routing
-}
-
-proc trim_driver {name sizes measure loads} {
-  set driver [get_cells $name]
-  set master [get_property $driver ref_name]
-  if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(.*)$} $master -> vt]} {
-    error "global route: schedule driver $name is a $master, not a buffer"
-  }
-  set best $master
-  set best_error [$measure $loads]
-  set start_error $best_error
-  foreach size $sizes {
-    set candidate [get_lib_cells -quiet */${size}_ASAP7_75t_$vt]
-    if {[llength $candidate] == 0} {
-      continue
-    }
-    replace_cell $driver [lindex $candidate 0]
-    estimate_routed
-    set error [$measure $loads]
-    if {$error < $best_error} {
-      set best ${size}_ASAP7_75t_$vt
-      set best_error $error
-    }
-  }
-  replace_cell $driver [lindex [get_lib_cells */$best] 0]
-  estimate_routed
-  puts [format "global route: %s %s, %.1f ps from the offset by %s (%.1f ps as %s)" \
-    $name $best $best_error $measure $start_error $master]
-}
-
-global_route -start_incremental
-set macro_loads {}
-dict for {name loads} $trim_loads {
-  if {[string match macro_clock_pair* $name]} {
-    lappend macro_loads {*}$loads
-  }
-}
-trim_driver macro_clock_feed [dict get $trim_sizes feed] mean_offset_error $macro_loads
-dict for {name loads} $trim_loads {
-  set kind [expr {[string match macro_clock_pair* $name] ? "pair" : "operand"}]
-  trim_driver $name [dict get $trim_sizes $kind] worst_offset_error $loads
-}
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_schedule.rpt
-
-# A repair after a resize stopped with EST-0104 (inconsistent parasitics
-# state) unless a placement estimate came before the global-route one.
-estimate_routed
+# The schedule's drivers are not sized here. On global-route parasitics the
+# mean register arrival was 342.6 ps where the routed tree of make-signoff-1
+# gave 305.9 ps, and the macro branch was 39 ps off its offset where the
+# placement estimate gave 3 ps, so a trim here would chase the estimate. A
+# resize also leaves its nets without parasitics, and each trial then needs
+# a new estimate of the whole block (about 20 s). The routed ECO trims the
+# drivers by threshold on extracted parasitics instead.
 
 # electrical repair
 # Sign-off found 65 SE pins of the scan_en tree over the slew limit on the
