@@ -208,9 +208,11 @@ that shows the fix. Bench runs are named as in the verification plan
      - Nothing in the amended plan brought the loop-operand member that sat
        21.6 ps from its offset (run make-signoff-1) back within 20 ps.
      - minor
-     - The schedule drivers are sized on global-route parasitics before
-       detailed routing and trimmed by threshold on the routed database. The
-       clock report gives the worst member of each group.
+     - The schedule drivers are trimmed by threshold on the routed database,
+       on extracted parasitics. Sizing them on global-route parasitics was
+       tried and dropped, since that estimate put the macro branch 39 ps off
+       where the placement estimate gave 3 ps. The clock report gives the
+       worst member of each group.
      - routed clock report of run make-signoff-2
    * - A4
      - The plan still held the weight of a subband whose coarse plus loop
