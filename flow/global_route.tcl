@@ -53,10 +53,15 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_design.rpt
 
 # setup, then hold against the shift-mode input floor
-# The flow SDC leaves scan_en free, so shift paths through the clock gates are
-# repaired as well.
+# Setup is repaired with scan_en held low, as in mode func. With it free, 791
+# scan-enable pins inside the 30 ps margin held the repair for 16 minutes at
+# -16 ps, and sign-off times no scan-enable path in either mode, since both
+# hold scan_en constant. Hold keeps scan_en free, so shift paths through the
+# clock gates are repaired as well.
 estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -verbose
+unset_case_analysis [get_ports scan_en]
 shift_input_floor
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
@@ -66,7 +71,9 @@ global_route -end_incremental -congestion_report_file $report_dir/global_route_c
 # The hold buffers and their routes took the setup repair from +0.1 to
 # -45.5 ps in make-signoff-1, so setup is repaired once more on the new routes.
 estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -verbose
+unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_final.rpt
