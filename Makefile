@@ -65,7 +65,7 @@ ci:
 # whole sign-off
 # The own checks each run to the end. A failing one must stand in
 # signoff/pending under its target's name, and the verdict comes from signoff.
-OWN_CHECKS := routed-clock-report scan-shift fourstate
+OWN_CHECKS := routed-clock-report scan-shift fourstate views-check
 
 ir-sources: build/layout/6_final.odb
 	IR_SOURCES_ODB=$< IR_SOURCES_TOML=signoff/power_sources.toml openroad -no_init -exit scripts/ir_sources.tcl

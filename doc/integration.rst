@@ -43,8 +43,9 @@ and coordinates of every pin are in ``sra_aligner_pins.csv`` among the views.
 Hand-off views
 --------------
 
-``make views`` writes the views into build/views/ from the routed database,
-and every check on them must pass before a file counts as made.
+``make views`` writes the views into build/views/ from the routed database.
+Each OpenROAD session checks what it has written and stops on a mismatch, so
+a view that is there was made completely.
 
 .. list-table::
    :header-rows: 1
@@ -59,39 +60,116 @@ and every check on them must pass before a file counts as made.
      - the routed DEF merged in KLayout with the LVT, SLVT and RVT cell
        layouts (flow/gds.py)
    * - ``sra_aligner.lef``
-     - abstract with the signal and supply pins and an obstruction over the
-       block on M1 to M9
-     - ``write_abstract_lef -bloat_occupied_layers``
-   * - ``sra_aligner_ss.lib``, ``sra_aligner_ff.lib``
+     - abstract with the signal pins, ``VDD`` and ``VSS`` on their M8 and M9
+       stripes, and an obstruction over the whole die on M1 to M7
+     - ``write_abstract_lef``, with the M8 stripes added as pins and the
+       obstructions replaced
+   * - ``sra_aligner_ss.lib``, ``sra_aligner_tt.lib``, ``sra_aligner_ff.lib``
      - timing models of mode ``func``, with the die area as the cell area
      - ``write_timing_model``, one session per corner on extracted
-       parasitics, with the port driving cell left out
-   * - ``sra_aligner_ss.spef``, ``sra_aligner_ff.spef``
-     - parasitics. The platform has one RC corner, so both files hold the
-       same values
+       parasitics, with the port driving cell and load left out
+   * - ``sra_aligner_ss.spef``, ``sra_aligner_tt.spef``, ``sra_aligner_ff.spef``
+     - parasitics. The platform has one RC corner, so the three files hold
+       the same values
      - OpenRCX with the platform's rules
    * - ``sra_aligner.v``, ``sra_aligner_lvs.v``
      - netlist without taps and filler, and one with them and the supply
        ports for LVS
      - ``write_verilog``
-   * - ``sra_aligner_func.sdc``
-     - constraints of mode ``func``, with the skew schedule and its reasons
-       as comments
-     - ``write_sdc`` in the SS session
+   * - ``sra_aligner_func.sdc``, ``sra_aligner_shift.sdc``
+     - constraints of modes ``func`` and ``shift``, with the skew schedule
+       and its reasons as comments
+     - ``write_sdc`` in an SS session of each mode
    * - ``sra_aligner_pins.csv``
      - edge, order along the edge, port, direction, layer, centre and size
+       of every pin shape
      - from the database
+   * - ``sra_aligner_scan_order.txt``
+     - the scan chains as stitched (see Scan below)
+     - copy of build/layout/scan_order.txt
 
 Each timing model is written in a session that loads only its own corner.
 With both corners loaded, the fast model took the slow clock-to-output and
-would hide hold misses at the top. The driving cell of the ports is left out
-while the models are written, because it would otherwise be counted into
-every arc.
+would hide hold misses at the top. The driving cell and the 10 fF load of the
+ports are left out while the models are written, because the tool would
+otherwise count them into every arc on top of the chip's own. The load alone
+added about 25 ps to every clock-to-output. The models carry no derate and no
+clock uncertainty, which the chip applies itself. The ring macro has a single
+timing view, which is used at every corner.
 
 The committed constraints (flow/sra_aligner.sdc with flow/func.sdc and
 flow/shift.sdc) are the source of the written SDC. The port budgets in them
 are measured from the mean clock arrival at the block's registers, so they
 fit flat timing of the block's netlist and SPEF with the chip's clocks.
+Mode ``shift`` gets a session of its own on the SS parasitics, because
+constraints that have been read can't be taken back for a second mode.
+
+Every port stands on one edge and its layers as below. The area pins are the
+supply stripes over the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - edge
+     - layer
+   * - ``core_clk``, ``core_rst_n``, ``ref_clk``, ``ref_rst_n``,
+       ``ref_valid``, ``ref_data[47:0]``, ``cfg_clk``, ``cfg_rst_n``,
+       ``cfg_req``, ``cfg_we``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``,
+       ``cfg_ack``, ``cfg_rdata[31:0]``
+     - west
+     - M4
+   * - ``res_valid``, ``res_index[2:0]``, ``res_data[23:0]``,
+       ``canc_valid``, ``canc_data[23:0]``
+     - east
+     - M4
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - M5
+   * - ``VDD``, ``VSS``
+     - area
+     - M8, M9
+
+``make views-check`` compares the views with each other and with the routed
+database (scripts/check_views.py, with an OpenROAD session for the database
+and one for the timing). It prints one line per check and fails when a check
+fails or a view can't be read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - passes when
+   * - port sets
+     - the LEF, both netlists, the three models, the three SPEF files and
+       the pin order file carry the ports of the database with the same
+       directions (supply ports where the view has them)
+   * - GDS labels
+     - every port has its label on its pin in the top cell, and no other
+       label is there
+   * - SDC func, SDC shift
+     - every port that the constraints name exists, every input and output
+       but the clocks has a delay, and every row of the skew schedule is
+       quoted with its reason
+   * - pin sides and layers
+     - the LEF, the database and the pin order file agree with the table
+       above
+   * - LEF size and shapes
+     - the LEF size is the die of the database, the pin shapes are those of
+       the database, and M1 to M7 alone are obstructed, over the whole die
+   * - scan order
+     - every flop of the chains is in the netlist and every scan port exists
+   * - Liberty timing
+     - the setup of six inputs and the clock-to-output of five outputs
+       (at the fourth load index, 11.52 fF) in the SS model are within 5 ps
+       of static timing of the netlist on the SS SPEF in mode ``func``,
+       taken like the model, and each clock-to-output falls from SS to TT
+       to FF
+
+``make views-check-selftest`` runs the check on copies of the views with one
+view damaged each (a LEF pin removed, a LEF pin moved to the wrong edge, a
+port renamed in the SS model, an input delay removed from the ``func`` SDC)
+and passes only when each copy fails the check it was meant to.
 
 
 Clocks

@@ -188,27 +188,56 @@ $(SRA_VIEWS_DIR)/sra_aligner.gds: $(SRA_FLOW_DIR)/gds.py $(SRA_FINAL_ODB) $(SRA_
 	    --lef $(SRA_GDS_LEFS) --gds $(SRA_GDS_CELLS) --allow-empty '$(SRA_GDS_ALLOW_EMPTY)' >> $(@D)/logs/gds.log 2>&1 \
 	  || { tail -20 $(@D)/logs/gds.log; echo "gds: failed"; false; })
 
-# One session per corner, see views.tcl. The FF session waits for the SS one
-# so that the two stay within SRA_THREADS.
-$(SRA_VIEWS_DIR)/sra_aligner_ss.lib: $(SRA_FLOW_DIR)/views.tcl $(SRA_VIEWS_INPUTS)
-	@mkdir -p $(@D)/logs
-	@$(call sra_on_change,echo "views ss: running (log in $(@D)/logs/views_ss.log)" \
-	  && $(SRA_VIEWS_ENV) SRA_VIEWS_CORNER=ss openroad -no_init -exit $< > $(@D)/logs/views_ss.log 2>&1 \
-	  || { tail -20 $(@D)/logs/views_ss.log; echo "views ss: failed"; false; })
+# One session per corner, see views.tcl, and one more for the SDC of mode
+# shift. The sessions wait for each other so that they stay within SRA_THREADS.
+sra_views_session = @mkdir -p $(@D)/logs; \
+  $(call sra_on_change,echo "views $(1): running (log in $(@D)/logs/views_$(1).log)" \
+  && $(SRA_VIEWS_ENV) $(2) openroad -no_init -exit $< > $(@D)/logs/views_$(1).log 2>&1 \
+  || { tail -20 $(@D)/logs/views_$(1).log; echo "views $(1): failed"; false; })
 
-$(SRA_VIEWS_DIR)/sra_aligner_ff.lib: $(SRA_FLOW_DIR)/views.tcl $(SRA_VIEWS_INPUTS) | $(SRA_VIEWS_DIR)/sra_aligner_ss.lib
-	@mkdir -p $(@D)/logs
-	@$(call sra_on_change,echo "views ff: running (log in $(@D)/logs/views_ff.log)" \
-	  && $(SRA_VIEWS_ENV) SRA_VIEWS_CORNER=ff openroad -no_init -exit $< > $(@D)/logs/views_ff.log 2>&1 \
-	  || { tail -20 $(@D)/logs/views_ff.log; echo "views ff: failed"; false; })
+$(SRA_VIEWS_DIR)/sra_aligner_ss.lib: $(SRA_FLOW_DIR)/views.tcl $(SRA_VIEWS_INPUTS)
+	$(call sra_views_session,ss,SRA_VIEWS_CORNER=ss)
+
+$(SRA_VIEWS_DIR)/sra_aligner_tt.lib: $(SRA_FLOW_DIR)/views.tcl $(SRA_VIEWS_INPUTS) | $(SRA_VIEWS_DIR)/sra_aligner_ss.lib
+	$(call sra_views_session,tt,SRA_VIEWS_CORNER=tt)
+
+$(SRA_VIEWS_DIR)/sra_aligner_ff.lib: $(SRA_FLOW_DIR)/views.tcl $(SRA_VIEWS_INPUTS) | $(SRA_VIEWS_DIR)/sra_aligner_tt.lib
+	$(call sra_views_session,ff,SRA_VIEWS_CORNER=ff)
+
+$(SRA_VIEWS_DIR)/sra_aligner_shift.sdc: $(SRA_FLOW_DIR)/views.tcl $(SRA_VIEWS_INPUTS) $(SRA_FLOW_DIR)/shift.sdc \
+  $(SRA_VIEWS_DIR)/sra_aligner_ss.spef | $(SRA_VIEWS_DIR)/sra_aligner_ff.lib
+	$(call sra_views_session,shift,SRA_VIEWS_CORNER=ss SRA_VIEWS_MODE=shift)
 
 $(addprefix $(SRA_VIEWS_DIR)/,sra_aligner.lef sra_aligner.v sra_aligner_lvs.v sra_aligner_func.sdc \
   sra_aligner_ss.spef sra_aligner_pins.csv): $(SRA_VIEWS_DIR)/sra_aligner_ss.lib ;
 
+$(SRA_VIEWS_DIR)/sra_aligner_tt.spef: $(SRA_VIEWS_DIR)/sra_aligner_tt.lib ;
+
 $(SRA_VIEWS_DIR)/sra_aligner_ff.spef: $(SRA_VIEWS_DIR)/sra_aligner_ff.lib ;
 
-.PHONY: gds views
+# scan chain order, as the stitching stage wrote it
+SRA_SCAN_ORDER ?= $(SRA_LAYOUT_DIR)/scan_order.txt
+
+$(SRA_VIEWS_DIR)/sra_aligner_scan_order.txt: $(SRA_SCAN_ORDER)
+	@test -s $< || { echo "views: scan order $< is missing or empty"; false; }
+	cp $< $@
+
+SRA_VIEWS_FILES := $(addprefix $(SRA_VIEWS_DIR)/sra_aligner,.gds .lef .v _lvs.v _ss.lib _tt.lib _ff.lib \
+  _ss.spef _tt.spef _ff.spef _func.sdc _shift.sdc _pins.csv _scan_order.txt)
+
+.PHONY: gds views views-check views-check-selftest
 
 gds: $(SRA_VIEWS_DIR)/sra_aligner.gds
 
-views: gds $(SRA_VIEWS_DIR)/sra_aligner_ss.lib $(SRA_VIEWS_DIR)/sra_aligner_ff.lib
+views: $(SRA_VIEWS_FILES)
+
+# consistency of the views with each other and with the routed database
+SRA_VIEWS_CHECK := $(SRA_PYTHON) $(SRA_REPO_DIR)/scripts/check_views.py --repo $(SRA_REPO_DIR) \
+  --odb $(abspath $(SRA_FINAL_ODB)) --threads $(SRA_THREADS)
+
+views-check: $(SRA_VIEWS_FILES)
+	$(SRA_VIEWS_CHECK) --views $(abspath $(SRA_VIEWS_DIR)) --work $(abspath $(SRA_VIEWS_DIR))/check
+
+# The check must fail on each damaged copy of the views.
+views-check-selftest: $(SRA_VIEWS_FILES)
+	$(SRA_VIEWS_CHECK) --views $(abspath $(SRA_VIEWS_DIR)) --work $(abspath $(SRA_VIEWS_DIR))/selftest --selftest

@@ -3,6 +3,10 @@
 set flow_dir $::env(SRA_FLOW_DIR)
 set views_dir $::env(SRA_VIEWS_DIR)
 set corner $::env(SRA_VIEWS_CORNER)
+set mode func
+if {[info exists ::env(SRA_VIEWS_MODE)]} {
+  set mode $::env(SRA_VIEWS_MODE)
+}
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 source $flow_dir/settings.tcl
 set_thread_count $::env(SRA_THREADS)
@@ -23,14 +27,38 @@ proc check {condition message {detail ""}} {
   puts "views: $message"
 }
 
+# Constraints with the skew schedule as comments. The schedule is realized by
+# the clock tree and the SDC propagates the clocks, so the offsets must not go
+# in again as clock latencies.
+proc write_constraints {sdc_file} {
+  write_sdc -no_timestamp $sdc_file
+  set stream [open $sdc_file a]
+  puts $stream "\n# Skew schedule of core_clk, realized by the clock tree of the block"
+  puts $stream "# Offsets are in ps from the mean register arrival. The clocks are propagated,"
+  puts $stream "# so the offsets must not be applied again as clock latencies."
+  foreach row $::skew_schedule {
+    lassign $row group sinks offset reason
+    lassign $sinks kind pattern pin_name
+    set pins [skew_schedule_pins $sinks]
+    puts $stream "#"
+    puts $stream "# $group: $offset ps at pin $pin_name of $kind $pattern ([llength $pins] pins)"
+    puts $stream "#   $reason"
+  }
+  close $stream
+}
+
 # libraries of this corner only
 # With SS and FF loaded together, write_timing_model gives the FF model nearly
 # the SS clock-to-output, which would hide hold problems at the top level. Each
 # corner runs in a session of its own.
 switch $corner {
   ss { set tag SS }
+  tt { set tag TT }
   ff { set tag FF }
-  default { error "views: corner $corner is neither ss nor ff" }
+  default { error "views: corner $corner is none of ss, tt, ff" }
+}
+if {$mode ni {func shift} || ($mode eq "shift" && $corner ne "ss")} {
+  error "views: mode $mode at corner $corner, expected func at any corner or shift at ss"
 }
 define_corners $corner
 set lib_dir $platform_dir/lib/NLDM
@@ -54,6 +82,23 @@ set design [$block getName]
 # unrouted database writes no SPEF, and the session stops at read_spef.
 set parasitics $::env(SRA_VIEWS_PARASITICS)
 set spef_file $views_dir/${design}_$corner.spef
+
+# Mode shift has a session of its own, on the SPEF of the SS session, because
+# constraints once read can't be taken back for a second mode.
+if {$mode eq "shift"} {
+  if {$parasitics eq "extract"} {
+    read_spef $spef_file
+  } else {
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -$parasitics
+  }
+  set ::clock_tree_built 1
+  read_sdc $flow_dir/shift.sdc
+  write_constraints $views_dir/${design}_shift.sdc
+  check {[file size $views_dir/${design}_shift.sdc] > 0} "SDC shift written"
+  exit
+}
+
 file delete $spef_file
 if {$parasitics eq "extract"} {
   # The extraction writes a total-capacitance file into the working folder.
@@ -93,19 +138,23 @@ if {$parasitics eq "extract"} {
 }
 
 # constraints of mode func
-# The port drivers are held back until the timing model is written, because
-# write_timing_model adds the delay of the core_clk driver to every arc. They
-# are set again afterwards for the hand-off SDC.
+# The port drivers and loads are held back until the timing model is written
+# and set again afterwards for the hand-off SDC. write_timing_model adds the
+# delay of the core_clk driver to every arc, and it sweeps the output load on
+# top of the 10 fF of the SDC, which put 25 ps into every clock-to-output.
 set ::clock_tree_built 1
-set port_drivers {}
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {
-  lappend ::port_drivers $args
+set port_settings {}
+foreach command {set_driving_cell set_load} {
+  rename $command sdc_$command
+  proc $command {args} "lappend ::port_settings \[list $command \$args\]"
 }
 read_sdc $flow_dir/func.sdc
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
-check {[llength $port_drivers] > 0} "[llength $port_drivers] set_driving_cell held back"
+foreach command {set_driving_cell set_load} {
+  rename $command {}
+  rename sdc_$command $command
+}
+set held [lsort -unique [lmap setting $port_settings {lindex $setting 0}]]
+check {$held eq {set_driving_cell set_load}} "[llength $port_settings] port drivers and loads held back"
 
 # timing model
 set liberty_file $views_dir/${design}_$corner.lib
@@ -118,6 +167,28 @@ set die_area [format %.3f [expr {[$die dx] * [$die dy] / double($dbu * $dbu)}]]
 set liberty_text [read_text $liberty_file]
 set replaced [regsub {\n(\s+)area : [0-9.]+ *;?\n} $liberty_text "\n\\1area : $die_area ;\n" liberty_text]
 check {$replaced == 1} "Liberty $corner area set to the die, $die_area um2"
+
+# The model lists the supply ports as plain inputs. They are made pg_pin
+# groups with their voltages, as in the cell libraries, so that the chip's
+# tools don't take them for signals.
+check {[regexp {\n\s+nom_voltage\s*:\s*([0-9.]+)\s*;} $liberty_text -> voltage]} "Liberty $corner nominal voltage read"
+set voltage_maps ""
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  switch [$bterm getSigType] {
+    POWER { set supply [list primary_power $voltage] }
+    GROUND { set supply [list primary_ground 0.0] }
+    default { continue }
+  }
+  lassign $supply pg_type supply_voltage
+  append voltage_maps "  voltage_map ($name, $supply_voltage);\n"
+  set pattern [string map [list NAME $name] {\n(\s+)pin\("NAME"\) \{\n[^\}]*\}}]
+  set replaced [regsub $pattern $liberty_text \
+    "\n\\1pg_pin(\"$name\") {\n\\1  voltage_name : $name;\n\\1  pg_type : $pg_type;\n\\1}" liberty_text]
+  check {$replaced == 1} "Liberty $corner supply $name as $pg_type"
+}
+set replaced [regsub {\n(\s+nom_voltage\s*:[^\n]*\n)} $liberty_text "\n\\1$voltage_maps" liberty_text]
+check {$replaced == 1} "Liberty $corner voltage maps added"
 set stream [open $liberty_file w]
 puts -nonewline $stream $liberty_text
 close $stream
@@ -138,8 +209,9 @@ set core_arcs [regexp -all {related_pin\s*:\s*"core_clk"} $liberty_text]
 check {$core_arcs > 0} "Liberty $corner has $core_arcs timing arcs from core_clk"
 unset liberty_text
 
-foreach driver $port_drivers {
-  set_driving_cell {*}$driver
+foreach setting $port_settings {
+  lassign $setting command arguments
+  $command {*}$arguments
 }
 
 if {$corner ne "ss"} {
@@ -147,28 +219,76 @@ if {$corner ne "ss"} {
 }
 
 # constraints
-set sdc_file $views_dir/${design}_func.sdc
-write_sdc -no_timestamp $sdc_file
+write_constraints $views_dir/${design}_func.sdc
 
-# The schedule is realized by the clock tree, and the SDC above propagates
-# the clocks, so its offsets go in as comments only.
-set stream [open $sdc_file a]
-puts $stream "\n# Skew schedule of core_clk, realized by the clock tree of the block"
-puts $stream "# Offsets are in ps from the mean register arrival. The clocks are propagated,"
-puts $stream "# so the offsets must not be applied again as clock latencies."
-foreach row $skew_schedule {
-  lassign $row group sinks offset reason
-  lassign $sinks kind pattern pin_name
-  set pins [skew_schedule_pins $sinks]
-  puts $stream "#"
-  puts $stream "# $group: $offset ps at pin $pin_name of $kind $pattern ([llength $pins] pins)"
-  puts $stream "#   $reason"
+# supply pins above the signal layers
+# The database has pins on the top supply layer only. The stripes of the
+# layers between it and the top signal layer become pins as well, in this
+# session only, so that the chip can strap to either.
+set tech [ord::get_db_tech]
+set top_signal_level [[$tech findLayer $max_routing_layer] getRoutingLevel]
+set top_supply_level [[$tech findLayer $top_supply_layer] getRoutingLevel]
+set strap_layers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  set pinned {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend pinned [[$box getTechLayer] getName]
+    }
+  }
+  set bpin ""
+  foreach swire [[$bterm getNet] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} {
+        continue
+      }
+      set layer [$box getTechLayer]
+      set level [$layer getRoutingLevel]
+      if {$level <= $top_signal_level || $level > $top_supply_level || [$layer getName] in $pinned} {
+        continue
+      }
+      if {$bpin eq ""} {
+        set bpin [odb::dbBPin_create $bterm]
+        $bpin setPlacementStatus FIRM
+      }
+      odb::dbBox_create $bpin $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      dict lappend strap_layers [$bterm getName] [$layer getName]
+    }
+  }
 }
-close $stream
+dict for {name layers} $strap_layers {
+  puts "views: $name stripes as pins on [lsort -unique $layers]"
+}
 
 # abstract
 set lef_file $views_dir/$design.lef
 write_abstract_lef -bloat_occupied_layers $lef_file
+
+# The writer obstructs every occupied layer, the supply layers above the
+# signal layers included, and stops short of the die on the north side. The
+# block is obstructed instead on every routing layer up to the top signal
+# layer, over the whole die, and the supply layers are left to the pins.
+set obstruction_text "  OBS\n"
+set obstruction_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top_signal_level} {
+    append obstruction_text "    LAYER [$layer getName] ;\n"
+    append obstruction_text [format "      RECT %.3f %.3f %.3f %.3f ;\n" [expr {[$die xMin] / double($dbu)}] \
+      [expr {[$die yMin] / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+    lappend obstruction_layers [$layer getName]
+  }
+}
+append obstruction_text "  END\n"
+set lef_text [read_text $lef_file]
+set replaced [regsub {\n  OBS\n.*?\n  END\n} $lef_text "\n$obstruction_text" lef_text]
+check {$replaced == 1} "LEF obstructions replaced by the die on M1 to $max_routing_layer"
+set stream [open $lef_file w]
+puts -nonewline $stream $lef_text
+close $stream
+unset lef_text
 
 set lef_layers {}
 set lef_uses {}
@@ -245,6 +365,8 @@ foreach inst [$block getInsts] {
 }
 check {$macros > 0 && [llength $uncovered] == 0} \
   "LEF obstructions on [dict size $obstructions] layers cover the $macros macros" "(uncovered $uncovered)"
+check {[lsort [dict keys $obstructions]] eq [lsort $obstruction_layers]} \
+  "LEF obstructs $obstruction_layers only" "(has [dict keys $obstructions])"
 
 # netlists
 set physical_only {}
