@@ -26,8 +26,8 @@ The outline was fixed at RTL freeze.
    * - signal pins
      - west and east edges on M4, south edge on M5
    * - supply pins
-     - ``VDD`` and ``VSS`` as vertical M9 straps, 1.6 um wide at a 10.8 um
-       pitch per rail, over the whole height
+     - ``VDD`` and ``VSS`` as vertical M9 and horizontal M8 straps, 1.6 um
+       wide at a 10 um pitch per rail, the rails 5 um apart (see Power)
    * - routing inside
      - signals on M2 to M7, supply on M1, M2 and M5 to M9
 
