@@ -74,8 +74,21 @@ set west_my [snap_down [expr {$west_r0 - $channel_width - $macro_width}] $core_l
 set columns [list $west_my $west_r0 $east_my $east_r0]
 set row_orients {south {R180 MX R180 MX} north {MY R0 MY R0}}
 
-set south_y $core_lly
+# The macro's pins sit on the M4 tracks when it stands unmirrored in y on the
+# core grid. Mirrored in y and flush with the core edge, every pin of the south
+# row fell halfway between two tracks, and detailed routing stopped with
+# DRT-0255 on a read-data pin that it could not reach. The south row therefore
+# moves up by the part of an M4 pitch that puts its pins back on the tracks.
+set track_ys [[$block findTrackGrid [[$db getTech] findLayer M4]] getGridY]
+set track_origin [lindex $track_ys 0]
+set track_step [expr {[lindex $track_ys 1] - $track_origin}]
+set pin_box [lindex [[lindex [[[[lindex $macros 0] getMaster] findMTerm {rd_out[0]}] getMPins] 0] getGeometry] 0]
+set pin_center [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set mirrored_pin [expr {round($core_lly * $dbu) + [[[lindex $macros 0] getMaster] getHeight] - $pin_center}]
+set track_shift [expr {($track_step - ($mirrored_pin - $track_origin) % $track_step) % $track_step}]
+set south_y [expr {$core_lly + $track_shift / double($dbu)}]
 set north_y [expr {$core_ury - $macro_height}]
+puts [format "floorplan: south row %.3f um above the core edge, pins on M4 tracks" [expr {$south_y - $core_lly}]]
 foreach macro $macros index {0 1 2 3 4 5 6 7} {
   set row [expr {$index < 4 ? "south" : "north"}]
   set x [lindex $columns [expr {$index % 4}]]

@@ -81,6 +81,8 @@ verdict [format "outline: core %.2f x %.2f um, aspect %.3f, wider than tall and 
 
 # macros
 set problems {}
+set m4_ys [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]] getGridY]
+set m4_pitch [expr {[lindex $m4_ys 1] - [lindex $m4_ys 0]}]
 set rows {south {} north {}}
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 foreach macro $macros {
@@ -92,12 +94,15 @@ foreach macro $macros {
   if {[$box xMin] < $middle} {
     lappend problems [format "%s starts at x %.3f, west of the core's centre %.3f" $name [um [$box xMin]] [um $middle]]
   }
-  if {[$box yMin] == [$core yMin]} {
+  # The south row may stand up to one M4 pitch above the edge, to put its
+  # mirrored pins on the tracks.
+  set south_gap [expr {[$box yMin] - [$core yMin]}]
+  if {$south_gap >= 0 && $south_gap < $m4_pitch} {
     dict lappend rows south $macro
   } elseif {[$box yMax] == [$core yMax]} {
     dict lappend rows north $macro
   } else {
-    lappend problems "$name is flush with neither the north nor the south core edge"
+    lappend problems "$name is within one M4 pitch of neither the north nor the south core edge"
   }
 }
 if {[llength $macros] != 8} {
@@ -130,6 +135,10 @@ dict for {row members} $rows {
       if {($row eq "north") != ($clock_y > $read_y)} {
         lappend problems "$row [$macro getName] has its read data at the outer edge and its clock toward the band"
       }
+      set pin_box [[$macro findITerm {rd_out[0]}] getBBox]
+      if {(([$pin_box yMin] + [$pin_box yMax]) / 2 - [lindex $m4_ys 0]) % $m4_pitch != 0} {
+        lappend problems "$row [$macro getName] has its pins between M4 tracks"
+      }
     }
     set west_box [$west getBBox]
     set east_box [$east getBBox]
@@ -150,7 +159,7 @@ dict for {row members} $rows {
     lappend channels [list $row [$west_box xMax] [$east_box xMin] $mouth_y]
   }
 }
-verdict "macros: eight $macro_master in two rows of four, flush north and south, east half, pairs around a ${channel_width} um channel, read data toward the band" $problems
+verdict "macros: eight $macro_master in two rows of four, flush north and south, east half, pairs around a ${channel_width} um channel, read data toward the band, pins on M4 tracks" $problems
 
 # keep-outs
 set problems {}
