@@ -6,7 +6,7 @@ writing it, each working concrete cases through it: ordinary operation, limits
 and mode changes, and budgets. Every finding below comes with the case that
 shows it. A second reading of the plan and the requirements added R17 to R21.
 The amendments after the first full pass were read the same way (A1 to A4),
-and the closing work on that pass added R22 to R26.
+and the closing work on that pass added R22 to R27.
 The table keeps the case, how serious it is, what changed, and the test or run
 that shows the fix. Bench runs are named as in the verification plan
 (Subband reference aligner: verification).
@@ -213,7 +213,8 @@ that shows the fix. Bench runs are named as in the verification plan
        tried and dropped, since that estimate put the macro branch 39 ps off
        where the placement estimate gave 3 ps. The clock report gives the
        worst member of each group.
-     - routed clock report of run make-signoff-2
+     - routed clock report of ``make signoff`` (not yet run to the end on
+       this fix)
    * - A4
      - The plan still held the weight of a subband whose coarse plus loop
        delay passed 511, and gave one ring write per frame, both obsolete once
@@ -228,7 +229,9 @@ that shows the fix. Bench runs are named as in the verification plan
      - serious
      - The weight engine keeps its own copies of loop delay, loop phase, step
        shift and rate shift, one cycle after the register file. Writes still
-       take effect in the frame after they are served.
+       take effect in the frame after they are served. The operand-line read
+       stage itself stays the worst before repair (-47.1 ps at global route)
+       and is open.
      - unit tests, bench, mutants; setup classes at global route of run
        make-signoff-2
    * - R23
@@ -247,17 +250,29 @@ that shows the fix. Bench runs are named as in the verification plan
      - Repair that adds or moves cells runs before detailed routing with a
        margin from the measured loss. The routed ECO only swaps cells within
        their footprint and touches no wire.
-     - run record eco-reroute-probe; ECO log of run make-signoff-2
+     - run record eco-reroute-probe; global route of run make-signoff-2
+       (+30.1 ps SS setup)
    * - R25
      - The east column of VSS bumps landed on no VSS strap, and VSS drop
        reached 4.57% at the south-east macro.
      - serious
      - M8 and M9 offsets follow from the bump grid, and the feed-point script
        fails on a bump that lands on no strap of its rail.
-     - IR check of run make-signoff-2
+     - IR check of ``make signoff`` (not yet run to the end on this fix);
+       feed-point script fails on the make-signoff-1 database
    * - R26
      - Extraction dropped the router's patches before the ECO wrote its
        database, so sign-off found 28,611 routing markers.
      - serious
      - The ECO writes its database before extraction.
-     - routing, drc and lvs checks of run make-signoff-2
+     - routing, drc and lvs checks of ``make signoff`` (not yet run to the
+       end on this fix)
+   * - R27
+     - Mirrored in y and flush with the core edge, every pin of the south
+       ring row lay halfway between two M4 tracks, and detailed routing
+       stopped with DRT-0255 on six pins of ring 2.
+     - serious
+     - The south row stands 24 nm above the core edge, which puts its pins on
+       the M4 tracks.
+     - floorplan check (pins on M4 tracks), which fails on the placement of
+       run make-signoff-2

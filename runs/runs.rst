@@ -159,6 +159,28 @@ at FF. Overflow and DRC count stay empty until routing.
      -
      -
 
+   * - make-signoff-2_
+     - synthesis at f1eb160, floorplan to tree at c350919, global route at fb96d4e
+     - ``make signoff`` from a clean checkout, stopped in detailed routing (DRT-0255 on six pins of ring 2)
+     - +30.1 at global route
+     - 0
+     - +8.4
+     - 0
+     - stopped at 70% of iteration 0
+     -
+     -
+
+   * - grid-probe_
+     - netlist and placement of make-signoff-1, grid of 9c894bf
+     - power grid and an IR estimate on placement parasitics
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
 .. _trial-taps4: trial-taps4.rst
 .. _trial-taps3: trial-taps3.rst
 .. _place-taps3: place-taps3.rst
@@ -170,3 +192,5 @@ at FF. Overflow and DRC count stay empty until routing.
 .. _eco-reroute-probe: eco-reroute-probe.rst
 .. _gds-shapes: gds-shapes.rst
 .. _floorplan-probe: floorplan-probe.rst
+.. _make-signoff-2: make-signoff-2.rst
+.. _grid-probe: grid-probe.rst
