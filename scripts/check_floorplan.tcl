@@ -159,7 +159,7 @@ dict for {row members} $rows {
     lappend channels [list $row [$west_box xMax] [$east_box xMin] $mouth_y]
   }
 }
-verdict "macros: eight $macro_master in two rows of four, flush north and south, east half, pairs around a ${channel_width} um channel, read data toward the band, pins on M4 tracks" $problems
+verdict "macros: eight $macro_master in two rows of four at the north and south edges, east half, pairs around a ${channel_width} um channel, read data toward the band, pins on M4 tracks" $problems
 
 # keep-outs
 set problems {}
