@@ -133,10 +133,47 @@ tracks; it fails on this run's placement::
     FAIL macros: ... read data toward the band, pins on M4 tracks
          south u_ring_bank.ring\[0\].u_ring_sram.u_macro has its pins between M4 tracks
 
+Restart from the floorplan
+--------------------------
+
+The clone was pulled to 34493b7 and ``make signoff`` started again; the
+floorplan and every later stage ran anew, synthesis was kept. With the
+south row 24 nm up, the tree and global routing gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - south row flush (fb96d4e)
+     - south row on the tracks (34493b7)
+   * - tree, macros from the mean (table -60 ps)
+     - -56.9 ps
+     - -61.3 ps
+   * - tree, loop operands from the mean (table -40 ps)
+     - -45.9 ps
+     - -40.4 ps
+   * - global route, SS setup
+     - +30.1 ps
+     - +30.3 ps
+   * - global route, FF hold
+     - +8.4 ps
+     - +9.6 ps
+   * - hold buffers inserted at global route
+     - 201
+     - 596
+   * - worst ring read at SS
+     - 310.0 ps (ring 7)
+     - 339.1 ps (ring 2)
+
+The worst 20 setup endpoints are again the operand-line read (from
++30.3 ps) and the phase-rate update, with four paths from the register
+file's preset subband into ring 4's half-word select (+37.1 ps). Detailed
+routing started at 20:12 and had no error in the part of its first
+iteration that ran before this record was written.
+
 Not reached
 -----------
 
-The ECO, the final stage, the views, the own checks and ``signoff run`` did
-not run, so no sign-off figure of this run exists and nothing was removed
-from signoff/pending. The next run starts again from the floorplan at
-34493b7.
+The ECO, the final stage, the views, the own checks and ``signoff run`` had
+not run when this record was written, so no sign-off figure of this run
+exists and nothing was removed from signoff/pending.
