@@ -167,9 +167,14 @@ south row 24 nm up, the tree and global routing gave:
 
 The worst 20 setup endpoints are again the operand-line read (from
 +30.3 ps) and the phase-rate update, with four paths from the register
-file's preset subband into ring 4's half-word select (+37.1 ps). Detailed
-routing started at 20:12 and had no error in the part of its first
-iteration that ran before this record was written.
+file's preset subband into ring 4's half-word select (+37.1 ps).
+
+Detailed routing finished its first iteration with no error::
+
+    [INFO DRT-0199]   Number of violations = 20337.
+
+(make-signoff-1: 19,493 after the first iteration), and went on with the
+second.
 
 Not reached
 -----------
