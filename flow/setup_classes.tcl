@@ -1,4 +1,5 @@
 # Worst setup endpoints at SS by class, and the read slack of each ring
+# Sourced after timing of mode func is set up; writes into $report_dir.
 
 proc endpoint_class {start end} {
   set start_name [get_full_name $start]
