@@ -173,8 +173,8 @@ Detailed routing finished its first iteration with no error::
 
     [INFO DRT-0199]   Number of violations = 20337.
 
-(make-signoff-1: 19,493 after the first iteration), and went on with the
-second.
+(make-signoff-1: 19,493 after the first iteration). The second iteration
+ended at 2,032 (make-signoff-1: 2,049), and the router went on.
 
 Not reached
 -----------
