@@ -174,7 +174,9 @@ Detailed routing finished its first iteration with no error::
     [INFO DRT-0199]   Number of violations = 20337.
 
 (make-signoff-1: 19,493 after the first iteration). The second iteration
-ended at 2,032 (make-signoff-1: 2,049), and the router went on.
+ended at 2,032 (make-signoff-1: 2,049) and the third at 1,189
+(make-signoff-1: 1,350). The fourth iteration was running when this record
+was written.
 
 Not reached
 -----------
