@@ -23,7 +23,6 @@
     "rtl/ring_bank.sv",
     "rtl/ring_sram.sv",
     "rtl/round_saturate.sv",
-    "rtl/sqrt_half_multiplier.sv",
     "rtl/synthesis_filter.sv",
     "rtl/weight_engine.sv",
     "rtl/sra_aligner.sv"
