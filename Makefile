@@ -39,7 +39,7 @@ unit:
 bench:
 	bash tb/run_bench.sh
 
-# proof that the surviving mutant of ring 5's address gate is equivalent
+# proof that the surviving mutant of the ring 5 address gate is equivalent
 ring-address-gate:
 	bash tests/formal/ring_address_gate/run.sh build/formal/ring_address_gate
 
@@ -50,8 +50,7 @@ function:
 early: $(PLACED_ODB)
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_ODB) --out build/signoff/early
 
-# CI: function checks on the RTL, the flow through placement and the
-# checks on the placed database
+# checks that CI runs
 ci:
 	$(MAKE) unit
 	$(MAKE) cases-check
@@ -63,8 +62,8 @@ ci:
 	$(MAKE) early
 
 # whole sign-off
-# The own checks each run to the end. A failing one must stand in
-# signoff/pending under its target's name, and the verdict comes from signoff.
+# The checks in OWN_CHECKS each run to the end. A failing check must be listed
+# in signoff/pending under its target name, and signoff gives the verdict.
 OWN_CHECKS := routed-clock-report scan-shift fourstate views-check
 
 ir-sources: build/layout/6_final.odb

@@ -23,8 +23,8 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT RVT
 
 # synthesis
-# The stock adder map and Yosys's own ABC pass give slow arithmetic at this
-# size, so the adders are left to the ABC speed script of the flow.
+# The stock adder map and the Yosys ABC pass give slow arithmetic at this size,
+# so the adders are left to the ABC speed script of the flow.
 export SYNTH_HDL_FRONTEND = slang
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc

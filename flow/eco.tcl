@@ -1,4 +1,4 @@
-# Timing ECO on the routed database: threshold swaps on extracted parasitics
+# Timing ECO on the routed database by threshold swaps
 
 set ::clock_tree_built 1
 set stage_input $::env(SRA_BUILD_DIR)/5_2_route.odb
@@ -8,9 +8,8 @@ source $flow_dir/arrivals.tcl
 set spef_file $build_dir/5_2_route.spef
 source $flow_dir/extract.tcl
 
-# Every change here keeps the cell's outline and pin shapes, so no wire is
-# touched and the router is not run again. Repair that needs a new or moved
-# cell belongs to the global-route stage.
+# Every change here keeps the outline and pin shapes of the cell, so no wire
+# is touched and the router is not run again.
 set setup_margin 5.0
 set hold_margin 5.0
 set max_passes 10
@@ -29,8 +28,7 @@ proc report_slack {label} {
   }
 }
 
-# The twin of a cell at another threshold, if its outline and pin shapes are
-# the same
+# pin shapes of a master, sorted
 proc pin_shapes {master} {
   set shapes {}
   foreach mterm [$master getMTerms] {
@@ -44,6 +42,7 @@ proc pin_shapes {master} {
   return [lsort $shapes]
 }
 
+# twin of a cell at another threshold, if outline and pin shapes match
 proc threshold_twin {master vt} {
   if {![regsub {_ASAP7_75t_(L|SL|R)$} [$master getName] "_ASAP7_75t_$vt" name]} {
     return ""
@@ -56,8 +55,8 @@ proc threshold_twin {master vt} {
   return $twin
 }
 
-# Cells of a path are collected before any swap, since a swap leaves the
-# timer's paths invalid. Registers, clock gates and macros keep their threshold.
+# Cells of a path are collected before any swap, because a swap invalidates
+# the timer paths. Registers, clock gates and macros keep their threshold.
 proc data_cells {path_end} {
   set cells {}
   foreach pin [lrange [[$path_end path] pins] 1 end] {
@@ -86,11 +85,13 @@ proc output_slack {cell side} {
   return $worst
 }
 
+# hold against the shift-mode input floor
 shift_input_floor
-# A swap keeps the parasitics of the cell's own nets but drops the reduced
-# parasitics of the nets that feed it, which put SS setup at -760 ps with the
-# cell swapped back. Every batch of swaps is therefore followed by a new read
-# of the SPEF, which still holds since no wire moves.
+
+# The SPEF is read again after every batch of swaps, because a swap drops the
+# reduced parasitics of the nets that feed the cell, which once put SS setup
+# at -760 ps with the cell swapped back. The SPEF stays valid because no wire
+# moves.
 proc read_parasitics {} {
   foreach corner {ss ff} {
     read_spef -corner $corner $::spef_file
@@ -98,14 +99,17 @@ proc read_parasitics {} {
 }
 
 report_slack "before"
+
+# cell and wire counts for the final check
 set instance_count [llength [$block getInsts]]
 set wire_count [llength [lsearch -all -not [lmap net [$block getNets] {$net getWire}] NULL]]
 
 # schedule trim by threshold
-# The global-route stage sizes the schedule's drivers on estimated parasitics,
-# and a threshold twin moves their loads by a few more ps on the routed tree.
-# A loop operand group of two registers was 21.6 ps early with its driver at
-# LVT and 12.9 ps with RVT.
+# The global-route stage leaves the drivers of the skew schedule unsized,
+# because a trim on estimated parasitics would chase the estimate. They are
+# trimmed here instead, where a threshold twin moves their loads by a few ps on
+# the routed tree. A loop operand group of two registers was 21.6 ps early with
+# its driver at LVT and 12.9 ps with RVT.
 set scheduled {}
 foreach row $skew_schedule {
   lassign $row group sinks offset
@@ -138,8 +142,8 @@ proc worst_offset_error {loads} {
   return $worst
 }
 
-# The clock pin slew limit is 60 ps at TT. Behind a BUFx2 a register clock pin
-# had 61.2 ps at TT and 90.1 ps at SS, so SS is held to 80 ps.
+# SS is held to 80 ps, because behind a BUFx2 a register clock pin had 61.2 ps
+# at TT, just over the TT limit, and 90.1 ps at SS.
 set max_clock_slew 80.0
 
 proc worst_load_slew {loads} {
@@ -262,7 +266,7 @@ puts "eco: [llength $slowed] cells made slower for hold"
 
 # setup by threshold, the last step
 # Each pass swaps the LVT cells on every path under the setup margin to SLVT,
-# unless the swap takes hold at the cell's output below zero.
+# unless the swap takes hold at the output of the cell below zero.
 set swapped {}
 for {set pass 1} {$pass <= $max_passes} {incr pass} {
   set path_ends [find_timing_paths -path_delay max -scenes ss -group_path_count 1000 \
@@ -318,6 +322,7 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
 }
 puts "eco: [llength $swapped] cells swapped to SLVT for setup"
 
+# SLVT share
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
@@ -332,6 +337,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "eco: SLVT cells %.2f percent (%d of %d)" [expr {100.0 * $slvt / $cells}] $slvt $cells]
 
+# final checks
 if {[llength [$block getInsts]] != $instance_count
     || [llength [lsearch -all -not [lmap net [$block getNets] {$net getWire}] NULL]] != $wire_count} {
   error "eco: cells or wires changed"
@@ -348,7 +354,8 @@ foreach scene {ss ff} {
   }
 }
 
-# Extraction once dropped the router's patches, so the database is written first.
+# The database is written before extraction, because extraction once dropped
+# the router patches.
 write_db $build_dir/5_3_eco.odb
 
 set spef_file $build_dir/5_3_eco.spef

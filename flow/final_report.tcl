@@ -41,6 +41,7 @@ set die [$block getDieArea]
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 
+# summary
 set summary [open $build_dir/final_summary_$mode.txt w]
 puts $summary "sra_aligner after routing, mode $mode, extracted parasitics"
 puts $summary [format "die, um                      %.2f x %.2f" [expr {[$die dx] / double($dbu)}] \
@@ -60,6 +61,7 @@ report_checks -path_delay min -scenes ff -group_path_count 10 -format end > $rep
 report_checks -path_delay min -scenes ff -group_path_count 2 > $report_dir/final_${mode}_ff_hold_paths.rpt
 report_checks -path_delay min -scenes ss -group_path_count 10 -format end > $report_dir/final_${mode}_ss_hold_end.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_${mode}_electrical.rpt
+
 foreach scene {ss ff} {
   foreach side {max min} {
     set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]

@@ -1,13 +1,12 @@
-# sra_aligner physical flow, synthesis to detailed placement
+# sra_aligner physical flow, synthesis to hand-off views
 
 SRA_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 SRA_REPO_DIR := $(abspath $(SRA_FLOW_DIR)/..)
 SRA_BUILD_DIR := $(SRA_REPO_DIR)/build/flow
 SRA_THREADS ?= 3
 
-# The platform sets its own DONT_USE_CELLS, so this list goes on make's command
-# line. DFFHQx4 has no scan twin, and RVT is only loaded for the clock gate and
-# the port driver.
+# The platform sets DONT_USE_CELLS itself, so this list goes on the make
+# command line. DFFHQx4 has no scan twin.
 SRA_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
 
 # synthesis in ORFS
@@ -23,7 +22,7 @@ $(SRA_SYNTH_ODB): $(wildcard $(SRA_REPO_DIR)/rtl/*.sv) $(SRA_FLOW_DIR)/config.mk
 
 $(SRA_SYNTH_STAT): $(SRA_SYNTH_ODB) ;
 
-# own stages
+# OpenROAD stages
 SRA_ENV := SRA_FLOW_DIR=$(SRA_FLOW_DIR) SRA_BUILD_DIR=$(SRA_BUILD_DIR) SRA_THREADS=$(SRA_THREADS) \
   SRA_DONT_USE='$(SRA_DONT_USE)' SRA_SYNTH_ODB=$(SRA_SYNTH_ODB) SRA_SYNTH_STAT=$(SRA_SYNTH_STAT)
 SRA_STAGE := $(SRA_ENV) $(SRA_FLOW_DIR)/run_stage.sh
@@ -51,10 +50,11 @@ $(SRA_BUILD_DIR)/report_summary.txt: $(SRA_FLOW_DIR)/report.tcl $(SRA_BUILD_DIR)
   $(SRA_FLOW_DIR)/func.sdc $(SRA_SYNTH_STAT) $(SRA_SESSION)
 	@$(SRA_STAGE) $< $@ $(filter-out $<,$^)
 
-# entry points
+# scan chain plan
 $(SRA_BUILD_DIR)/scan_chains.txt: $(SRA_FLOW_DIR)/scan_chains.tcl $(SRA_BUILD_DIR)/3_3_place_dp.odb $(SRA_SESSION)
 	@$(SRA_STAGE) $< $@ $(filter-out $<,$^)
 
+# entry points
 .PHONY: synth floorplan place scan-plan flow-check floorplan-check
 
 synth: $(SRA_SYNTH_ODB)
@@ -71,8 +71,8 @@ flow-check: $(SRA_BUILD_DIR)/3_3_place_dp.odb
 floorplan-check: $(SRA_BUILD_DIR)/3_3_place_dp.odb
 	CHECK_ODB=$< openroad -no_init -exit $(SRA_REPO_DIR)/scripts/check_floorplan.tcl
 
-# clock tree and global routing
-# These stages run in a build folder of their own, from a copy of the placed
+# layout stages, scan stitching to the final database
+# These stages run in a separate build directory, from a copy of the placed
 # database, so the placement outputs above stay as they are.
 SRA_LAYOUT_DIR ?= $(SRA_REPO_DIR)/build/layout
 SRA_LAYOUT_ENV := SRA_FLOW_DIR=$(SRA_FLOW_DIR) SRA_BUILD_DIR=$(SRA_LAYOUT_DIR) SRA_THREADS=$(SRA_THREADS) \
@@ -188,8 +188,8 @@ $(SRA_VIEWS_DIR)/sra_aligner.gds: $(SRA_FLOW_DIR)/gds.py $(SRA_FINAL_ODB) $(SRA_
 	    --lef $(SRA_GDS_LEFS) --gds $(SRA_GDS_CELLS) --allow-empty '$(SRA_GDS_ALLOW_EMPTY)' >> $(@D)/logs/gds.log 2>&1 \
 	  || { tail -20 $(@D)/logs/gds.log; echo "gds: failed"; false; })
 
-# One session per corner, see views.tcl, and one more for the SDC of mode
-# shift. The sessions wait for each other so that they stay within SRA_THREADS.
+# One session per corner and one more for the SDC of mode shift. The sessions
+# wait for each other so that they stay within SRA_THREADS.
 sra_views_session = @mkdir -p $(@D)/logs; \
   $(call sra_on_change,echo "views $(1): running (log in $(@D)/logs/views_$(1).log)" \
   && $(SRA_VIEWS_ENV) $(2) openroad -no_init -exit $< > $(@D)/logs/views_$(1).log 2>&1 \

@@ -1,4 +1,4 @@
-# Flow check on the placed database: constraints, macros and supply pins
+# Flow check on the placed database
 
 set stage_input $::env(SRA_CHECK_ODB)
 source $::env(SRA_FLOW_DIR)/open_design.tcl
@@ -70,9 +70,9 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells 
 }
 
 # In mode shift OpenSTA passes no edge through a clock gate whose SE is held
-# at 1, so the registers behind the gates and all that they alone drive are
-# left untimed (sign-off times them). D pins of scan flops are not checked
-# while SE is high either. Only other unconstrained endpoints count there.
+# at 1 and does not check the D pins of scan flops. The registers behind the
+# gates, what they alone drive and those D pins are excused here, and sign-off
+# times the registers.
 proc stopped_register {inst} {
   set name [get_full_name $inst]
   if {![info exists ::stopped($name)]} {

@@ -29,7 +29,7 @@ def stop_on_errors(outcome):
 
 # reader options
 # The LEF paths in the technology file are relative and KLayout resolves them
-# against the folder of the DEF. We list them explicitly instead, because a
+# against the directory of the DEF. We list them explicitly instead, because a
 # LEF that is not found only costs a warning and the vias drop out silently.
 tech = db.Technology()
 tech.load(args.tech)
@@ -102,6 +102,7 @@ for cell in result.each_cell():
 for name in sorted(empty_allowed):
     print(f"gds: cell {name} left empty, allowed by '{args.allow_empty}'")
 
+# orphan cells
 for cell in result.each_cell():
     if cell.cell_index() != result_top.cell_index() and cell.parent_cells() == 0:
         errors.append(f"cell {cell.name} is an orphan")
@@ -126,8 +127,7 @@ print(f"gds: {len(used_vias)} vias of the technology LEF used")
 
 stop_on_errors(f"{args.out} not written")
 
-# Write, then read the file back for the checks that concern the stream itself.
-
+# write, then read back for the checks on the stream itself
 via_layers = {}
 for layer_index in result.layer_indexes():
     info = result.get_info(layer_index)

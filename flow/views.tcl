@@ -50,7 +50,7 @@ proc write_constraints {sdc_file} {
 # libraries of this corner only
 # With SS and FF loaded together, write_timing_model gives the FF model nearly
 # the SS clock-to-output, which would hide hold problems at the top level. Each
-# corner runs in a session of its own.
+# corner runs in a separate session.
 switch $corner {
   ss { set tag SS }
   tt { set tag TT }
@@ -83,8 +83,8 @@ set design [$block getName]
 set parasitics $::env(SRA_VIEWS_PARASITICS)
 set spef_file $views_dir/${design}_$corner.spef
 
-# Mode shift has a session of its own, on the SPEF of the SS session, because
-# constraints once read can't be taken back for a second mode.
+# Mode shift has a separate session, on the SPEF of the SS session, because
+# constraints once read cannot be taken back for a second mode.
 if {$mode eq "shift"} {
   if {$parasitics eq "extract"} {
     read_spef $spef_file
@@ -101,7 +101,7 @@ if {$mode eq "shift"} {
 
 file delete $spef_file
 if {$parasitics eq "extract"} {
-  # The extraction writes a total-capacitance file into the working folder.
+  # The extraction writes a total-capacitance file into the working directory.
   set work_dir [pwd]
   cd $views_dir
   define_process_corner -ext_model_index 0 X
@@ -117,6 +117,7 @@ if {$parasitics eq "extract"} {
   error "views: parasitics $parasitics is none of extract, placement, global_routing"
 }
 
+# SPEF net count
 set routed_nets 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -169,8 +170,8 @@ set replaced [regsub {\n(\s+)area : [0-9.]+ *;?\n} $liberty_text "\n\\1area : $d
 check {$replaced == 1} "Liberty $corner area set to the die, $die_area um2"
 
 # The model lists the supply ports as plain inputs. They are made pg_pin
-# groups with their voltages, as in the cell libraries, so that the chip's
-# tools don't take them for signals.
+# groups with their voltages, as in the cell libraries, so that tools at the
+# chip level do not take them for signals.
 check {[regexp {\n\s+nom_voltage\s*:\s*([0-9.]+)\s*;} $liberty_text -> voltage]} "Liberty $corner nominal voltage read"
 set voltage_maps ""
 foreach bterm [$block getBTerms] {
@@ -193,6 +194,7 @@ set stream [open $liberty_file w]
 puts -nonewline $stream $liberty_text
 close $stream
 
+# every signal port in the model
 set missing {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -290,6 +292,7 @@ puts -nonewline $stream $lef_text
 close $stream
 unset lef_text
 
+# LEF read-back
 set lef_layers {}
 set lef_uses {}
 set obstructions {}

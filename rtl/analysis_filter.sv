@@ -13,8 +13,9 @@ module analysis_filter #(
   input  logic        frame_odd,
   input  logic [47:0] word,
   input  logic        word_valid,
-  // branch_data carries z_f[c] = v_f[(c + 4 * (f mod 2)) mod 8], {Q, I} 16 bits each,
-  // in slot (c + 2) mod 8 of core frame f + 2 (c = 0..5) or f + 3 (c = 6, 7)
+  // branch_data carries z_f[c] = v_f[(c + 4 * (f mod 2)) mod 8] as {Q, I},
+  // 16 bits each. It leaves in slot (c + 2) mod 8 of core frame f + 2 for c up
+  // to 5, and of frame f + 3 for c = 6 and 7.
   output logic [31:0] branch_data
 );
 
@@ -100,7 +101,7 @@ module analysis_filter #(
     end
   end
 
-  // Branch select, frame f is read in slots 6 and 7 of frame f + 1 and
+  // Branch select. Frame f is read in slots 6 and 7 of frame f + 1 and in
   // slots 0 to 5 of frame f + 2. We work out the branch one cycle ahead, so
   // the wide window multiplexers are driven from flops.
   logic [2:0]                next_slot;
@@ -172,6 +173,7 @@ module analysis_filter #(
       assign tree_input[part][12*tap + 11] = {SUM_WIDTH{multiplier[11]}} & (multiplicand_negated <<< 11);
     end
 
+    // rounding half as the last row
     assign tree_input[part][TREE_ROWS-1] = SUM_HALF;
   end
 
@@ -219,7 +221,7 @@ module analysis_filter #(
     end
   end
 
-  // final adder, the rounding half is already in the tree
+  // final adder
   logic [SUM_WIDTH-1:0] sum_i [2];
   logic [SUM_WIDTH-1:0] sum_q [2];
   logic signed [19:0]   total_i;
@@ -233,7 +235,7 @@ module analysis_filter #(
     total_q <= 20'((sum_q[0] + sum_q[1]) >> 11);
   end
 
-  // sat16
+  // saturation to 16 bits
   logic signed [15:0] branch_i;
   logic signed [15:0] branch_q;
 

@@ -1,4 +1,4 @@
-// Carry-save reduction of ROWS addends to OUTPUTS rows with the same sum, modulo 2**WIDTH
+// Carry-save reduction of ROWS addends to OUTPUTS rows, modulo 2**WIDTH
 module carry_save_reduction #(
   parameter int ROWS = 3,
   parameter int WIDTH = 16,

@@ -35,7 +35,7 @@ module carry_save_tree #(
       assign next_rows[2*group+1] = {majority[WIDTH-2:0], 1'b0};
     end
 
-    // rows left over pass to the next level
+    // leftover rows to the next level
     for (genvar row = 3 * GROUPS; row < ROWS; row++) begin : g_pass
       assign next_rows[row-GROUPS] = rows[row];
     end

@@ -1,6 +1,6 @@
 // Host side of the register port in cfg_clk. A request is held in flops and
-// forwarded as a level, the core answers with its own acknowledge level, and
-// a new request is taken only after the previous acknowledge has fallen.
+// forwarded as a level, and the core answers with an acknowledge level. A new
+// request is taken only after the previous acknowledge has fallen.
 module cfg_port (
   input  logic        clk,
   input  logic        rst,
@@ -35,9 +35,9 @@ module cfg_port (
   assign accept = cfg_req && !request_level && !cfg_ack && !ack_seen;
   assign capture = cfg_req && request_level && !cfg_ack && ack_seen && !core_rst;
 
-  // A host that drops cfg_req before cfg_ack gets no acknowledge, but the
-  // request stays up until the core has answered, so the core never sees a
-  // request vanish in the middle of an access.
+  // The request stays up until the core has answered, even when the host drops
+  // cfg_req before cfg_ack and gets no acknowledge. This keeps a request from
+  // vanishing in the middle of an access.
   assign release_request = request_level && !cfg_req && (cfg_ack || ack_seen);
 
   // handshake

@@ -1,6 +1,6 @@
 // Register file in core_clk. A request seen through the synchronizer is
 // served in slot 0 of a frame and finished at the end of slot 7 of the same
-// frame: writes then come in force, read data are captured, and the
+// frame. At that edge writes take effect, read data are captured and the
 // acknowledge level rises. Status events and the overrun count act at once.
 module cfg_regs #(
   parameter int TAPS = 4
@@ -47,6 +47,8 @@ module cfg_regs #(
   localparam logic [2:0] OFFSET_STEP = 3'd2;
   localparam logic [2:0] OFFSET_WEIGHT = 3'd3;
   localparam logic [2:0] OFFSET_RATE = 3'd4;
+
+  // identity, SRA in ASCII and the tap count
   localparam logic [31:0] IDENTITY = {24'h535241, 8'(TAPS)};
 
   function automatic logic is_subband_address(input logic [7:0] address);
@@ -147,7 +149,7 @@ module cfg_regs #(
     end
   end
 
-  // per-subband registers, in force from the edge that ends slot 7
+  // per-subband registers, effective from the edge that ends slot 7
   for (genvar subband = 0; subband < 8; subband++) begin : g_subband
     logic coarse_clk;
     logic loop_clk;
@@ -240,7 +242,7 @@ module cfg_regs #(
     end
   end
 
-  // status, an event in the clearing cycle keeps its bit
+  // status
   logic [4:0] status;
   logic [4:0] status_clear;
   logic [4:0] status_events;
@@ -248,6 +250,7 @@ module cfg_regs #(
   assign status_clear = (serve && request_we && request_addr == ADDRESS_STATUS) ? request_wdata[4:0] : 5'd0;
   assign status_events = {saturated_event, overrun_event, gap_event, overflow_event, underflow_event};
 
+  // An event in the clearing cycle keeps its bit.
   always_ff @(posedge clk) begin
     if (rst) begin
       status <= '0;

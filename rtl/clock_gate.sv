@@ -1,5 +1,4 @@
-// Integrated clock gate. The reset is ORed into the enable, so a gated bank
-// still sees clock edges while its domain is in reset.
+// Integrated clock gate
 module clock_gate (
   input  logic clk,
   input  logic enable,
@@ -8,6 +7,8 @@ module clock_gate (
   output logic gated_clk
 );
 
+  // The reset is ORed into the enable, so a gated bank still sees clock edges
+  // while its domain is in reset.
   ICGx1_ASAP7_75t_R u_cell (
     .CLK  (clk),
     .ENA  (enable | rst),

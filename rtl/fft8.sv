@@ -6,8 +6,7 @@ module fft8 (
   input  logic        clk,
   input  logic        rst,
   input  logic [2:0]  slot,
-  // branch_data carries z_f[c] = v_f[(c + 4 * (f mod 2)) mod 8], {Q, I} 16 bits each,
-  // in slot (c + 2) mod 8 of core frame f + 2 (c = 0..5) or f + 3 (c = 6, 7)
+  // branch_data timing as at the analysis_filter output
   input  logic [31:0] branch_data,
   output logic [31:0] subband_data
 );
@@ -83,9 +82,9 @@ module fft8 (
     end
   end
 
-  // Every butterfly stage stores while in reset. The slot counter stands at 0
-  // during the reset, and the feedback path would otherwise keep circulating
-  // stale differences instead of flushing zeros through the pipeline.
+  // Every butterfly stage stores while in reset, because the slot counter
+  // stands at 0 during the reset and the feedback path would otherwise
+  // circulate stale differences instead of flushing zeros.
 
   // stage 1, span 4: z[c] in slot c + 3, p[m] out in slot m
   logic                      store_1;
@@ -138,8 +137,8 @@ module fft8 (
   logic signed [17:0]               pass_i;
   logic signed [17:0]               pass_q;
 
-  // An inverted operand stands for -x - 1, so every inversion adds one C to
-  // the constant row.
+  // An inverted operand stands for -x - 1, so every inversion adds one
+  // SQRT_HALF to the constant row.
   assign operand_a = PRODUCT_WIDTH'(stage_1_i);
   assign operand_b = PRODUCT_WIDTH'(stage_1_q);
   assign tree_i_u = third_power ? ~operand_a : operand_a;
@@ -191,6 +190,7 @@ module fft8 (
     end
   end
 
+  // bypass path, -j for p[6]
   always_comb begin
     if (swap_phase) begin
       pass_i = 18'(stage_1_q);
@@ -215,6 +215,7 @@ module fft8 (
     delayed_q <= pass_q;
   end
 
+  // final adder and product select
   logic signed [17:0]       product_i;
   logic signed [17:0]       product_q;
   logic signed [17:0]       turned_i;

@@ -1,7 +1,4 @@
-// Slot counter, frame parity and the valid flag of each outgoing block.
-// A frame has data when both of its FIFO reads delivered a word. The block of
-// analysis frame f leaves in core frame f + 10, so the flags run through a
-// ten-frame history.
+// Slot counter, frame parity and block valid flags
 module frame_timer (
   input  logic       clk,
   input  logic       rst,
@@ -11,6 +8,8 @@ module frame_timer (
   output logic       block_valid
 );
 
+  // The block of analysis frame f leaves in core frame f + 10, so the flags run
+  // through a ten-frame history.
   localparam int OUTPUT_FRAMES = 10;
 
   logic                     first_word;
@@ -47,6 +46,7 @@ module frame_timer (
     end
   end
 
+  // A frame has data when both of its FIFO reads delivered a word.
   always_ff @(posedge clk) begin
     if (rst) begin
       history <= '0;

@@ -88,8 +88,8 @@ module ifft8 (
     .out_data    (third_stage)
   );
 
-  // Z saturates to 19 bits; only full-scale data in most subbands at once
-  // reach the limit
+  // Z saturates to 19 bits. Only full-scale data in most subbands at once can
+  // reach the limit.
   round_saturate #(
     .IN_WIDTH  (20),
     .SHIFT     (0),

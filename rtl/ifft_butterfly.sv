@@ -1,8 +1,9 @@
 // One radix-2 stage of the streaming inverse FFT. The first SPAN samples of a
 // block wait in the delay line. Each of the next SPAN samples meets its partner
-// at the head of the line, the sum leaves at once and the difference takes the
-// partner's place, so the outputs keep the input order, SPAN + 1 cycles later.
-// The position is the index of the incoming sample in its block of eight.
+// at the head of the line, where the sum leaves at once and the difference
+// takes the place of the partner, so the outputs keep the input order, SPAN + 1
+// cycles later. The position is the index of the incoming sample in its block
+// of eight.
 module ifft_butterfly #(
   parameter int SPAN = 1,
   parameter int IN_WIDTH = 16,

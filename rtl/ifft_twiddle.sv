@@ -12,6 +12,7 @@ module ifft_twiddle (
 
   localparam int PRODUCT_WIDTH = 34;
   localparam int TERMS = 6;
+  // C = 23170 = 2**14 + 2**12 + 2**11 + 2**9 + 2**7 + 2**1
   localparam int SQRT_HALF_SHIFTS [TERMS] = '{1, 7, 9, 11, 12, 14};
   localparam logic [PRODUCT_WIDTH-1:0] ROUNDING = PRODUCT_WIDTH'(1) << 14;
 
@@ -27,7 +28,7 @@ module ifft_twiddle (
   assign difference = 19'(in_real) - 19'(in_imag);
   assign negated_imag = -19'(in_imag);
 
-  // operands: real and imaginary part before the product
+  // product operands
   logic signed [18:0] first_next;
   logic signed [18:0] second_next;
   logic signed [18:0] first;

@@ -1,5 +1,4 @@
-// Operand delay line of one subband: a shift register on a gated clock that
-// moves once per frame, with a read tap chosen by the loop delay.
+// Operand delay line of one subband, shifted once per frame on a gated clock
 module operand_line #(
   parameter int WIDTH = 16,
   parameter int FIRST_TAP = 5,
@@ -32,7 +31,7 @@ module operand_line #(
     entries <= {entries[DEPTH-2:0], data};
   end
 
-  // read tap, a binary tree of 2:1 multiplexers
+  // read tap chosen by the loop delay
   always_comb begin
     choices = entries[FIRST_TAP+31:FIRST_TAP];
     for (int level = 0; level < 5; level++) begin

@@ -1,8 +1,8 @@
-// Compression half of a multiplier: the sum of TERMS signed products, each
-// optionally negated, plus a constant and one addend, reduced to a carry-save
-// pair. Multipliers are recoded radix-4 Booth. The sign bit of every partial
-// product is inverted and the correction is folded into the constant row, so
-// no row needs sign extension. The pair is exact modulo 2**WIDTH.
+// Compression half of a multiplier. It reduces the sum of TERMS signed
+// products, each optionally negated, plus a constant and one addend to a
+// carry-save pair that is exact modulo 2**WIDTH. Multipliers are recoded
+// radix-4 Booth. The sign bit of every partial product is inverted and the
+// correction is folded into the constant row, so no row needs sign extension.
 module product_compressor #(
   parameter int                TERMS = 1,
   parameter int                MULTIPLICAND_WIDTH = 16,

@@ -23,7 +23,7 @@ module ref_fifo (
 
   // Priming is judged only every 16 cycles, so the level after it lies
   // between 4 and 7 words. Sixteen entries leave room for that and for the
-  // synchronizer's lag without dropping a word at start-up.
+  // synchronizer lag without dropping a word at start-up.
   localparam int DEPTH = 16;
   localparam int POINTER = 5;
 

@@ -1,9 +1,9 @@
 // Collects the residuals that arrive in a core frame and hands them to the
 // weight engine during the next frame, one subband per slot in the order of
 // the update loop. Two sets of entries alternate by frame parity, because the
-// residuals of one frame are still being read out while the next frame's
-// arrive. A second residual for a subband in the same frame replaces the first
-// and raises overrun_event for one cycle.
+// residuals of one frame are still being read out while those of the next
+// frame arrive. A second residual for a subband in the same frame replaces the
+// first and raises overrun_event for one cycle.
 module residual_buffer (
   input  logic        clk,
   input  logic        rst,
@@ -53,7 +53,7 @@ module residual_buffer (
     accept <= ~rst;
   end
 
-  // An arrival of slot 7 is written in slot 0 of the next frame
+  // slot 7 arrivals written in slot 0 of the next frame
   assign collect_parity = (slot == 3'd0) ? ~frame_odd : frame_odd;
 
   always_comb begin
@@ -104,6 +104,7 @@ module residual_buffer (
     end
   end
 
+  // overrun flag
   always_ff @(posedge clk) begin
     if (rst) begin
       overrun_event <= 1'b0;
@@ -112,8 +113,8 @@ module residual_buffer (
     end
   end
 
-  // Hand-over in visit order: subband bitrev(slot - 1), and the set of the
-  // previous frame, which after slot 7 is the current parity.
+  // Hand-over in visit order. The subband is bitrev(slot - 1), and the set is
+  // that of the previous frame, which after slot 7 is the current parity.
   always_ff @(posedge clk) begin
     if (rst) begin
       read_subband <= 3'd7;

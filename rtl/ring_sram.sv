@@ -1,4 +1,4 @@
-// One ring SRAM, the fakeram_256x64 macro and nothing else
+// Ring SRAM, one fakeram_256x64 macro
 module ring_sram (
   input  logic        clk,
   input  logic        ce,

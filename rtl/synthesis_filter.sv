@@ -58,10 +58,11 @@ module synthesis_filter #(
 
   // Each row of a product is offset by 2**19 to avoid sign extension, and
   // the offsets of every row and product come back as one constant row.
+  // 21845 is the sum of 4**digit over the eight digits.
   localparam logic [SUM_WIDTH-1:0] ROW_OFFSETS = SUM_WIDTH'(TAPS) * (SUM_WIDTH'(1) << 19) * SUM_WIDTH'(21845);
   localparam logic [SUM_WIDTH-1:0] ROUNDING = SUM_WIDTH'(1) << 15;
 
-  // frames since reset, so that frames before it count as zero
+  // frame count since reset, so that earlier frames count as zero
   logic [4:0] frame_count;
 
   always_ff @(posedge clk) begin
@@ -233,8 +234,9 @@ module synthesis_filter #(
   end
 
   // Upper-branch sums wait for the lower branch of the same slot in the next
-  // frame. They are written in eight consecutive cycles, so a shift line
-  // replaces per-slot registers, and four cycles of the wait are pipeline.
+  // frame. They are written in eight consecutive cycles, so a shift line can
+  // replace per-slot registers. Four cycles of the wait are spent in the
+  // pipeline.
   always_ff @(posedge clk) begin
     hold_line[0] <= total;
     for (int index = 1; index < HOLD_DEPTH; index++) begin

@@ -1,10 +1,10 @@
 // Weighting, LMS update with phase-rate tracking, and the operand delay lines
 // of the eight subbands. Subband bitrev(s) is weighted and visited by the
-// update loop in slot s. The loop has eight register stages from a subband's
-// bank back into the same bank, so every visit sees the result of the one
-// before. The correlation g of an update does not depend on the weight, so
-// its own pipeline computes it one frame ahead from the residual buffer and
-// the delay lines, and hands g16 to the loop at the visit.
+// update loop in slot s. The loop has eight register stages from the bank of
+// a subband back into the same bank, so every visit sees the result of the one
+// before. We compute the correlation g one frame ahead in a separate pipeline
+// from the residual buffer and the delay lines, because it does not depend on
+// the weight, and hand g16 to the loop at the visit.
 module weight_engine (
   input  logic             clk,
   input  logic             rst,
@@ -132,11 +132,12 @@ module weight_engine (
     assign bank_rate[subband] = rate;
   end
 
-  // Local copies of the settings that the loop and the correlation pipeline
-  // read. The register file sits at the west edge, so its flops drive no
-  // select here. They change only at the edge that ends slot 7, so a copy
-  // read in slot s + 1 holds the value in force in slot s. Each use below
-  // reads them one cycle after its visit, with the registered visit select.
+  // We keep local copies of the settings that the loop and the correlation
+  // pipeline read, because the register file sits at the west edge and its
+  // flops should drive no select here. The settings change only at the edge
+  // that ends slot 7, so a copy read in slot s + 1 holds the value in force in
+  // slot s. Every use reads them one cycle after its visit, with the
+  // registered visit select.
   logic [7:0][4:0] local_loop_delay;
   logic [7:0][2:0] local_loop_phase;
   logic [7:0][4:0] local_step_shift;
@@ -151,9 +152,9 @@ module weight_engine (
     local_delay_changed <= delay_changed;
   end
 
-  // delay hold of 7 + max(L_old, L_new) frames. In slot 0 the local copy
-  // still holds L_old and in slot 1 it holds L_new, so the hold is taken to
-  // 7 + L_old in slot 0 and to 7 + L_new in slot 1.
+  // Delay hold of 7 + max(L_old, L_new) frames. The local copy holds L_old in
+  // slot 0 and L_new in slot 1, so the hold is taken to 7 + L_old and then to
+  // 7 + L_new.
   logic            hold_clock;
   logic [7:0][5:0] hold_length;
   logic [7:0][5:0] hold_count;
@@ -176,7 +177,7 @@ module weight_engine (
     end
   end
 
-  // A new hold never shortens one that is still running
+  // a new hold does not shorten a running one
   always_ff @(posedge hold_clock) begin
     if (rst) begin
       hold_count <= '0;
@@ -230,8 +231,7 @@ module weight_engine (
     assign preset_hold_value[parity] = held_value;
   end
 
-  // correlation pipeline: configuration of frame P+1, taken from the local
-  // copies in the cycle after the visit, when the residual and operand are read
+  // correlation pipeline, settings of frame P+1
   logic [7:0] operand_select;
   logic [5:0] visit_frame_count;
   logic [2:0] correlation_phase;
@@ -327,6 +327,7 @@ module weight_engine (
     end
   end
 
+  // phase, turn and step pipelines
   logic [2:0]      odd_pipe;
   logic [4:0][1:0] turn_pipe;
   logic [5:0][4:0] step_pipe;
@@ -365,7 +366,8 @@ module weight_engine (
     .product_q (correlation_product_q)
   );
 
-  // rnd(c * C, 15) for odd loop phases, c * 2**15 + 2**14 otherwise
+  // rnd(c * C, 15) for odd loop phases and c * 2**15 + 2**14 otherwise, with
+  // C = 23170 = 2**14 + 2**12 + 2**11 + 2**9 + 2**7 + 2**1
   function automatic logic [6:0][36:0] scale_rows(input logic [21:0] value, input logic odd);
     logic [36:0] wide;
     logic [6:0][36:0] rows;
@@ -534,7 +536,7 @@ module weight_engine (
     end
   end
 
-  // rate shift of the visit, from the local copies in the cycle after it
+  // rate shift of the visit
   always_comb begin
     visit_rate_shift = '0;
     for (int subband = 0; subband < 8; subband++) begin

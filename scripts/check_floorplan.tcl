@@ -1,4 +1,4 @@
-# Holds a placed sra_aligner database to the floorplan and scan targets.
+# Holds a placed sra_aligner database to the floorplan and scan targets
 # Run in openroad: CHECK_ODB=placed.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
 set repo_dir [file dirname [file dirname [file normalize [info script]]]]

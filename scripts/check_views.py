@@ -47,8 +47,8 @@ def expand(name):
 
 
 # OpenROAD sessions
-# A session's result is kept in the work folder under the hash of its inputs,
-# so the self-test times the netlist once for all damaged copies.
+# The result of a session is kept in the work directory under the hash of its
+# inputs, so the self-test times the netlist once for all damaged copies.
 def session(args, task, environment, inputs):
     key = hashlib.sha256()
     for path in inputs:
@@ -572,8 +572,9 @@ def run_checks(args):
 
 
 # self-test
-# Each case damages or removes one view in a copy of the views folder, whose
-# other files are links to the originals, and the named check must fail on it.
+# Each case damages or removes one view in a copy of the views directory,
+# whose other files are links to the originals, and the named check must fail
+# on it.
 def damage_lef_pin(text):
     return re.sub(r"^  PIN res_valid\n.*?^  END res_valid\n", "", text, count=1, flags=re.M | re.S)
 

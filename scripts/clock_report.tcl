@@ -1,5 +1,5 @@
-# Holds the clock tree of an sra_aligner database to its limits at SS.
-# Run in openroad with the flow's variables: CLOCK_REPORT_ODB=4_1_cts.odb openroad -no_init -exit scripts/clock_report.tcl
+# Holds the clock tree of an sra_aligner database to its limits at SS
+# Run in openroad with the flow variables: CLOCK_REPORT_ODB=4_1_cts.odb openroad -no_init -exit scripts/clock_report.tcl
 
 set ::clock_tree_built 1
 set stage_input $::env(CLOCK_REPORT_ODB)
@@ -47,7 +47,7 @@ foreach row $skew_schedule {
   }
 }
 
-# The mean counts registers without an offset, as the schedule's offsets do.
+# The mean counts registers without an offset, as the schedule offsets do.
 set sum 0.0
 set count 0
 dict for {name time} [dict get $arrivals core_clk] {
@@ -84,7 +84,8 @@ foreach clock {core_clk ref_clk cfg_clk} {
   verdict "$clock skew beyond offsets, ps" [format %.1f $skew] "<= $max_skew" [expr {$skew <= $max_skew}]
 }
 
-# Each group's mean offset is reported, and every member is held to the table.
+# The mean offset of each group is reported, and every member is held to the
+# table.
 foreach row $skew_schedule {
   lassign $row group sinks offset
   set sum 0.0

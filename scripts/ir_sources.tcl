@@ -1,5 +1,4 @@
-# Writes the feed points of the static IR analysis: for each hub bump over the
-# block, points every 2 um along each M9 strap of its rail under the bump pad.
+# Static IR feed points, every 2 um along the M9 straps under each hub bump
 # Run in openroad: IR_SOURCES_ODB=6_final.odb IR_SOURCES_TOML=out.toml openroad -no_init -exit scripts/ir_sources.tcl
 
 set bump_pitch 50.0
@@ -15,9 +14,9 @@ set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 
-# Each rail's bumps stand on a square grid, and the VSS grid is moved by the
-# stagger in both directions. The first VDD bump is half a pitch in from the
-# south-west corner.
+# The bumps of each rail stand on a square grid, and the VSS grid is moved by
+# the stagger in both directions. The first VDD bump is half a pitch in from
+# the south-west corner.
 set first(VDD) [expr {$bump_pitch / 2}]
 set first(VSS) [expr {$bump_pitch / 2 + $bump_stagger}]
 

@@ -1,4 +1,4 @@
-# Layout picture for the README: cells and macros without the power grid.
+# Layout picture of cells and macros, without the power grid
 # LAYOUT_ODB=... LAYOUT_PNG=... QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
 read_db $::env(LAYOUT_ODB)
 

@@ -7,6 +7,7 @@ FOURSTATE_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 fourstate:
 	bash $(FOURSTATE_DIR)/run.sh
 
-# the same check on a netlist and a stimulus without a core reset, both must fail
+# the same check on a netlist and on a stimulus without a core reset, which
+# must both fail
 fourstate-selftest:
 	bash $(FOURSTATE_DIR)/run.sh --selftest

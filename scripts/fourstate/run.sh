@@ -43,9 +43,9 @@ fi
 echo "netlist $netlist"
 
 # cell models
-# The kit has Verilog for RVT cells only. The LVT and SLVT cells have the same
-# function, so their models are renamed copies. The UDPs are guarded by
-# ifdef and are defined once.
+# The PDK has Verilog models for RVT cells only. The LVT and SLVT cells have
+# the same function, so their models are renamed copies. The UDPs are guarded
+# by ifdef and are defined once.
 mkdir -p "$build/cells"
 cells=()
 for file in "$kit"/asap7sc7p5t_*_RVT_*.v; do
@@ -96,10 +96,10 @@ fi
 
 # self-test on bad inputs, each of which must fail
 # Each mutant replaces one flop of the netlist with a tie cell on its QN
-# output (the flops hold the true value, so QN is its inverse). Tying the
-# core reset synchronizer output inactive means the core never sees a reset.
-# Tying the ring settled flag active makes ring words unwritten since the
-# reset readable.
+# output, which carries the inverse of the stored value. Tying the core reset
+# synchronizer output inactive means the core never sees a reset, and tying
+# the ring settled flag active makes ring words readable that were not written
+# since the reset.
 mutate() {
   local instance=$1 value=$2 output=$3
   python3 - "$netlist" "$output" "$instance" "$value" <<'PY'

@@ -58,10 +58,10 @@ compile() {
 }
 
 # trace and simulations
-# Random data in every chain at once runs at about a quarter of the speed of
-# constant data, because the functional logic follows the flops. So each run
-# has random data in one group of chains, ones in the next group and zeros in
-# the rest, and the four runs go in parallel. Every chain sees each pattern.
+# Each run has random data in one group of chains, ones in the next group and
+# zeros in the rest, because random data in every chain at once runs at about
+# a quarter of the speed of constant data while the functional logic follows
+# the flops. The four runs go in parallel, and every chain sees each pattern.
 groups=("0 1" "2 3" "4 5" "6 7")
 run_plusargs() {
   local run=$1 group chain pattern

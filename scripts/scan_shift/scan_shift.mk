@@ -2,7 +2,7 @@
 
 SCAN_SHIFT_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 
-# netlist, chain order and work folder, relative to the repository
+# netlist, chain order and work directory, relative to the repository
 SCAN_NETLIST ?= build/views/sra_aligner.v
 SCAN_ORDER ?= build/layout/scan_order.txt
 SCAN_SHIFT_WORK ?= build/scan_shift
@@ -14,8 +14,9 @@ SCAN_SHIFT_RUN := SCAN_NETLIST=$(SCAN_NETLIST) SCAN_ORDER=$(SCAN_ORDER) SCAN_SHI
 scan-shift:
 	$(SCAN_SHIFT_RUN)
 
-# A broken chain link, a tied scan input, and order files one flop short, with
-# a chain on the wrong clock, with two flops swapped, without a chain, with an
-# unreadable line or missing, and a missing netlist. Every one must fail.
+# Every self-test case must fail. The cases are a broken chain link, a tied
+# scan input, a missing netlist, and order files that are one flop short, put a
+# chain on the wrong clock, swap two flops, leave out a chain, contain an
+# unreadable line or are missing.
 scan-shift-selftest:
 	$(SCAN_SHIFT_RUN) --selftest
