@@ -187,6 +187,105 @@ register arrival.
 In mode ``shift`` every clock pin runs at 10 ns and ``scan_en`` is held at 1.
 
 
+Resets
+------
+
+The three reset pins are active low and asynchronous at the pins. Inside,
+each enters a two-flop synchronizer in every domain that it reaches, so it
+takes effect two edges of that domain's clock after the pin falls and ends two
+edges after it rises. The pins need no timing relation to any clock, and the
+constraints bound their paths to the synchronizers at 1 ns with no hold check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - minimum length
+     - clears
+   * - ``core_rst_n``
+     - 40 ns
+     - every core register but the held read data of the register port. Both
+       FIFO sides restart, and requests wait until the reset ends
+   * - ``ref_rst_n``
+     - 20 ns
+     - the FIFO write side. The read side primes again and sets its
+       underflow status, and ``canc_valid`` falls while the stream restarts
+   * - ``cfg_rst_n``
+     - 40 ns
+     - the register port handshake, ``cfg_ack`` and ``cfg_rdata``. No
+       register of the core changes
+
+The lengths are five cycles of the slowest clock that each reset must reach.
+Any of the three can be asserted alone, in any order, with the others
+running. The specification (section Resets) and the interface document give
+what the other domains see and how a request that meets a reset is served.
+
+
+Port budgets
+------------
+
+Every budget is counted from the mean arrival of the port's clock at the
+block's registers, so it fits flat timing of the block with the chip's clock
+latency. The inputs are driven through a ``BUFx4`` and the outputs see 10 fF
+in the block's own timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ``func``: input delay or output delay (max / min)
+     - ``shift``
+   * - ``ref_data``, ``ref_valid``
+     - ``ref_clk``
+     - input 1600 / 1600 ps
+     - input 3000 / 0 ps
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - ``cfg_clk``
+     - input 4000 / 4000 ps
+     - input 3000 / 0 ps
+   * - ``cfg_ack``, ``cfg_rdata``
+     - ``cfg_clk``
+     - output 4000 / 0 ps
+     - output 3000 / 0 ps
+   * - ``res_valid``, ``res_index``, ``res_data``
+     - ``core_clk``
+     - input 450 / 450 ps
+     - input 3000 / 0 ps
+   * - ``canc_valid``, ``canc_data``
+     - ``core_clk``
+     - output 400 / 0 ps
+     - output 3000 / 0 ps
+   * - ``scan_en``
+     - ``core_clk``
+     - held at 0
+     - held at 1
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - the chain's clock
+     - untimed, scan held off
+     - 3000 / 0 ps
+
+The hub gives each input budget as one figure, so in mode ``func`` the
+constraints use it as the minimum delay too. An input that can change earlier
+than its budget at the chip needs its hold checked there, because the block
+has no hold buffers at its inputs for a zero minimum delay. In mode ``shift`` the tester drives and
+strobes every port at 30% of the 10 ns period and the minimum delays are
+zero, which the hold repair of the flow covers.
+
+
+SRAM model
+----------
+
+The eight ``fakeram_256x64`` macros come with one typical timing view and an
+empty layout. The block's timing uses that view at every corner, with a
+derate of 10% on the macro instead of the 5% on the cells. Every figure
+through a macro (ring reads, the hold of the macro inputs, the clock-to-output
+of a path that starts at a macro) is therefore an estimate, and the chip team
+should time those paths again once the SRAM has corner views. The macro
+layout is placed at chip assembly, and the block's GDS holds the macro cells
+as empty cells of the same name.
+
+
 Scan
 ----
 
