@@ -1,15 +1,13 @@
 Subband reference aligner: design review
 ========================================
 
-The plan was read against the requirements by people who had no part in
-writing it, each working concrete cases through it: ordinary operation, limits
-and mode changes, and budgets. Every finding below comes with the case that
-shows it. A second reading of the plan and the requirements added R17 to R21.
-The amendments after the first full pass were read the same way (A1 to A4),
-and the closing work on that pass added R22 to R27.
-The table keeps the case, how serious it is, what changed, and the test or run
-that shows the fix. Bench runs are named as in the verification plan
-(Subband reference aligner: verification).
+The plan was given an independent reading against the requirements, with
+concrete cases worked through it in ordinary operation, at limits and mode
+changes, and against the budgets. Every finding comes with the case that shows
+it. A second reading of the plan and the requirements added R17 to R21. The
+amendments after the first full pass were read the same way (A1 to A4), and
+the closing work on that pass added R22 to R27. Bench runs are named as in the
+verification plan (Subband reference aligner: verification).
 
 .. list-table::
    :header-rows: 1
@@ -28,12 +26,12 @@ that shows the fix. Bench runs are named as in the verification plan
      - serious
      - Residuals are collected per core frame and all are used two frames
        later, whatever their slot. Loop delay is a register per subband.
-     - bench run ``residuals``; ``workload`` sends residuals in an order
-       unlike the slot order
+     - bench run ``residuals``, and ``workload``, which sends residuals in an
+       order unlike the slot order
    * - R2
-     - The second ring read for LMS runs off the ring: coarse 505 plus loop 10
-       reads a word already overwritten. Coarse 0 asks for a sample still in
-       the holding register.
+     - The second ring read, for LMS, runs off the ring. Coarse 505 plus loop
+       10 reads a word already overwritten, and coarse 0 asks for a sample
+       still in the holding register.
      - serious
      - The cancellation read serves every coarse delay from 0 to 511 from the
        SRAM, the holding register or the incoming sample. The LMS operand no
@@ -58,7 +56,8 @@ that shows the fix. Bench runs are named as in the verification plan
        gate's enable is low during reset.
      - serious
      - ``clock_gate`` ORs the synchronized reset into the enable.
-     - four-state Icarus run after reset; gate-level runs from random starts
+     - four-state Icarus run after reset, and gate-level runs from random
+       starts
    * - R6
      - A ref reset alone clears the write pointer while the read side runs on,
        and a Gray step from 1011 to 0000 changes three bits.
@@ -72,7 +71,7 @@ that shows the fix. Bench runs are named as in the verification plan
      - serious
      - A count of samples written since the reset makes older words read as
        zero. The operand delay lines are cleared by the reset.
-     - bench run ``resets_alone``; four-state run
+     - bench run ``resets_alone`` and the four-state run
    * - R8
      - The platform's macro model ORs each write into the old word and reads X
        after an idle cycle, so every read after the first wrap is wrong.
@@ -86,8 +85,8 @@ that shows the fix. Bench runs are named as in the verification plan
      - minor
      - The flow's SDC leaves ``scan_en`` free. The ``func`` and ``shift``
        sign-off modes set it by case analysis.
-     - sign-off timing, mode ``shift``, FF corner (run make-signoff-1:
-       hold +4.2 ps)
+     - sign-off timing in mode ``shift`` at the FF corner (hold +4.2 ps in
+       run make-signoff-1)
    * - R10
      - A coarse delay written in mid-traffic gives loop-delay frames of wrong
        gradient.
@@ -102,8 +101,8 @@ that shows the fix. Bench runs are named as in the verification plan
      - serious
      - Only the weight engine and the residual buffer sit between the rows.
        The inverse FFT and synthesis filter go just west of them.
-     - placement: region utilization and global-route overflow (run
-       make-signoff-1: no overflow, M2 at 51.4%)
+     - region utilization and global-route overflow after placement (no
+       overflow and M2 at 51.4% in run make-signoff-1)
    * - R12
      - The 850 ps stage budget ignores scan flop clock-to-Q and clock derate,
        and a 16 x 16 product with its adder does not fit one stage.
@@ -125,23 +124,23 @@ that shows the fix. Bench runs are named as in the verification plan
      - The tree builder builds from the root, with clock wire RC on M5 and
        above and a non-default rule.
      - skew beyond the offsets, measured after the tree and after routing
-       (run make-signoff-1: 57.0 ps routed)
+       (57.0 ps routed in run make-signoff-1)
    * - R15
      - One tree net for all eight macro clocks (about 233 fF) gives about
        178 ps of slew and 90 ps of arrival spread.
      - minor
      - One driver per macro pair at the channel mouth, fed from a balanced
        four-leaf net.
-     - clock slew at the macros; offset realization report (run
-       make-signoff-1: macros at -62.3 ps, worst 7.6 ps off; clock slew at
-       TT 47 ps at the south macros but 100 to 110 ps at the north ones,
-       over the 60 ps of the plan, open)
+     - clock slew at the macros and the offset realization report. In run
+       make-signoff-1 the macros sat at -62.3 ps, the worst 7.6 ps off. Clock
+       slew at TT was 47 ps at the south macros but 100 to 110 ps at the
+       north ones, over the 60 ps of the plan, and this stays open.
    * - R16
      - At FF the -60 ps macro offset shrinks to about -36 ps, leaving about
        -22 ps of hold margin after tolerances.
      - minor
      - Two hold buffers per macro input are budgeted in the channels.
-     - hold-buffer area share (run make-signoff-1: 3.94%)
+     - hold-buffer area share (3.94% in run make-signoff-1)
    * - R17
      - LMS has no correction for the phase that the outer loop adds. With 4
        samples of loop latency modulo 8, a tone at the centre of subband 1
@@ -162,8 +161,8 @@ that shows the fix. Bench runs are named as in the verification plan
      - serious
      - The operands used for weighting go into a delay line per subband (8-bit
        I and Q) that covers the largest loop delay, and LMS takes its operand
-       from there. Every coarse delay adapts with every loop delay, and the
-       WEIGHT register can also be written.
+       from there. Every coarse delay now adapts with every loop delay, and
+       the WEIGHT register can also be written.
      - bench run ``delays`` (coarse 511 with loop 31 adapting)
    * - R19
      - A one-cycle gap in ``ref_valid`` left the FIFO one word lower without
@@ -232,8 +231,8 @@ that shows the fix. Bench runs are named as in the verification plan
        take effect in the frame after they are served. The operand-line read
        stage itself stays the worst before repair (-47.1 ps at global route)
        and is open.
-     - unit tests, bench, mutants; setup classes at global route of run
-       make-signoff-2
+     - unit tests, bench and mutants, and the setup classes at global route
+       of run make-signoff-2
    * - R23
      - The south ring row read out away from the band and the pair clock
        drivers stood at the channel mouths, 42 to 45 um from the north clock
@@ -250,16 +249,16 @@ that shows the fix. Bench runs are named as in the verification plan
      - Repair that adds or moves cells runs before detailed routing with a
        margin from the measured loss. The routed ECO only swaps cells within
        their footprint and touches no wire.
-     - run record eco-reroute-probe; global route of run make-signoff-2
-       (+30.1 ps SS setup)
+     - run record eco-reroute-probe, and the global route of run
+       make-signoff-2 (+30.1 ps SS setup)
    * - R25
      - The east column of VSS bumps landed on no VSS strap, and VSS drop
        reached 4.57% at the south-east macro.
      - serious
      - M8 and M9 offsets follow from the bump grid, and the feed-point script
        fails on a bump that lands on no strap of its rail.
-     - IR check of ``make signoff`` (not yet run to the end on this fix);
-       feed-point script fails on the make-signoff-1 database
+     - IR check of ``make signoff``, not yet run to the end on this fix. The
+       feed-point script fails on the make-signoff-1 database.
    * - R26
      - Extraction dropped the router's patches before the ECO wrote its
        database, so sign-off found 28,611 routing markers.
@@ -268,9 +267,9 @@ that shows the fix. Bench runs are named as in the verification plan
      - routing, drc and lvs checks of ``make signoff`` (not yet run to the
        end on this fix)
    * - R27
-     - Mirrored in y and flush with the core edge, every pin of the south
-       ring row lay halfway between two M4 tracks, and detailed routing
-       stopped with DRT-0255 on six pins of ring 2.
+     - With the south ring row mirrored in y and flush with the core edge,
+       every pin of it lay halfway between two M4 tracks, and detailed
+       routing stopped with DRT-0255 on six pins of ring 2.
      - serious
      - The south row stands 24 nm above the core edge, which puts its pins on
        the M4 tracks.

@@ -1,9 +1,12 @@
 Subband reference aligner: interface
 ====================================
 
-This document gives everything that is seen at the ports and registers of
-``sra_aligner``. The arithmetic and the internal schedule it refers to are in
-the specification (Subband reference aligner: specification).
+``sra_aligner`` takes the transmit reference of one beam on ``ref_clk``,
+returns the cancellation stream on ``core_clk`` and adapts its eight subband
+weights from the residuals that the receive channelizer sends back. The host
+sets it up through a 32-bit register port on ``cfg_clk``. The arithmetic and
+the internal schedule are in the specification (Subband reference aligner:
+specification).
 
 
 Ports
@@ -41,8 +44,8 @@ Ports
      - in
      - 48
      - ``ref_clk``
-     - two samples per cycle. Sample 0 in bits 23:0, sample 1 in 47:24. In each
-       sample, I is in the low 12 bits and Q in the high 12 bits
+     - two samples per cycle, sample 0 in bits 23:0 and sample 1 in 47:24,
+       each with I in its low 12 bits and Q in its high 12 bits
    * - ``ref_valid``
      - in
      - 1
@@ -62,32 +65,32 @@ Ports
      - in
      - 1
      - ``cfg_clk``
-     - request, held until ``cfg_ack`` is seen
+     - request
    * - ``cfg_we``
      - in
      - 1
      - ``cfg_clk``
-     - write when high, read when low; held with ``cfg_req``
+     - write when high, read when low
    * - ``cfg_addr``
      - in
      - 8
      - ``cfg_clk``
-     - register address; held with ``cfg_req``
+     - register address
    * - ``cfg_wdata``
      - in
      - 32
      - ``cfg_clk``
-     - write data; held with ``cfg_req``
+     - write data
    * - ``cfg_ack``
      - out
      - 1
      - ``cfg_clk``
-     - access done; ``cfg_rdata`` is valid while it is high
+     - access done
    * - ``cfg_rdata``
      - out
      - 32
      - ``cfg_clk``
-     - read data, zero after a write
+     - read data
    * - ``res_data``
      - in
      - 24
@@ -107,7 +110,7 @@ Ports
      - out
      - 24
      - ``core_clk``
-     - cancellation sample, I in bits 11:0, Q in 23:12; zero when
+     - cancellation sample, I in bits 11:0, Q in 23:12, zero while
        ``canc_valid`` is low
    * - ``canc_valid``
      - out
@@ -118,7 +121,7 @@ Ports
      - in
      - 1
      - all
-     - scan shift enable; 0 in functional use
+     - scan shift enable, 0 in functional use
    * - ``scan_in``
      - in
      - ``SCAN_CHAINS``
@@ -130,13 +133,15 @@ Ports
      - all
      - scan chain outputs
 
-``SCAN_CHAINS`` is 8: six ``core_clk`` chains, one ``ref_clk`` chain and one
-``cfg_clk`` chain, in that bit order. In the RTL ``scan_en`` drives only the
-test enable of every clock gate, the scan outputs are tied low and
-``scan_in`` drives nothing until the chains are stitched after placement.
+``SCAN_CHAINS`` is 8. Bits 0 to 5 are the six ``core_clk`` chains, bit 6 is
+the ``ref_clk`` chain and bit 7 the ``cfg_clk`` chain. In the RTL,
+``scan_en`` drives only the test enable of the clock gates, the scan outputs
+are tied low and ``scan_in`` drives nothing. The chains are stitched after
+placement.
 
-Port timing budgets are measured from the mean clock arrival at the
-registers.
+The port timing budgets below are measured from the mean clock arrival at the
+registers. Inputs are driven by ``BUFx4_ASAP7_75t_R``, and every output is
+loaded with 10 fF.
 
 .. list-table::
    :header-rows: 1
@@ -170,26 +175,27 @@ registers.
      - 3.0 ns
      - 3.0 ns
 
-Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs see 10 fF.
-
 
 Normal operation
 ----------------
 
-After the resets the host writes each subband's coarse delay, loop delay, loop
-phase and step sizes, optionally presets the weights, and sets ``enable``. The
-reference stream starts with the first cycle of ``ref_valid``. Once the FIFO
-has primed, the block delivers one cancellation sample every two
+After the resets, the host writes the coarse delay, loop delay, loop phase and
+step sizes of each subband, optionally presets the weights, and then sets
+``enable``. The reference stream starts with the first cycle of
+``ref_valid``.
+
+A core frame is 8 ``core_clk`` cycles, numbered as slots 0 to 7. Once the
+FIFO has primed, the block delivers one cancellation sample every two
 ``core_clk`` cycles, in slots 1, 3, 5 and 7 of each core frame, and the
 channelizer returns residual subbands on the ``res_`` port. The four samples
 of a block are consecutive output samples. Block ``f`` leaves in core frame
 ``f + 10``, and a residual that arrives in core frame ``P`` updates its weight
 in core frame ``P + 2``.
 
-Example: with ``TAPS`` at 4, unit weights in every subband, zero delays and
-a reference tone at the centre of subband 2 (125 MHz), ``canc_data`` carries
-the same tone delayed by 28 input samples through the banks plus the fixed
-pipeline, at about the input amplitude.
+As an example, take ``TAPS`` at 4, unit weights in every subband, zero delays
+and a reference tone at the centre of subband 2 (125 MHz). ``canc_data`` then
+carries the same tone at about the input amplitude, delayed by 28 input
+samples through the banks plus the fixed pipeline.
 
 
 Register port handshake
@@ -202,18 +208,19 @@ Register port handshake
    ``cfg_ack`` falls. After a write, ``cfg_rdata`` is zero.
 3. The host drops ``cfg_req``.
 4. The block drops ``cfg_ack``. The host may raise ``cfg_req`` again in the
-   cycle after it sees ``cfg_ack`` low; the block then performs the access as
+   cycle after it sees ``cfg_ack`` low. The block then performs the access as
    soon as its previous acknowledge has fallen in the core.
 
-``cfg_ack`` never rises while ``cfg_req`` is low, and never rises during a
-``cfg_clk`` reset.
+``cfg_ack`` does not rise while ``cfg_req`` is low or during a ``cfg_clk``
+reset.
 
 
 Register map
 ------------
 
 Addresses are 8-bit word addresses. Unused addresses read as zero and ignore
-writes; they are still acknowledged. Fields not listed read as zero.
+writes, but accesses to them are still acknowledged. Fields not listed read as
+zero.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -235,19 +242,20 @@ writes; they are still acknowledged. Fields not listed read as zero.
      - RW
      - 0 ``enable``
      - 0
-     - weight updates are allowed in every subband
+     - allows weight updates in all subbands
    * - 0x02
      - ``STATUS``
      - R, W1C
      - see below
      - 0
-     - sticky events, write 1 to clear a bit
+     - sticky events, a bit is cleared by writing 1 to it
    * - 0x03
      - ``OVERRUNS``
      - R, W clears
      - 15:0
      - 0
-     - residual overruns, saturating at 65535; any write clears it
+     - count of residual overruns, saturating at 65535 and cleared by any
+       write
 
 .. list-table:: STATUS bits
    :header-rows: 1
@@ -282,8 +290,8 @@ writes; they are still acknowledged. Fields not listed read as zero.
      - live
      - the FIFO read side is delivering words
 
-The per-subband registers of subband ``k`` (0 to 7) lie at ``0x20 + 8k`` plus
-the offset below.
+The registers of subband ``k`` (0 to 7) lie at ``0x20 + 8k`` plus the offset
+below, so ``WEIGHT`` of subband 3 is at 0x3B.
 
 .. list-table:: Per-subband registers
    :header-rows: 1
@@ -319,8 +327,8 @@ the offset below.
      - RW
      - 15:0 I, 31:16 Q
      - 0
-     - read: the rounded weight ``w16`` in force; write: presets the weight
-       (``w = value << 12``) and clears the phase rate
+     - a read returns the rounded weight ``w16`` in force, and a write
+       presets the weight (``w = value << 12``) and clears the phase rate
    * - 4
      - ``RATE``
      - R
@@ -350,22 +358,22 @@ When requests meet
        a fixed value freezes the subband first
    * - read after a write to the same register
      - returns the written value (unless an update changed a weight since),
-       because the host waits for the write's acknowledge
+       because the host waits for the acknowledge of the write
    * - write to ``coarse_delay`` or ``loop_delay`` in mid-traffic
      - the cancellation path uses the new coarse delay from the next core
        frame. Updates of that subband stop for ``7 + max(old, new loop
-       delay)`` frames, so no residual made with the old delay meets an
-       operand of the new one
+       delay)`` frames, so that no residual made with the old delay meets
+       an operand of the new one
    * - two residuals of one subband in one core frame
-     - the later one is used, the earlier one is dropped, ``res_overrun`` is
-       set and ``OVERRUNS`` counts one
+     - the later one is used and the earlier one is dropped.
+       ``res_overrun`` is set and ``OVERRUNS`` counts one
    * - residual while the subband is frozen or ``enable`` is clear
-     - it is collected and counted as usual, but makes no update
+     - collected and counted as usual, but makes no update
    * - request during a core reset
-     - it waits, is performed after the reset ends on the reset values, and
-       is then acknowledged
+     - waits, is performed on the reset values after the reset ends, and is
+       then acknowledged
    * - read completed in the core just before a core reset
-     - it may still be acknowledged with the value read before the reset,
+     - may still be acknowledged with the value read before the reset,
        because the held read data is outside the core reset
    * - request during a cfg reset
      - not acknowledged during the reset. A ``cfg_req`` still high when the
@@ -377,18 +385,19 @@ When requests meet
    * - write-1-to-clear of a status bit in the frame in which its event recurs
      - the bit stays set
    * - ``ref_valid`` low for some cycles after the stream has started
-     - zero samples are written in its place, latency does not change, and
-       ``ref_gap`` is set when they are read
+     - zero samples are written in place of the missing words at unchanged
+       latency, and ``ref_gap`` is set when they are read
    * - ``res_valid`` during a core reset
      - ignored
 
 Resets
 ------
 
-Each reset pin is asynchronous and active low, and must be held low for at
-least its minimum length: 40 ns for ``core_rst_n`` and ``cfg_rst_n``, 20 ns for
-``ref_rst_n``. What each reset clears alone is in the specification.
-``canc_valid`` is low from the core reset until the first block with FIFO data,
-which needs the FIFO to prime again. After a ref reset alone the block keeps
-its configuration and weights, ``canc_valid`` falls while the FIFO primes
-again, and ``fifo_underflow`` is set.
+``core_rst_n`` and ``cfg_rst_n`` must be held low for at least 40 ns, and
+``ref_rst_n`` for at least 20 ns. The specification (section Resets) lists
+what each reset clears on its own.
+
+``canc_valid`` is low from the core reset until the first block with FIFO
+data, which needs the FIFO to prime again. After a ref reset alone, the block
+keeps its configuration and weights, ``canc_valid`` falls while the FIFO
+primes again, and ``fifo_underflow`` is set.

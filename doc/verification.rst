@@ -8,8 +8,8 @@ reference streams, register accesses and residuals, and writes what the
 testbench needs into ``tests/cases/``. The testbench (``tb/sra_tb.sv``) then
 replays the same traffic into ``sra_aligner`` under Verilator and compares every
 cancellation sample and every register read with the model, bit for bit. The
-numbers and rules used below come from the specification (Subband reference
-aligner: specification) and the interface document (Subband reference aligner:
+numbers and rules come from the specification (Subband reference aligner:
+specification) and the interface document (Subband reference aligner:
 interface).
 
 
@@ -23,17 +23,20 @@ writes in force. Because priming always ends on an even core frame, the frame
 parity of the analysis bank is the same in both numberings, so the time the
 FIFO takes to prime drops out of the comparison.
 
-In each frame the model runs the analysis bank on the two FIFO words of that
-frame, weights analysis frame ``f - 5`` with the weights and coarse delays in
-force, synthesizes block ``f - 5``, makes the weight pass with the residuals
-that arrived two frames earlier and the operands of frame ``Q - 12 - L``, serves
-at most one register access, and collects the residuals of the frame. Writes
-served in a frame take effect from the next one, and reads return the values
-in force in the serving frame. A weight write wins over the update of the same
-frame. A write to ``COARSE`` or ``LOOP`` starts the delay hold of
-``6 + max(L_old, L_new)`` frames after the one in which it takes effect. A
-second write inside a running hold never shortens it, so the hold ends at the
-later of the two ends.
+In each frame the model does the following:
+
+- It runs the analysis bank on the two FIFO words of that frame.
+- It weights analysis frame ``f - 5`` with the weights and coarse delays in
+  force and synthesizes block ``f - 5``.
+- It makes the weight pass with the residuals that arrived two frames earlier
+  and the operands of frame ``Q - 12 - L``.
+- It serves at most one register access.
+- It collects the residuals of the frame.
+
+Writes served in a frame take effect from the next one, and reads return the
+values in force in the serving frame. A weight write wins over the update of
+the same frame. A write to ``COARSE`` or ``LOOP`` starts the delay hold of
+``6 + max(L_old, L_new)`` frames after the one in which it takes effect.
 
 The residuals come from a leakage channel emulated in the subband domain. Block
 ``f`` of subband ``k`` leaks as ``gain[k] * X_{f - delay[k]}[k]``, optionally
@@ -53,19 +56,21 @@ Running the bench
 
 ``tb/run_bench.sh`` builds the bench once with Verilator (``--binary
 --timing``, 3 threads) into ``build/v/bench`` and starts every run from the
-repository root as ``Vsra_tb +test=NAME +period_ns=1``. It prints one line per
-run with its wall time, the figures of the workload, and a final line
-``N passed, M failed``. It exits non-zero when a run fails. Names given on the
-command line select runs, and ``BENCH_BUILD`` moves the build folder. A run passes when its last line is ``BENCH PASS``
-(Verilator's own report lines start with ``-`` and are ignored) and no line
-says ``BENCH FAIL``.
+repository root as ``Vsra_tb +test=NAME +period_ns=1``. Names given on the
+command line select runs, and ``BENCH_BUILD`` moves the build folder.
+
+A run passes when its last line is ``BENCH PASS`` and no line says
+``BENCH FAIL``. Verilator's own report lines start with ``-`` and are ignored.
+The script prints one line per run with its wall time, the figures of the
+workload, and a final line ``N passed, M failed``. It exits non-zero when a
+run fails.
 
 The case files are regenerated with ``python3 model/scenarios.py`` (option
 ``--taps`` for the other values of ``TAPS``). ``python3 model/scenarios.py
 --check`` regenerates into a temporary folder and fails if any committed file
 differs. The generator also prints the residual power of every closed-loop
-segment at its start and end, and it refuses to write a case in which a STATUS
-or OVERRUNS read sits within two frames of the event it would report.
+segment at its start and end. It refuses to write a case that breaks the rule
+for STATUS and OVERRUNS reads given under Readings of the specification.
 
 
 Clocks, resets and the frame grid
@@ -76,14 +81,14 @@ deterministic. ``core_clk`` rises on every whole nanosecond, ``ref_clk`` 0.25 ns
 after every fourth core edge, and ``cfg_clk`` 0.5 ns after every eighth. The fifo
 run stretches and then shrinks ``ref_clk`` by the same amount to restore its
 phase. The bench counts all times in core periods of ``+period_ns`` (1 ns by
-default), so it follows that plusarg and carries no timescale of its own. The
-RTL has none, and Verilator rejects a mix.
+default) and carries no timescale of its own, because the RTL has none and
+Verilator rejects a mix.
 
 Every run begins with all three resets, and no check is made until 20 ns after
-the last one ends. The core reset is normally released 0.3 ns before a core edge
-that makes slot 0 fall 0.5 ns before a ``cfg_clk`` edge. A request seen at that
-edge is then served in slot 0 of the next frame, 7.5 cycles later, which leaves
-several cycles of margin against the rule of 3 cycles. The reset_min run
+the last one ends. The core reset is normally released 0.3 ns before a core
+edge chosen so that slot 0 falls 0.5 ns before a ``cfg_clk`` edge. A request
+seen at that edge is then served in slot 0 of the next frame, 7.5 cycles
+later, which leaves several cycles of margin against the rule of 3 cycles. The reset_min run
 releases the core reset at every phase, and the bench predicts the grid from
 the release time in that case.
 
@@ -148,25 +153,25 @@ blocks and reads that differ.
 Checks made in every run
 ------------------------
 
-- Every cancellation sample of every compared block, and ``canc_valid`` in
-  slots 1, 3, 5 and 7.
-- ``canc_valid`` never in an even slot, and the same in all four odd slots of a
-  frame.
-- ``canc_data`` zero whenever ``canc_valid`` is low.
-- ``canc_valid`` low from a core reset until the first block of the next
-  segment, and low while the bench knows the FIFO is empty.
-- ``cfg_ack`` never rises while ``cfg_req`` is low, never falls while
-  ``cfg_req`` is high, and ``cfg_rdata`` holds while ``cfg_ack`` is high (the
-  last two are waived for 16 ``cfg_clk`` cycles after a reset).
-- ``cfg_ack`` never rises from the fourth ``cfg_clk`` edge of a cfg reset or the
-  fifth of a core reset, and ``cfg_ack`` and ``cfg_rdata`` read zero from the
-  fourth edge of a cfg reset. The first edges are allowed for an acknowledge
-  already in the synchronizers.
+- Every cancellation sample of every compared block is checked, and so is
+  ``canc_valid`` in slots 1, 3, 5 and 7.
+- ``canc_valid`` is low in the even slots and equal in the four odd slots of
+  a frame.
+- ``canc_data`` is zero whenever ``canc_valid`` is low.
+- ``canc_valid`` is low from a core reset until the first block of the next
+  segment, and while the bench knows the FIFO is empty.
+- ``cfg_ack`` does not rise while ``cfg_req`` is low or fall while ``cfg_req``
+  is high, and ``cfg_rdata`` holds while ``cfg_ack`` is high. The last two
+  checks are waived for 16 ``cfg_clk`` cycles after a reset.
+- ``cfg_ack`` does not rise from the fourth ``cfg_clk`` edge of a cfg reset or
+  the fifth of a core reset, and ``cfg_ack`` and ``cfg_rdata`` read zero from
+  the fourth edge of a cfg reset. The first edges are allowed for an
+  acknowledge already in the synchronizers.
 - ``cfg_rdata`` is zero after a write, every read matches the model, and every
   access is acknowledged within 400 ``cfg_clk`` cycles.
-- ``ID`` is read at the start of every run, and its ``TAPS`` must equal the
-  ``TAPS`` of the case files.
-- A watchdog ends every run with ``BENCH FAIL`` if it is still busy at its
+- ``ID`` is read at the start of the run, and its ``TAPS`` field must equal
+  the ``TAPS`` of the case files.
+- A watchdog ends the run with ``BENCH FAIL`` if it is still busy at its
   limit.
 
 
@@ -186,7 +191,8 @@ Runs
        residuals of each frame in a random slot order
      - all samples, a WEIGHT or RATE read every 14 frames, STATUS at the end.
        Prints ``FIGURE cycles_per_input`` and ``cycles_per_output`` over blocks
-       100 to 1199 (finding R1, activity for the power analysis)
+       100 to 1199 (finding R1), and gives the activity for the power
+       analysis
    * - ``resets_alone``
      - closed loop, then a cfg reset with a read in flight, a ref reset in
        mid-traffic with the stream restarted 12 frames later, then a core
@@ -263,9 +269,9 @@ Runs
        reset are not counted
    * - ``holds``
      - 4200 frames in closed loop with a noisy channel and operands of about
-       -75 to 75 in I and Q. Every 129 frames each subband's loop delay moves
-       on by 13 (so each subband meets all 32 values, growing and shrinking)
-       and then each coarse delay changes. Subband 5 makes every change among
+       -75 to 75 in I and Q. Every 129 frames the loop delay of each subband
+       moves on by 13 (so each subband meets all 32 values, growing and
+       shrinking) and then each coarse delay changes. Subband 5 makes every change among
        coarse delays 0, 1 and 2 in frames of both parities, then long jumps.
        At the end a second write lands inside a running hold, once ending
        before it and once after it
@@ -298,12 +304,14 @@ settle.
 - Any write to ``COARSE`` or ``LOOP`` starts the delay hold. Mid-traffic writes
   always change the delay, so the reading that only a changed value starts it
   gives the same result.
-- Each write holds its own ``7 + max(L_old, L_new)`` frames, so a second write
-  inside a running hold can only extend it.
+- Each write holds its own ``7 + max(L_old, L_new)`` frames. A second write
+  inside a running hold can only extend it, and the hold ends at the later of
+  the two ends.
 - The host may raise a request at the ``cfg_clk`` falling edge at which it
   first sees ``cfg_ack`` low, and the block must then wait for its own
   acknowledge to fall before it serves the request.
-- weight_saturated is set when an update clips the weight or the phase rate.
+- ``weight_saturated`` is set when an update clips the weight or the phase
+  rate.
 - The frame in which a sticky bit becomes readable is not defined, so no STATUS
   or OVERRUNS read lies within two frames of its event, and OVERRUNS is never
   written in a frame with an overrun.
@@ -319,8 +327,8 @@ twelve runs together::
 
     signoff run signoff/sra_aligner.toml --only coverage
 
-Both bars are 90%. A branch counts both arms of every ``if`` and ``?:`` and
-each case item. Points in constant functions and in code that constants
+The pass mark is 90% for both. A branch counts both arms of every ``if`` and
+``?:`` and each case item. Points in constant functions and in code that constants
 switch off (26 of them) are not counted. With the runs listed above the
 figures are:
 
@@ -419,11 +427,10 @@ gate-level netlist in Icarus Verilog, with ``scan_en`` at 1 and every clock at
 chain order that the stitching wrote, ``build/layout/scan_order.txt``, or the
 files named by ``SCAN_NETLIST`` and ``SCAN_ORDER``. A trace of the netlist
 from each ``scan_out`` back to ``scan_in`` must match the order file flop by
-flop, with each flop's clock. Over four
-parallel runs each chain gets a random pattern 64 bits longer than itself
-once, all ones once and all zeros twice. Every output bit after the fill must
-be the input delayed by the chain length, inverted for an odd length, and
-never X or Z. Each clock skips one pulse at a different interval, so a chain
+flop, including the clock of each flop. Over four parallel runs, each chain
+gets a random pattern 64 bits longer than itself once, all ones once and all
+zeros twice. Every output bit after the fill must be the input delayed by the
+chain length, inverted for an odd length, and never X or Z. Each clock skips one pulse at a different interval, so a chain
 on the wrong clock loses step. ``make scan-shift-selftest`` must fail on a
 skipped link, a tied scan input, order files one flop short, with a chain on
 the wrong clock, with two flops swapped, without a chain, with an unreadable
@@ -473,9 +480,9 @@ the final netlist. Every chain passed with no mismatch and no unknown bit in
      - 3256
      - 388
 
-Weaknesses: the all-ones and all-zeros patterns cannot measure a chain's
-length, so only the random run does, and it alone checks each chain's clock.
-Two swapped flops keep every chain's length, so only the trace against the
-order file catches them. If the order file is deleted while the stitched
-database is kept, the stage is not run again and the simulation fails for the
-missing file.
+The check has known weaknesses. The all-ones and all-zeros patterns cannot
+measure the length of a chain, so only the random run does, and it alone
+checks the clock of each chain. Two swapped flops keep the length of every
+chain, and only the trace against the order file catches them. If the order
+file is deleted while the stitched database is kept, the stage is not run
+again and the simulation fails for the missing file.
