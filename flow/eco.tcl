@@ -5,8 +5,38 @@ set stage_input $::env(SRA_BUILD_DIR)/5_2_route.odb
 source $::env(SRA_FLOW_DIR)/open_design.tcl
 source $flow_dir/arrivals.tcl
 
+# routed parasitics, extracted in a session of their own
 set spef_file $build_dir/5_2_route.spef
-source $flow_dir/extract.tcl
+foreach corner {ss ff} {
+  read_spef -corner $corner $spef_file
+}
+
+# router patches
+# Every patch must reach the written database. Extraction in this session
+# once dropped all 145,231 of them, and sign-off then found 21,004 M2
+# minimum-area markers.
+proc patch_count {block} {
+  set count 0
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_RECT} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+set patches [patch_count $block]
+puts "eco: $patches router patches"
+if {$patches == 0} {
+  error "eco: the routed database has no router patches"
+}
 
 # Every change here keeps the outline and pin shapes of the cell, so no wire
 # is touched and the router is not run again.
@@ -57,10 +87,13 @@ proc threshold_twin {master vt} {
 
 # Cells of a path are collected before any swap, because a swap invalidates
 # the timer paths. Registers, clock gates and macros keep their threshold.
+# A path also lists the clock tree ahead of its launching register, and a
+# slower tree buffer there moves every sink behind it, so clock pins are
+# left out.
 proc data_cells {path_end} {
   set cells {}
   foreach pin [lrange [[$path_end path] pins] 1 end] {
-    if {[$pin is_top_level_port]} {
+    if {[$pin is_top_level_port] || [sta::is_clock $pin]} {
       continue
     }
     set inst [sta::sta_to_db_inst [$pin instance]]
@@ -341,6 +374,9 @@ puts [format "eco: SLVT cells %.2f percent (%d of %d)" [expr {100.0 * $slvt / $c
 if {[llength [$block getInsts]] != $instance_count
     || [llength [lsearch -all -not [lmap net [$block getNets] {$net getWire}] NULL]] != $wire_count} {
   error "eco: cells or wires changed"
+}
+if {[patch_count $block] != $patches} {
+  error "eco: [patch_count $block] router patches left of $patches"
 }
 if {![design_is_routed]} {
   error "eco: some nets are not routed"

@@ -103,8 +103,12 @@ $(SRA_LAYOUT_DIR)/5_2_route.odb: $(SRA_FLOW_DIR)/detail_route.tcl $(SRA_LAYOUT_D
   $(SRA_SESSION)
 	@$(SRA_LAYOUT_STAGE) $< $@ $(filter-out $<,$^)
 
+$(SRA_LAYOUT_DIR)/5_2_route.spef: $(SRA_FLOW_DIR)/extract_route.tcl $(SRA_LAYOUT_DIR)/5_2_route.odb \
+  $(SRA_FLOW_DIR)/extract.tcl $(SRA_SESSION)
+	@$(SRA_LAYOUT_STAGE) $< $@ $(filter-out $<,$^)
+
 $(SRA_LAYOUT_DIR)/5_3_eco.odb: $(SRA_FLOW_DIR)/eco.tcl $(SRA_LAYOUT_DIR)/5_2_route.odb \
-  $(SRA_FLOW_DIR)/arrivals.tcl $(SRA_FLOW_DIR)/extract.tcl $(SRA_SESSION)
+  $(SRA_LAYOUT_DIR)/5_2_route.spef $(SRA_FLOW_DIR)/arrivals.tcl $(SRA_FLOW_DIR)/extract.tcl $(SRA_SESSION)
 	@$(SRA_LAYOUT_STAGE) $< $@ $(filter-out $<,$^)
 
 $(SRA_LAYOUT_DIR)/5_3_eco.spef: $(SRA_LAYOUT_DIR)/5_3_eco.odb ;
