@@ -212,8 +212,8 @@ verification plan (Subband reference aligner: verification).
        tried and dropped, since that estimate put the macro branch 39 ps off
        where the placement estimate gave 3 ps. The clock report gives the
        worst member of each group.
-     - routed clock report of ``make signoff`` (not yet run to the end on
-       this fix)
+     - routed clock report of run make-signoff-4: worst operand member
+       9.9 ps and worst macro 8.8 ps from the table
    * - A4
      - The plan still held the weight of a subband whose coarse plus loop
        delay passed 511, and gave one ring write per frame, both obsolete once
@@ -241,7 +241,8 @@ verification plan (Subband reference aligner: verification).
      - South row as R180 and MX, so every ring reads toward the band and every
        clock pin lies at the outer edge. Each pair's driver stands in its
        channel beside its two clock pins.
-     - floorplan check; macro clock slew line of the clock report
+     - floorplan check; macro clock slew line of the clock report, 35.1 ps
+       at TT in run make-signoff-4
    * - R24
      - The routed ECO destroyed every wire and routed the whole block again,
        which took back the setup that its repair had won.
@@ -249,23 +250,25 @@ verification plan (Subband reference aligner: verification).
      - Repair that adds or moves cells runs before detailed routing with a
        margin from the measured loss. The routed ECO only swaps cells within
        their footprint and touches no wire.
-     - run record eco-reroute-probe, and the global route of run
-       make-signoff-2 (+30.1 ps SS setup)
+     - run record eco-reroute-probe, and run make-signoff-4 (+30.3 ps SS
+       setup at global route, +11.1 ps routed before the ECO)
    * - R25
      - The east column of VSS bumps landed on no VSS strap, and VSS drop
        reached 4.57% at the south-east macro.
      - serious
      - M8 and M9 offsets follow from the bump grid, and the feed-point script
        fails on a bump that lands on no strap of its rail.
-     - IR check of ``make signoff``, not yet run to the end on this fix. The
-       feed-point script fails on the make-signoff-1 database.
+     - IR check of run make-signoff-4 (VSS 2.81%, VDD 1.88%). The feed-point
+       script fails on the make-signoff-1 database.
    * - R26
      - Extraction dropped the router's patches before the ECO wrote its
        database, so sign-off found 28,611 routing markers.
      - serious
-     - The ECO writes its database before extraction.
-     - routing, drc and lvs checks of ``make signoff`` (not yet run to the
-       end on this fix)
+     - The ECO writes its database before extraction. That was not enough:
+       in run make-signoff-3 the ECO's extraction at its start had already
+       dropped all 145,231 patches. The routed database is now extracted in
+       a stage of its own, and the ECO stops if a patch is lost.
+     - routing, drc and lvs checks of run make-signoff-4
    * - R27
      - With the south ring row mirrored in y and flush with the core edge,
        every pin of it lay halfway between two M4 tracks, and detailed
@@ -274,4 +277,24 @@ verification plan (Subband reference aligner: verification).
      - The south row stands 24 nm above the core edge, which puts its pins on
        the M4 tracks.
      - floorplan check (pins on M4 tracks), which fails on the placement of
-       run make-signoff-2
+       run make-signoff-2; detailed routing of run make-signoff-3 (0
+       violations)
+   * - R28
+     - The ECO's hold pass took every cell of a failing path, and the path
+       lists the clock tree ahead of the launching register. Ten tree
+       buffers, the root among them, went from SLVT to LVT after the
+       schedule trim, so insertion reached 351.9 ps and one loop operand sat
+       22.3 ps from its offset (run make-signoff-3).
+     - serious
+     - Clock pins are left out of the ECO's swaps.
+     - routed clock report of run make-signoff-4 (insertion 334.4 ps)
+   * - R29
+     - The four-state run of the synthesized netlist shows ``canc_data``
+       unknown in 456 valid cycles. Eight ``ifft8`` flops without a reset
+       form a loop in the gate mapping, and an unknown value circulates in it.
+     - minor
+     - Open. Six forced start values of those flops give the same output, so
+       it is four-state pessimism. A reset there is an RTL change for the
+       next full run.
+     - four-state check (fails, listed in signoff/pending); runs
+       make-signoff-3 and make-signoff-4

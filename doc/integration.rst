@@ -176,13 +176,50 @@ Clocks
 ------
 
 The three clocks are asynchronous to each other and need no balancing
-against one another at the top. ``core_clk`` reaches its registers up to
-346 ps after the pin at SS (the clock report on placement parasitics; the
-routed tree has not been measured yet), so the chip's tree should deliver
-``core_clk`` to the pin with that latency in mind. The ring macros and the loop operand registers are clocked earlier on
-purpose (the skew schedule in the specification). No register facing a
-port carries an offset, so the port budgets count from the ordinary
-register arrival.
+against one another at the top. The routed tree of run make-signoff-4 gives
+these arrivals at SS, from the clock pin to the register clock pins, on the
+extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - mean register arrival
+     - latest sink
+     - skew beyond the offsets
+   * - ``core_clk``
+     - 13,841
+     - 301.7 ps
+     - 334.4 ps
+     - 58.9 ps
+   * - ``ref_clk``
+     - 798
+     -
+     - 203.3 ps
+     - 9.9 ps
+   * - ``cfg_clk``
+     - 81
+     -
+     - 158.7 ps
+     - 5.0 ps
+
+The port budgets are counted from the mean register arrival of each clock,
+so the chip's tree must bring its own launching and capturing registers of
+these buses to the same point. For ``core_clk`` that means the chip's
+registers at the ``res_`` and ``canc_`` buses must be clocked about 302 ps
+after the block's ``core_clk`` pin at SS, or the
+difference must come out of the 450 ps and 400 ps budgets. The ring macros
+(-63.3 ps realized, worst member 8.8 ps off the table's -60 ps) and the loop
+operand registers (-41.3 ps realized, worst member 9.9 ps off -40 ps) are
+clocked earlier on purpose (the skew schedule in the specification). No
+register facing a port carries an offset.
+
+Hold at FF inside the block is +3.7 ps in both modes, on an internal path
+(``u_cfg_regs.preset_value[5]`` into a scan input of an operand line). Flat timing of a
+block inside a top has been seen to read hold a few ps worse than the block
+alone, so the chip team should time the block flat with its netlist and SPEF
+before tape-out.
 
 In mode ``shift`` every clock pin runs at 10 ns and ``scan_en`` is held at 1.
 
@@ -303,9 +340,9 @@ and last the scan-out port. The start of chain 0 reads:
 
 .. code-block:: text
 
-   chain 0 core_clk 2288
+   chain 0 core_clk 2306
    scan_in scan_in[0]
-   flop u_analysis_filter.window[627]$_SDFF_PP0_ core_clk
+   flop u_analysis_filter.window[432]$_SDFF_PP0_ core_clk
 
 The scan shift simulation (``make scan-shift``) traces every chain of the
 final netlist and shifts patterns through it. It fails when the order file is

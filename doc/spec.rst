@@ -683,6 +683,40 @@ aspect of 1.29. Two ring rows of four macros in pairs need
 rows is about 70 um tall. The placement records in runs/ give the figures of
 each run.
 
+Routed block
+~~~~~~~~~~~~
+
+Run make-signoff-4 gives the sizes of the routed block. It has 86,478 cells
+(taps and filler not counted) in 12,890.6 um2 of standard cells, 20% more than
+the 10,699 um2 of its synthesized netlist (79,251 cells). Scan flops, the clock tree, the
+electrical repair and 596 hold buffers account for the growth. With the
+macros the cells take (12,890.6 + 5,618) / 30,409.4 = 60.9% of the core, up
+from 54% at the floorplan. Hold buffers take 3.60% of the standard-cell area
+against the budget of 8%, and 6.83% of the cells are SLVT against the limit
+of 28%.
+
+The worst stage at SS has 56.7 ps to spare after derates and uncertainty,
+so it uses about 758 of the 815 ps that the timing budget leaves for logic
+and wire. It is a register-file path into ring 4's half-word select. The
+routed tree realizes the skew schedule as below, with insertion at most
+334.4 ps (limit 350 ps) and 58.9 ps of skew beyond the offsets (limit 80 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - table
+     - realized (mean)
+     - worst member from the table
+   * - ring macros
+     - -60 ps
+     - -63.3 ps
+     - 8.8 ps
+   * - loop operands
+     - -40 ps
+     - -41.3 ps
+     - 9.9 ps
+
 Clock tree and skew schedule
 ----------------------------
 

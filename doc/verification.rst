@@ -418,8 +418,22 @@ cover what it does not.
 
 ``make fourstate`` runs the synthesized netlist in Icarus Verilog with every
 flop starting at X and checks that no control output is unknown once the
-three resets have acted (findings R5 and R7). ``make fourstate-selftest``
+three resets have acted (findings R5 and R7). It also checks ``canc_data``
+in every cycle in which ``canc_valid`` is high. ``make fourstate-selftest``
 must fail on three bad netlists.
+
+The check fails in run make-signoff-4, and the miss is listed. From 219 ns
+``canc_data`` is unknown in 456 of 1,391 valid cycles. The unknown value
+circulates in eight flops of the ``ifft8`` second stage (line bits 16 and 17
+and the difference register), which have no reset and which the gate
+mapping of the current netlist closes into a loop. The netlist before the
+weight engine's settings copies, with an ``ifft8`` of the same RTL, passes.
+Forced to all 0, all 1 and four random values after the resets, those eight
+flops give the same ``canc_data`` in every valid cycle with no unknown bit,
+and sign-off's gate-level runs from random starts pass, so the output does not
+depend on their power-up state. The miss is four-state pessimism. The fix
+would be a reset on those registers, which is an RTL change and waits for a
+full run.
 
 ``make scan-shift`` shifts data through the eight scan chains of the
 gate-level netlist in Icarus Verilog, with ``scan_en`` at 1 and every clock at
@@ -436,9 +450,9 @@ skipped link, a tied scan input, order files one flop short, with a chain on
 the wrong clock, with two flops swapped, without a chain, with an unreadable
 line or missing, and a missing netlist.
 
-The figures below are from the netlist of the clock-tree database, not from
-the final netlist. Every chain passed with no mismatch and no unknown bit in
-4 min 35 s, and the self-test caught all six bad inputs in 4 min 42 s.
+The figures below are from the final netlist of run make-signoff-4, with the
+order file of its stitching. Every chain passed with no mismatch and no
+unknown bit.
 
 .. list-table::
    :header-rows: 1
@@ -462,21 +476,21 @@ the final netlist. Every chain passed with no mismatch and no unknown bit in
      - ref
      - cfg
    * - flops
-     - 2225
-     - 2357
-     - 2282
-     - 2288
-     - 2288
-     - 2288
+     - 2306
+     - 2306
+     - 2306
+     - 2306
+     - 2306
+     - 2303
      - 798
      - 81
    * - bits compared
-     - 8964
-     - 9492
-     - 9192
-     - 9216
-     - 9216
-     - 9216
+     - 9288
+     - 9288
+     - 9288
+     - 9288
+     - 9288
+     - 9276
      - 3256
      - 388
 

@@ -181,6 +181,28 @@ at FF. Overflow and DRC count stay empty until routing.
      -
      -
 
+   * - make-signoff-3_
+     - bb2334a, from an empty build directory
+     - ``make signoff``, SIGNOFF FAIL (routing and drc: router patches lost in the ECO; clock report; four-state check)
+     - +31.9
+     - 0
+     - +5.0
+     - 0
+     - 25,588 (0 at the end of detailed routing)
+     - 12,890.6
+     - 86,478
+
+   * - make-signoff-4_
+     - e072bf7 (pending list of fbfbef9), floorplan to detailed routing kept from make-signoff-3
+     - ``make signoff``, SIGNOFF PASS (27 checks); own checks pass but the four-state check (listed)
+     - +56.7
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 12,890.6
+     - 86,478
+
 .. _trial-taps4: trial-taps4.rst
 .. _trial-taps3: trial-taps3.rst
 .. _place-taps3: place-taps3.rst
@@ -194,3 +216,5 @@ at FF. Overflow and DRC count stay empty until routing.
 .. _floorplan-probe: floorplan-probe.rst
 .. _make-signoff-2: make-signoff-2.rst
 .. _grid-probe: grid-probe.rst
+.. _make-signoff-3: make-signoff-3.rst
+.. _make-signoff-4: make-signoff-4.rst

@@ -9,18 +9,21 @@ flat block on ASAP7 at 1.0 GHz, with eight `fakeram_256x64` macros.
 
 ![Routed layout](doc/images/routed.png)
 
-Routed layout (run make-signoff-1; wires and filler not drawn): logic west
+Routed layout (run make-signoff-4; wires and filler not drawn): logic west
 of centre, the eight ring macros in two rows at the east end, the weight
 engine between them.
 
-**Status: not signed off.** The last complete `make signoff` from a clean
-checkout (run make-signoff-1, commit 85461d4) gave SIGNOFF FAIL with 21
-checks passed. Its misses stand in signoff/pending with their figures, and
-each has a fix committed since. The second run (make-signoff-2) reached
-+30.1 ps of SS setup at global routing and stopped in detailed routing,
-because the mirrored south ring row had its pins between M4 tracks. The
-fix for that is committed, and no run has yet taken the fixes through
-sign-off.
+**Status: not signed off.** The figures below come from run make-signoff-4,
+`make signoff` at commit e072bf7 (its pending list at fbfbef9), which
+reused the floorplan to detailed-routing databases that run make-signoff-3
+had built from an empty build directory at bb2334a. The sign-off command
+gave SIGNOFF PASS with 27 checks passed. Three of the four checks of the
+project's own pass. The four-state check fails: `canc_data` is unknown in 456
+of 1,391 valid cycles, because eight `ifft8` flops without a reset form a
+loop in the gate mapping. Forced start values show that the output does not
+depend on them, so the miss is four-state pessimism. It stays listed in
+signoff/pending until a reset there and a full run clear it. The release note
+(Subband reference aligner: release 1.0) hands off this database.
 
 ## RTL freeze
 
@@ -34,20 +37,23 @@ reason from a report, a review or a failing test.
 
 ## Targets
 
-| target | limit | measured | run |
+| target | limit | measured | run, commit |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C | 1.000 ns | -23.2 ps in func (2 endpoints, TNS -31.3 ps): missed | make-signoff-1 |
-| hold at FF | no violation | +4.2 ps in func and in shift | make-signoff-1 |
-| throughput | 2 cycles per input and per output sample | 2 and 2 (bench figures of `signoff`) | make-signoff-1 |
-| size | planned 79,296 cells at TAPS 3 (ceiling 100,000) | 79,296 synthesized, 86,991 routed (filler not counted) | trial-taps3, make-signoff-1 |
-| starting utilization | 54% | 54.0% at the floorplan, 60.9% routed | place-taps3, make-signoff-1 |
+| core_clk at SS, 0.63 V, 100 C | 1.000 ns | +56.7 ps in func, +562.7 ps in shift (10 ns) | make-signoff-4, e072bf7 |
+| hold at FF | no violation | +3.7 ps in func and in shift | make-signoff-4, e072bf7 |
+| throughput | 2 cycles per input and per output sample | 2 and 2 (bench figures of `signoff`) | make-signoff-4, e072bf7 |
+| size | planned 79,296 cells at TAPS 3 (ceiling 100,000) | 79,251 synthesized, 86,478 routed (taps and filler not counted) | make-signoff-4, e072bf7 |
+| starting utilization | 54% | 54.0% at the floorplan, 60.9% routed | place-taps3; make-signoff-4, e072bf7 |
 | outline aspect | at most 1.3:1 | 198.3 x 153.4 um core, 1.29 | place-taps3 |
-| SLVT share | at most 28% of cells | 5.69% routed | make-signoff-1 |
-| insertion delay | at most 350 ps, offsets included | 337.2 ps worst sink, routed tree | make-signoff-1 |
-| skew beyond the offsets | at most 80 ps | 57.0 ps, routed tree | make-signoff-1 |
-| offset realization | within 20 ps | macros -62.3 ps (table -60, worst member 7.6 ps off), loop operands -45.7 ps (table -40, worst member 21.6 ps off): missed by one group | make-signoff-1 |
-| hold buffers | under 8% of std-cell area | 3.94% routed | make-signoff-1 |
-| static IR drop | at most 3% per rail | VDD 1.87%, VSS 4.57%: missed on VSS | make-signoff-1 |
+| SLVT share | at most 28% of cells | 6.83% routed | make-signoff-4, e072bf7 |
+| insertion delay | at most 350 ps, offsets included | 334.4 ps worst sink, routed tree | make-signoff-4, e072bf7 |
+| skew beyond the offsets | at most 80 ps | 58.9 ps, routed tree | make-signoff-4, e072bf7 |
+| offset realization | within 20 ps | macros -63.3 ps (table -60, worst member 8.8 ps off), loop operands -41.3 ps (table -40, worst member 9.9 ps off) | make-signoff-4, e072bf7 |
+| clock slew at TT | at most 60 ps | 50.6 ps at registers, 35.1 ps at macro clock pins | make-signoff-4, e072bf7 |
+| hold buffers | under 8% of std-cell area | 3.60% routed | make-signoff-4, e072bf7 |
+| static IR drop | at most 3% per rail | VDD 1.88%, VSS 2.81% | make-signoff-4, e072bf7 |
+| routing, DRC, LVS | no marker that a stock block lacks | 0 router markers, 0 DRC markers, LVS pass (metal and vias traced to the cell pins; the PDK has no LVS deck) | make-signoff-4, e072bf7 |
+| four-state check | no unknown output after the resets | `canc_data` unknown in 456 of 1,391 valid cycles: missed (pessimism, see above) | make-signoff-4, e072bf7 |
 
 Figures come from the runs recorded in [runs/runs.rst](runs/runs.rst). The
 SRAM macro has one typical timing view, so every figure on a path through a
@@ -59,41 +65,31 @@ Closed:
 - Specification, interface, design review and integration notes (doc/).
 - Bit-accurate model, RTL of every unit at full size, unit tests, and a
   top-level testbench of 12 runs that passes bit for bit against the model.
-- `signoff --only lock,design,bench,mutants,coverage`: all pass on the RTL
-  with the settings copies. Mutants: 30 of 30 over all modules and 20 of 20
-  in control logic caught. The former survivor (ring 5's address gate
-  enabled in every cycle) is proved equivalent in functional operation by
-  `make ring-address-gate`, which runs in CI. Coverage: 849 of 849 lines and
-  255 of 256 branches.
-- In run make-signoff-1: lock, size, structure, placement, bench, design,
-  equiv, coverage, crossings, grid, macros, parasitics, corners, power,
-  gatesim, rtl, exceptions, constrained, sdc, mutants and goals pass, and so
-  do hold in both modes, slew and capacitance, port skew and VDD drop. The
-  scan shift simulation and the four-state check pass.
-- Committed since, each checked on the databases of make-signoff-1 or a
-  trial: the south ring row as R180 and MX with its pins on the M4 tracks
-  and the pair clock drivers beside the clock pins (macro clock slew at TT
-  from 156.7 to 30.6 ps on the tree estimate, run floorplan-probe); M8 and
-  M9 straps from the bump grid (VSS 2.51% estimated, run grid-probe); the
-  GDS keeps the 12 wire ends it had cut (run gds-shapes); repair that adds
-  cells before detailed routing and a routed ECO of threshold swaps only
-  (run eco-reroute-probe); the scan order written by the stitching; the
-  hand-off views with TT, the shift SDC and the scan order, and their own
-  check (`make views-check`).
+- Mutants: 30 of 30 over all modules and 20 of 20 in control logic caught.
+  The former survivor (ring 5's address gate enabled in every cycle) is
+  proved equivalent in functional operation by `make ring-address-gate`,
+  which runs in CI. Coverage: 849 of 849 lines and 255 of 256 branches.
+- Run make-signoff-4: SIGNOFF PASS, with setup and hold in both modes at SS,
+  TT and FF, clock slew and port skew, routing, DRC, LVS, IR drop, crossings,
+  equivalence, gate-level runs and the rest passing. The routed clock
+  report, the scan shift simulation through all eight chains and the check
+  of the hand-off views pass.
 
 Open:
-- Every miss in signoff/pending, until a `make signoff` runs the fixes
-  through sign-off.
+- The four-state check (above), listed in signoff/pending.
+- Hold at FF is +3.7 ps, under the ECO's 5 ps target, because the cells of
+  the last path had no slower twin that kept the setup margin. A block can
+  read a few ps worse in flat timing at the top.
 - The operand-line read of the weight engine (tap selects, 32:1 tap
   multiplexers, subband select and loop-phase rotation in one stage) is the
-  worst setup path before repair (-47.1 ps at global routing in
-  make-signoff-2). The repair met its 30 ps margin there, but the stage
-  itself has not been split.
-- The two register-file paths from the pending coarse delay into ring 0's
-  half-word select cross the block (+3.9 ps in run floorplan-probe without a
-  margin); no RTL change was made for them.
-- The views check compares two cfg_clk output arcs within 4.2 ps of its
-  5 ps limit, and has not run on a database of the current floorplan.
+  worst setup path before repair (-47.1 ps at global routing). The repair
+  met its 30 ps margin there, but the stage itself has not been split.
+- The worst routed setup path runs from the register file
+  (`u_cfg_regs.preset_subband`) into ring 4's half-word select across the
+  block. It meets timing with +56.7 ps, but no RTL change was made for it.
+- The comment pass of the flow scripts up to detailed routing was taken
+  back, since their content stamps would have sent the layout back to the
+  floorplan. It waits for the next full run.
 
 The block is one flat level, so there is no timing across a hierarchy to run.
 
@@ -134,4 +130,5 @@ reruns only when the content of its inputs changes.
 - doc/design_review.rst: the review table.
 - doc/verification.rst: the testbench runs, coverage, mutants and the own
   gate-level checks.
+- doc/release.rst: release 1.0, its verdict, hand-off files and open items.
 - runs/: the table of runs and a record of each.
