@@ -74,7 +74,11 @@ and that extraction had already dropped every patch. Extraction of the
 routed database is now a stage of its own (flow/extract_route.tcl) that
 writes only the SPEF, the ECO reads that SPEF, and the ECO stops with an
 error when its database holds fewer patches than it read. Run on the routed
-database of this run, the changed ECO kept all 145,231.
+database of this run, the changed ECO kept all 145,231. Given the database
+that the old ECO wrote as its input, it stops at once::
+
+    eco: 0 router patches
+    Error: eco.tcl, 39 eco: the routed database has no router patches
 
 **Clock report.** The routed clock report failed two lines::
 
