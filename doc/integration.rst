@@ -104,8 +104,11 @@ fit flat timing of the block's netlist and SPEF with the chip's clocks.
 Mode ``shift`` gets a session of its own on the SS parasitics, because
 constraints that have been read can't be taken back for a second mode.
 
-Every port stands on one edge and its layers as below. The area pins are the
-supply stripes over the die.
+Every port stands on one edge and its layers as below. The order counts
+along the edge from south to north on the west and east edges and from west
+to east on the south edge, with bus bits in ascending order. The area pins
+are the supply stripes over the die. The positions are those of run
+make-signoff-4.
 
 .. list-table::
    :header-rows: 1
@@ -113,22 +116,41 @@ supply stripes over the die.
    * - port
      - edge
      - layer
-   * - ``core_clk``, ``core_rst_n``, ``ref_clk``, ``ref_rst_n``,
-       ``ref_valid``, ``ref_data[47:0]``, ``cfg_clk``, ``cfg_rst_n``,
-       ``cfg_req``, ``cfg_we``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``,
-       ``cfg_ack``, ``cfg_rdata[31:0]``
+     - order
+     - position
+   * - ``core_clk``, ``core_rst_n``
      - west
      - M4
-   * - ``res_valid``, ``res_index[2:0]``, ``res_data[23:0]``,
-       ``canc_valid``, ``canc_data[23:0]``
+     - 1 to 2
+     - y = 18.6 to 18.8 um
+   * - ``ref_clk``, ``ref_rst_n``, ``ref_data[47:0]``, ``ref_valid``
+     - west
+     - M4
+     - 3 to 53
+     - from y = 73.3 um
+   * - ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_we``,
+       ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``, ``cfg_ack``,
+       ``cfg_rdata[31:0]``
+     - west
+     - M4
+     - 54 to 130
+     - up to y = 136.5 um
+   * - ``res_data[23:0]``, ``res_index[2:0]``, ``res_valid``,
+       ``canc_data[23:0]``, ``canc_valid``
      - east
      - M4
+     - 1 to 53
+     - y = 83.5 to 93.5 um
    * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - south
      - M5
+     - 1 to 17
+     - x = 45.9 to 48.9 um
    * - ``VDD``, ``VSS``
      - area
      - M8, M9
+     -
+     - straps (see Power)
 
 ``make views-check`` compares the views with each other and with the routed
 database (scripts/check_views.py, with an OpenROAD session for the database
