@@ -184,3 +184,7 @@ Not reached
 The ECO, the final stage, the views, the own checks and ``signoff run`` had
 not run when this record was written, so no sign-off figure of this run
 exists and nothing was removed from signoff/pending.
+
+The session ended during the fourth iteration, and the run went no further.
+Run make-signoff-3 repeated it from an empty build directory on a new
+machine, with the same global-route figures.

@@ -161,7 +161,7 @@ at FF. Overflow and DRC count stay empty until routing.
 
    * - make-signoff-2_
      - synthesis at f1eb160, floorplan to tree at c350919, global route at fb96d4e
-     - ``make signoff`` from a clean checkout, stopped in detailed routing (DRT-0255 on six pins of ring 2)
+     - ``make signoff`` from a clean checkout, stopped in detailed routing (DRT-0255 on six pins of ring 2); the restart from the floorplan at 34493b7 ended with the session in the fourth routing iteration (1,189 violations after the third)
      - +30.1 at global route
      - 0
      - +8.4
