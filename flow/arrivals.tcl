@@ -23,7 +23,7 @@ proc late_arrivals {pins} {
 }
 
 # shift-mode input floor
-# In shift mode the functional inputs have no minimum delay, while the flow's
+# In shift mode the functional inputs have no minimum delay, while the flow
 # constraints give them the func budget. Hold is repaired and checked against
 # the floor, so every hold figure of a stage that calls this includes it.
 proc shift_input_floor {} {

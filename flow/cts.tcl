@@ -1,24 +1,24 @@
-# Clock tree, skew schedule, timing repair at SS and FF
+# Clock tree synthesis and repair
 
 set stage_input $::env(SRA_BUILD_DIR)/3_4_scan_stitched.odb
 source $::env(SRA_FLOW_DIR)/open_design.tcl
 
 set dbu [$block getDbUnitsPerMicron]
 set clock_wire_layer M5
+# The tree is SLVT, because with LVT buffers the mean register arrival at SS
+# was 358 ps, over the insertion limit before any offset.
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set root_buffer BUFx24_ASAP7_75t_SL
 set hold_margin 10
 
-# The tree is SLVT. With LVT buffers the mean register arrival at SS was
-# 358 ps, over the insertion limit before any offset.
-# The platform's clock wire is 51 ohm/um, nearly three times that of M5, where
-# the tree is routed.
+# Clock wires are estimated on M5, where the tree is routed, because the
+# platform clock wire is 51 ohm/um, nearly three times that of M5.
 set_wire_rc -clock -layer $clock_wire_layer
 
 # macro clock pins off the tree
-# The tree builder puts every macro on a macro tree of its own and clocks it
-# far from the registers, and it ignores the schedule's pin latencies. The
-# macros are clocked by hand after the tree.
+# The macros are clocked by hand after the tree, because the tree builder puts
+# every macro on a separate macro tree, clocks it far from the registers and
+# ignores the pin latencies of the schedule.
 set macro_pins [skew_schedule_pins [lindex $skew_schedule 0 1]]
 set operand_pins [skew_schedule_pins [lindex $skew_schedule 1 1]]
 set macro_offset [lindex $skew_schedule 0 2]
@@ -47,7 +47,7 @@ estimate_parasitics -placement
 
 # SS arrival of a rising core_clk edge, in ps
 proc arrival {pin} {
-  # the arrivals are brought up to date after netlist edits first
+  # update arrivals after netlist edits
   sta::worst_slack_cmd max
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   if {![dict exists $times core_clk ss]} {
@@ -102,11 +102,10 @@ puts [format "cts: mean register arrival of core_clk at SS %.1f ps" $mean]
 
 # ring macros
 # Each pair gets a driver in its channel beside the two clock pins, at the
-# outer core edge, and the four drivers hang on a net of their own whose
-# driver sits in the middle, so the four leaves see the same wire. A driver
-# at the channel mouth left 45 um of pair net, and the north pins saw 100 to
-# 110 ps of slew at TT.
-# A macro clock pin is 25 fF, so a pair is driven as hard as a tree leaf.
+# outer core edge, because a driver at the channel mouth left 45 um of pair net
+# and 100 to 110 ps of slew at TT on the north pins. The four pair drivers hang
+# on one net driven from their middle, which gives the four leaves the same
+# wire. A macro clock pin is 25 fF, so a pair is driven as hard as a tree leaf.
 set pair_buffer BUFx16f_ASAP7_75t_SL
 set feed_buffer BUFx24_ASAP7_75t_SL
 set pairs {}
@@ -246,10 +245,9 @@ for {set step 1} {$step <= 5} {incr step} {
 $feed setLocation $feed_x [expr {$feed_y + $best_shift}]
 
 # Every hung driver moves to the tree net whose arrival fits its target best,
-# and the stage delay that follows is measured again on each pass. A tap far
-# away costs 0.1 ps a micron, for the wire it adds to that net. The tree nets
-# lie about 22 ps apart in arrival, so the passes may swing between two taps,
-# and each driver ends on the best tap that it has seen.
+# and the stage delay is measured again on each pass. A distant tap costs
+# 0.1 ps per micron for the wire it adds. The tree nets lie about 22 ps apart,
+# so a driver can swing between two taps and ends on the best one it has seen.
 set best_taps {}
 for {set pass 1} {$pass <= 4} {incr pass} {
   set taps [tree_nets]
@@ -344,12 +342,13 @@ check_placement -verbose
 estimate_parasitics -placement
 report_clock_latency -clocks core_clk -scenes ss
 report_slack "after repair"
+
 # double spacing on the trunk
-# Double width is outside the kit's width table on every routing layer, and
-# each wire end at a single via then leaves a notch that the router flags
-# (about 80,000 markers after its first pass). The leaf nets reach the
-# register pins on M1, where double spacing doubled the markers, so they keep
-# the default rule.
+# Clock nets get double spacing, not double width, because double width is
+# outside the PDK width table on every routing layer and leaves a notch at each
+# single-via wire end, which gave about 80,000 router markers after the first
+# pass. Leaf nets keep the default rule, because on M1 at the register pins
+# double spacing doubled the markers.
 create_ndr -name clock_spacing -spacing *2
 assign_ndr -ndr clock_spacing -all_clocks
 set trunk_nets 0

@@ -1,4 +1,4 @@
-# Floorplan: outline, rows, ring macros, keep-outs, taps and pins
+# Floorplan of sra_aligner
 
 set stage_input $::env(SRA_SYNTH_ODB)
 source $::env(SRA_FLOW_DIR)/open_design.tcl
@@ -45,12 +45,9 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # ring macros
 # Each row holds two mirrored pairs whose pin edges face a shared channel. The
-# macro's read data sit at one end of its pin edge and its clock at the other,
-# so the north row stands as MY, R0 and the south row, mirrored in y, as R180,
-# MX. Read data then face the band between the rows, and every clock pin lies
-# at the outer core edge. The rows end at the east edge, one flush with the
-# north and one with the south core edge. Rings 0 to 3 go south and 4 to 7
-# north, west to east.
+# read data and the clock sit at opposite ends of the pin edge, and the north
+# row stands as MY, R0 and the south row as R180, MX, so that read data face
+# the band between the rows and every clock pin lies at the outer core edge.
 set named {}
 foreach macro $macros {
   lappend named [list [$macro getName] $macro]
@@ -59,6 +56,7 @@ set macros {}
 foreach entry [lsort -dictionary -index 0 $named] {
   lappend macros [lindex $entry 1]
 }
+
 set macro_width [expr {[[[lindex $macros 0] getMaster] getWidth] / double($dbu)}]
 set macro_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu)}]
 set site 0.054
@@ -74,11 +72,10 @@ set west_my [snap_down [expr {$west_r0 - $channel_width - $macro_width}] $core_l
 set columns [list $west_my $west_r0 $east_my $east_r0]
 set row_orients {south {R180 MX R180 MX} north {MY R0 MY R0}}
 
-# The macro's pins sit on the M4 tracks when it stands unmirrored in y on the
-# core grid. Mirrored in y and flush with the core edge, every pin of the south
-# row fell halfway between two tracks, and detailed routing stopped with
-# DRT-0255 on a read-data pin that it could not reach. The south row therefore
-# moves up by the part of an M4 pitch that puts its pins back on the tracks.
+# The south row moves up by the part of an M4 pitch that puts its pins back on
+# the tracks. Mirrored in y and flush with the core edge, its pins fell halfway
+# between two tracks, and detailed routing stopped with DRT-0255 on a read-data
+# pin that it could not reach.
 set track_ys [[$block findTrackGrid [[$db getTech] findLayer M4]] getGridY]
 set track_origin [lindex $track_ys 0]
 set track_step [expr {[lindex $track_ys 1] - $track_origin}]
@@ -89,6 +86,8 @@ set track_shift [expr {($track_step - ($mirrored_pin - $track_origin) % $track_s
 set south_y [expr {$core_lly + $track_shift / double($dbu)}]
 set north_y [expr {$core_ury - $macro_height}]
 puts [format "floorplan: south row %.3f um above the core edge, pins on M4 tracks" [expr {$south_y - $core_lly}]]
+
+# rings 0 to 3 south and 4 to 7 north, west to east
 foreach macro $macros index {0 1 2 3 4 5 6 7} {
   set row [expr {$index < 4 ? "south" : "north"}]
   set x [lindex $columns [expr {$index % 4}]]
@@ -115,7 +114,7 @@ foreach left [list [expr {$west_my + $macro_width}] [expr {$east_my + $macro_wid
   create_blockage -soft -region [list $left [expr {$north_y - $mouth_depth}] $right $north_y]
 }
 
-# rows and taps
+# tap and end cells
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 

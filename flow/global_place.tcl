@@ -3,13 +3,13 @@
 set stage_input $::env(SRA_BUILD_DIR)/2_3_scan.odb
 source $::env(SRA_FLOW_DIR)/open_design.tcl
 
-# Synthesis buffers go, because timing-driven placement buffers afresh. Every
-# switching port then gets its own buffer.
+# Synthesis buffers are removed because timing-driven placement buffers
+# afresh, and every switching port then gets a buffer.
 remove_buffers
 buffer_ports
 
 # The target density leaves a fifth of the free area above the lowest density
-# the placer accepts, as the flow's density addon does.
+# the placer accepts, as the density addon of the flow does.
 set lowest [gpl::get_global_placement_uniform_density]
 set density [expr {$lowest + (1.0 - $lowest) * $density_addon + 0.01}]
 puts [format "global placement: density %.3f over a lowest of %.3f" $density $lowest]

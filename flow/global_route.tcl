@@ -11,8 +11,9 @@ file mkdir $report_dir
 set clock_bottom_layer M5
 
 # global-route capacity held back per layer
-# The detailed router spent most of its time on a crowded M2 when every layer
-# kept 0.25, while M5 to M7 stayed nearly empty.
+# More is held back on the lower layers, because with 0.25 on every layer the
+# detailed router spent most of its time on a crowded M2 while M5 to M7 stayed
+# nearly empty.
 set routing_layer_adjustments {M2 0.6 M3 0.45 M4 0.3 M5 0.15 M6 0.15 M7 0.15}
 foreach {layer adjustment} $routing_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -23,12 +24,11 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/globa
   -allow_congestion -verbose
 
 # repair on global-route parasitics
-# Every repair that adds or moves a cell runs here, since the routed ECO only
-# swaps thresholds. In make-signoff-1 a reroute of the repaired block lost
-# 28 ps of SS setup (+5 to -23.2 ps), and routing lost 17 ps of FF hold at one
-# endpoint (+9.8 ps here, -7.2 ps routed). Setup keeps 30 ps. A uniform hold
-# margin of 20 ps found 12,584 endpoints and had added 4,722 buffers when it
-# was stopped after 20 minutes, so hold keeps the 10 ps it had.
+# Every repair that adds or moves a cell runs here, because the routed ECO only
+# swaps thresholds. Setup keeps a 30 ps margin because a reroute of the
+# repaired block lost 28 ps of SS setup. Hold keeps 10 ps, although routing
+# lost 17 ps of FF hold at one endpoint, because a 20 ps margin had added
+# 4,722 buffers when it was stopped after 20 minutes.
 set setup_margin 30
 set hold_margin 10
 estimate_parasitics -global_routing
@@ -36,28 +36,27 @@ report_worst_slack -max
 report_worst_slack -min
 source $flow_dir/arrivals.tcl
 
-# The schedule's drivers are not sized here. On global-route parasitics the
-# mean register arrival was 342.6 ps where the routed tree of make-signoff-1
-# gave 305.9 ps, and the macro branch was 39 ps off its offset where the
-# placement estimate gave 3 ps, so a trim here would chase the estimate. A
-# resize also leaves its nets without parasitics, and each trial then needs
-# a new estimate of the whole block (about 20 s). The routed ECO trims the
-# drivers by threshold on extracted parasitics instead.
+# The drivers of the skew schedule are not sized here. On global-route
+# parasitics the macro branch was 39 ps off its offset where the placement
+# estimate gave 3 ps, so a trim would chase the estimate. A resize also leaves
+# its nets without parasitics until the whole block is estimated again. The
+# routed ECO trims the drivers by threshold on extracted parasitics instead.
 
 # electrical repair
-# Sign-off found 65 SE pins of the scan_en tree over the slew limit on the
-# routed database where a repair without margin found 2, hence the margins.
+# The margins are needed because sign-off found 65 SE pins of the scan_en tree
+# over the slew limit on the routed database, where a repair without margin
+# found 2.
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_design.rpt
 
 # setup, then hold against the shift-mode input floor
-# Setup is repaired with scan_en held low, as in mode func. With it free, 791
-# scan-enable pins inside the 30 ps margin held the repair for 16 minutes at
-# -16 ps, and sign-off times no scan-enable path in either mode, since both
-# hold scan_en constant. Hold keeps scan_en free, so shift paths through the
-# clock gates are repaired as well.
+# Setup is repaired with scan_en held low, as in mode func, because with it
+# free 791 scan-enable pins inside the margin stalled the repair for 16
+# minutes. No scan-enable path is timed at sign-off, as both modes hold scan_en
+# constant. Hold keeps scan_en free, so shift paths through the clock gates are
+# repaired as well.
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -verbose
@@ -68,8 +67,8 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_timing.rpt
 
-# The hold buffers and their routes took the setup repair from +0.1 to
-# -45.5 ps in make-signoff-1, so setup is repaired once more on the new routes.
+# Setup is repaired once more on the new routes, because the hold buffers and
+# their routes can take back about 45 ps of the first repair.
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -verbose
@@ -91,6 +90,7 @@ report_checks -path_delay min -scenes ff -group_path_count 20 -format end > $rep
 report_checks -path_delay min -scenes ff -group_path_count 3 > $report_dir/grt_func_ff_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/grt_func_electrical.rpt
 
+# worst slack and TNS per corner
 foreach scene {ss ff} {
   foreach side {max min} {
     set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]

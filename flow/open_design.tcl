@@ -1,4 +1,4 @@
-# Session setup shared by the stages: corners, libraries, database, constraints
+# Session setup shared by the stages
 
 set flow_dir $::env(SRA_FLOW_DIR)
 set build_dir $::env(SRA_BUILD_DIR)
@@ -7,12 +7,12 @@ source $flow_dir/settings.tcl
 set_thread_count $::env(SRA_THREADS)
 source $platform_dir/liberty_suppressions.tcl
 
-# Some RVT xp cells differ in arcs between the FF and SS views, and the macro's
-# single view is read for both corners. Neither matters here.
+# Some RVT xp cells differ in arcs between the FF and SS views, and the single
+# view of the macro is read for both corners. Neither matters here.
 suppress_message STA 1111
 suppress_message STA 1140
 
-# SS for setup, FF for hold; the macro has one typical view for every corner
+# SS for setup, FF for hold
 # The clock report adds TT, where the clock slew limit of 60 ps is set.
 if {![info exists session_corners]} {
   set session_corners {ss ff}

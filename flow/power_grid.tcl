@@ -1,4 +1,4 @@
-# Power grid: rails on M1 and M2, straps on M5 to M7, grid on M8 and M9
+# Power grid of sra_aligner
 
 set stage_input $::env(SRA_BUILD_DIR)/2_1_floorplan.odb
 source $::env(SRA_FLOW_DIR)/open_design.tcl
@@ -16,14 +16,15 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.7
 
-# hub bump plan, from the die's south-west corner
+# hub bump plan, from the south-west die corner
 set bump_pitch 50.0
 set bump_stagger 25.0
 set bump_first 25.0
 set bump_pad 16.0
 
-# Each rail gets five M8 and M9 straps per bump pitch, and the rails alternate at half that
-# pitch. The stagger is then an odd number of half pitches, so every bump sits on its own rail.
+# Each rail gets five M8 and M9 straps per bump pitch, and the rails alternate
+# at half that pitch. The stagger is then an odd number of half pitches, so
+# every bump sits on its own rail.
 set top_width 1.6
 set top_pitch [expr {$bump_pitch / 5}]
 set top_half [expr {$top_pitch / 2}]
@@ -33,8 +34,9 @@ if {fmod($bump_stagger / $top_half, 2) != 1} {
 set dbu [$block getDbUnitsPerMicron]
 set top_track [expr {[[[$db getTech] findLayer M9] getPitch] / double($dbu)}]
 
-# The straps must stay inside the core, so the pattern moves towards the origin, in
-# whole M9 tracks, until the strap under the last bump of either rail fits.
+# The straps must stay inside the core, so the pattern moves towards the
+# origin, in whole M9 tracks, until the strap under the last bump of either
+# rail fits.
 proc top_strap_start {core_low core_high die_size} {
   global bump_pitch bump_stagger bump_first bump_pad top_width top_half top_track
   set shift 0.0
@@ -71,16 +73,16 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# pdngen can't stack vias from M6 to M8 without an M7 shape, so sparse M7
-# straps join them. Its default cut pitches on V6 and V8 break the spacing
-# rules of the deck, so both get a wider one.
+# Sparse M7 straps join M6 to M8, because pdngen cannot stack those vias
+# without an M7 shape. V6 and V8 get a wider cut pitch, because the pdngen
+# default breaks the spacing rules of the deck.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ring macros
 # The core straps on M5 and M6 run over the macros, and these grids drop vias
-# from M5 onto the macro's M4 supply pins.
+# from M5 onto the M4 supply pins of the macro.
 define_pdn_grid -name ring_macros -voltage_domains CORE -macro -cells $macro_master \
   -orient {R0 MY R180 MX} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid ring_macros -layers {M4 M5}

@@ -58,7 +58,7 @@ report_checks -path_delay min -scenes ff -group_path_count 20 -format end > $rep
 report_checks -path_delay min -scenes ss -group_path_count 20 -format end > $report_dir/func_ss_hold_end.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/func_electrical.rpt
 
-# summary
+# synthesis figures
 set synth_cells ""
 set synth_area ""
 set stat [open $::env(SRA_SYNTH_STAT)]
@@ -70,6 +70,7 @@ foreach line [split [read $stat] \n] {
 }
 close $stat
 
+# summary
 set summary [open $build_dir/report_summary.txt w]
 puts $summary "sra_aligner after detailed placement, mode func"
 puts $summary [format "synthesized cells            %s" $synth_cells]

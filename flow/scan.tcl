@@ -1,4 +1,4 @@
-# Scan: every flop becomes a scan flop with SE on scan_en
+# Scan flop replacement, with SE on scan_en
 
 set stage_input $::env(SRA_BUILD_DIR)/2_2_power_grid.odb
 source $::env(SRA_FLOW_DIR)/open_design.tcl
@@ -6,8 +6,8 @@ source $::env(SRA_FLOW_DIR)/open_design.tcl
 set scan_enable [[$block findBTerm scan_en] getNet]
 set scan_master [$db findMaster $scan_flop]
 
-# The platform's scan_replace fails on ASAP7, and odb can't swap masters with
-# different pins, so each flop is rebuilt under its own name.
+# Each flop is rebuilt under the same name, because scan_replace of the
+# platform fails on ASAP7 and odb cannot swap masters with different pins.
 set flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -33,8 +33,8 @@ foreach inst $flops {
   }
   [$flop findITerm SE] connect $scan_enable
 
-  # Until the chains are stitched after placement, SI is tied to the flop's
-  # own QN. A tie cell for each of the 15,000 flops would add a fifth to the
+  # Until the chains are stitched after placement, SI is tied to the QN of the
+  # same flop. A tie cell for each of the 15,000 flops would add a fifth to the
   # cell count, and the loop loads QN and times a shift hold path much as the
   # stitched chain will.
   set output [dict get $nets QN]

@@ -1,4 +1,4 @@
-# Scan chain plan from the placed database; the stitching itself comes later
+# Scan chain plan from the placed database
 
 set stage_input $::env(SRA_BUILD_DIR)/3_3_place_dp.odb
 source $::env(SRA_FLOW_DIR)/open_design.tcl
@@ -55,8 +55,8 @@ proc serpentine {entries column_width} {
   return $ordered
 }
 
-# A synchronizer's first stage must not end a chain, so the last flop that is
-# none moves to the end.
+# A synchronizer first stage must not end a chain, so the last flop that is
+# not one moves to the end.
 proc safe_end {chain} {
   for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
     if {![string match *first_stage* [lindex $chain $index 0]]} {

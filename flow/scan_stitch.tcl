@@ -36,7 +36,7 @@ foreach row $skew_schedule {
   }
 }
 
-# Where a port's pin is, for the buffer that goes beside it
+# pin location of a port, for its buffer
 proc port_location {port} {
   set box [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -53,7 +53,7 @@ proc place_buffer {name location} {
 
 # Chains are not corrected for the inversion of SDFHx1. Every flop passes QN to
 # the next SI, so a chain of odd length returns the pattern inverted, and the
-# test program applies the parity of each chain's length.
+# test program applies the parity of the chain length.
 dict for {chain names} $chains {
   set previous NULL
   foreach name $names {
@@ -64,7 +64,7 @@ dict for {chain names} $chains {
     set scan_input [$flop findITerm SI]
     $scan_input disconnect
     if {$previous eq "NULL"} {
-      # scan_in through its own buffer
+      # scan_in through a buffer
       set input_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
       set buffered [odb::dbNet_create $block scan_in_buffered_$chain]
       set buffer [place_buffer scan_in_buffer_$chain [port_location "scan_in\[$chain\]"]]
@@ -77,8 +77,8 @@ dict for {chain names} $chains {
     set previous $flop
   }
 
-  # The RTL ties scan_out low, one tie cell for the port. The tie goes and the
-  # last QN drives the port through a buffer.
+  # The RTL ties scan_out low with one tie cell per port. The tie cell is
+  # removed and the last QN drives the port through a buffer.
   set output_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   foreach iterm [$output_net getITerms] {
     set inst [$iterm getInst]

@@ -1,5 +1,5 @@
 # Worst setup endpoints at SS by class, and the read slack of each ring
-# Sourced after timing of mode func is set up; writes into $report_dir.
+# Needs mode func timing and report_dir from the stage that sources it
 
 proc endpoint_class {start end} {
   set start_name [get_full_name $start]
@@ -45,7 +45,7 @@ dict for {class count} $counts {
   puts [format "setup classes: %s %d of the worst 20" $class $count]
 }
 
-# read slack of each ring, from its macro's data outputs
+# read slack of each ring, from the data outputs of its macro
 puts $classes_file ""
 foreach cell [all_registers -cells] {
   set inst [sta::sta_to_db_inst $cell]

@@ -1,8 +1,8 @@
 # Clock skew schedule of core_clk, offsets in ps from the mean register arrival
 
-# Each row is one module type. A sink pattern is either "master NAME PIN", every
-# instance of that macro, or "register PATTERN PIN", the registers whose flat
-# names match. The rows expand over the eight rings and the eight subbands.
+# Each row is one offset group. A sink pattern is either "master NAME PIN",
+# every instance of that macro, or "register PATTERN PIN", the registers whose
+# flat names match. The rows expand over the eight rings and the eight subbands.
 set skew_schedule {
   {ring_macros
     {master fakeram_256x64 clk}

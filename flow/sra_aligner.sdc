@@ -9,7 +9,8 @@ if {[info exists sdc_mode]} {
 }
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
-# ORFS reads a copy of this file from its results folder
+# ORFS reads a copy of this file from its results directory, which has no
+# skew_schedule.tcl beside it. The schedule is then read from SRA_FLOW_DIR.
 set constraint_dir [file dirname [file normalize [info script]]]
 if {![file exists [file join $constraint_dir skew_schedule.tcl]]} {
   set constraint_dir $::env(SRA_FLOW_DIR)
@@ -43,10 +44,10 @@ if {$tree_built} {
 
 # scan enable
 if {$mode eq "func"} {
-  # Functional mode: the tester holds scan_en low, so shift paths are not timed.
+  # The tester holds scan_en low, so shift paths are not timed.
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
-  # Shift mode: scan_en is held high for the whole shift.
+  # held high for the whole shift
   set_case_analysis 1 [get_ports scan_en]
 }
 
@@ -64,11 +65,10 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
-# skew schedule
+# ideal skew offsets until the tree realizes them
 if {!$tree_built} {
   foreach row $skew_schedule {
     lassign $row group sinks offset reason
-    # Ideal offsets of the skew schedule until the tree realizes them
     set_clock_latency $offset [skew_schedule_pins $sinks]
   }
 }
@@ -91,26 +91,26 @@ if {$mode eq "shift"} {
   set input_floor 1
 }
 
-# core_clk: residual and cancellation ports
+# residual and cancellation ports on core_clk
 set core_outside [at_mean_arrival core_clk]
 set_input_delay {*}$core_outside -max $res_budget [get_ports {res_data[*] res_index[*] res_valid}]
 set_input_delay {*}$core_outside -min [expr {$input_floor * $res_budget}] [get_ports {res_data[*] res_index[*] res_valid}]
 set_output_delay {*}$core_outside -max $canc_budget [get_ports {canc_data[*] canc_valid}]
 set_output_delay {*}$core_outside -min 0 [get_ports {canc_data[*] canc_valid}]
 
-# ref_clk: reference bus
+# reference bus on ref_clk
 set ref_outside [at_mean_arrival ref_clk]
 set_input_delay {*}$ref_outside -max $ref_budget [get_ports {ref_data[*] ref_valid}]
 set_input_delay {*}$ref_outside -min [expr {$input_floor * $ref_budget}] [get_ports {ref_data[*] ref_valid}]
 
-# cfg_clk: register port
+# register port on cfg_clk
 set cfg_outside [at_mean_arrival cfg_clk]
 set_input_delay {*}$cfg_outside -max $cfg_in_budget [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
 set_input_delay {*}$cfg_outside -min [expr {$input_floor * $cfg_in_budget}] [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
 set_output_delay {*}$cfg_outside -max $cfg_out_budget [get_ports {cfg_ack cfg_rdata[*]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {cfg_ack cfg_rdata[*]}]
 
-# scan ports, 30% of the period of each chain's clock
+# scan ports, 30% of the period of the chain clock
 set_input_delay {*}$core_outside -max [expr {0.3 * $core_period}] [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
@@ -125,37 +125,34 @@ foreach chain {0 1 2 3 4 5 6 7} {
 }
 
 # crossings between clocks
+# The clocks are asynchronous, so no crossing has a hold relation.
 
-# ref_clk to core_clk: FIFO write pointer through cdc_sync, FIFO words qualified by it
+# ref_clk to core_clk, FIFO write pointer through cdc_sync and words qualified by it
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks core_clk]
-# ref_clk to core_clk: no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk]
 
-# core_clk to ref_clk: FIFO read pointer through cdc_sync
+# core_clk to ref_clk, FIFO read pointer through cdc_sync
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ref_clk]
-# core_clk to ref_clk: no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ref_clk]
 
-# cfg_clk to core_clk: request level through cdc_sync, address and data held while it is high
+# cfg_clk to core_clk, request level through cdc_sync, address and data held while it is high
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-# cfg_clk to core_clk: no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 
-# core_clk to cfg_clk: acknowledge level through cdc_sync, read data held while it is high
+# core_clk to cfg_clk, acknowledge level through cdc_sync, read data held while it is high
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-# core_clk to cfg_clk: no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 
 # reset pins
 
-# Each reset pin is referred to the clock of its own domain, only so that its
-# paths are constrained. The bound below takes the place of the input delay.
+# Each reset pin is referred to the clock of its domain only so that its paths
+# are constrained. The bound below takes the place of the input delay.
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$ref_outside 0 [get_ports ref_rst_n]
 set_input_delay {*}$cfg_outside 0 [get_ports cfg_rst_n]
 
 set reset_pins [get_ports {core_rst_n ref_rst_n cfg_rst_n}]
-# Reset pins are asynchronous and enter reset_sync in every domain they reach
+# Reset pins are asynchronous and enter reset_sync in every domain they reach,
+# so they have no hold relation to any clock.
 set_max_delay 1000 -ignore_clock_latency -from $reset_pins
-# Reset pins: no hold relation to any clock
 set_false_path -hold -from $reset_pins
