@@ -29,6 +29,7 @@ module ifft8 (
     .OUT_WIDTH (17)
   ) u_first_stage (
     .clk         (clk),
+    .rst         (rst),
     .position    (slot - 3'd2),
     .in_data     (aligned),
     .out_data    (first_stage)
@@ -59,6 +60,7 @@ module ifft8 (
     .OUT_WIDTH (18)
   ) u_second_stage (
     .clk         (clk),
+    .rst         (rst),
     .position    (slot - 3'd5),
     .in_data     (turned),
     .out_data    (second_stage)
@@ -83,6 +85,7 @@ module ifft8 (
     .OUT_WIDTH (20)
   ) u_third_stage (
     .clk         (clk),
+    .rst         (rst),
     .position    (slot - 3'd3),
     .in_data     (twiddled),
     .out_data    (third_stage)

@@ -10,6 +10,7 @@ module ifft_butterfly #(
   parameter int OUT_WIDTH = 17
 ) (
   input  logic                   clk,
+  input  logic                   rst,
   input  logic [2:0]             position,
   input  logic [2*IN_WIDTH-1:0]  in_data,
   output logic [2*OUT_WIDTH-1:0] out_data
@@ -44,19 +45,28 @@ module ifft_butterfly #(
   assign difference_imag = head_imag - new_imag;
 
   // delay line
+  // The line and the output are reset although every sample is overwritten
+  // within a block. The gate netlist closes the sign bits of the line into a
+  // loop, so in a four-state simulation an unknown start value never clears.
   always_ff @(posedge clk) begin
-    if (second_half) begin
-      line[0] <= {difference_imag, difference_real};
+    if (rst) begin
+      line <= '0;
     end else begin
-      line[0] <= {new_imag, new_real};
-    end
-    for (int index = 1; index < SPAN; index++) begin
-      line[index] <= line[index-1];
+      if (second_half) begin
+        line[0] <= {difference_imag, difference_real};
+      end else begin
+        line[0] <= {new_imag, new_real};
+      end
+      for (int index = 1; index < SPAN; index++) begin
+        line[index] <= line[index-1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (second_half) begin
+    if (rst) begin
+      out_data <= '0;
+    end else if (second_half) begin
       out_data <= {sum_imag, sum_real};
     end else begin
       out_data <= line[SPAN-1];
