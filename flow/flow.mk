@@ -90,7 +90,10 @@ $(SRA_LAYOUT_DIR)/3_4_scan_stitched.odb: $(SRA_FLOW_DIR)/scan_stitch.tcl $(SRA_L
   $(SRA_LAYOUT_DIR)/scan_chains.txt $(SRA_SESSION)
 	@$(SRA_LAYOUT_STAGE) $< $@ $(filter-out $<,$^)
 
-$(SRA_LAYOUT_DIR)/scan_order.txt: $(SRA_LAYOUT_DIR)/3_4_scan_stitched.odb ;
+# The stitching stage writes the chain order beside its database. Its stamp
+# covers only the database, so a lost order file must send it back.
+$(SRA_LAYOUT_DIR)/scan_order.txt: $(SRA_LAYOUT_DIR)/3_4_scan_stitched.odb
+	@test -s $@ || { echo "$@ is missing: remove $<.inputs and run make scan-stitch again"; false; }
 
 $(SRA_LAYOUT_DIR)/4_1_cts.odb: $(SRA_FLOW_DIR)/cts.tcl $(SRA_LAYOUT_DIR)/3_4_scan_stitched.odb $(SRA_SESSION)
 	@$(SRA_LAYOUT_STAGE) $< $@ $(filter-out $<,$^)

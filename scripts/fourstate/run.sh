@@ -64,7 +64,7 @@ done
 compile() {
   local name=$1 source=$2
   local start=$SECONDS
-  if ! iverilog -g2012 -s fourstate_tb -o "$build/$name.vvp" \
+  if ! iverilog -g2012 -I tests -s fourstate_tb -o "$build/$name.vvp" \
       tests/fourstate_tb.sv tb/models/fakeram_256x64.sv "${cells[@]}" "$source" \
       > "$build/$name.compile.log" 2>&1; then
     grep -v "warning\|sorry: ifnone" "$build/$name.compile.log" | head -20

@@ -47,7 +47,7 @@ compile() {
     echo "$name: cannot read $source"
     return 1
   fi
-  if ! iverilog -g2012 -s scan_shift_tb -o "$build/$name.vvp" \
+  if ! iverilog -g2012 -I tests -s scan_shift_tb -o "$build/$name.vvp" \
       tests/scan_shift_tb.sv tb/models/fakeram_256x64.sv "${cells[@]}" "$build/$name.sim.v" \
       > "$build/$name.compile.log" 2>&1; then
     grep -v warning "$build/$name.compile.log" | head -20
