@@ -537,7 +537,11 @@ ends is served.
 The data path is fully determined by its inputs from the reset on. Registers
 that the reset does not clear (pipeline stages, ring contents) are either
 overwritten before they reach an output or masked by the written-sample
-counts.
+counts. The delay lines and outputs of the inverse FFT's butterfly stages are
+cleared by the core reset although every sample in them is overwritten within
+a frame. Their gate netlist feeds sign bits back through the line, and
+without the reset a four-state simulation keeps an unknown start value there
+for good.
 
 
 Register port
