@@ -162,35 +162,44 @@ lappend hung [list $feed $macro_pins $macro_offset 80.0]
 # instead. Each buffer then hangs on a tree net early enough for the offset.
 # The buffers are made in odb, because insert_buffer stopped here with
 # EST-0104 once parasitics had been estimated.
+# A square can hold 38 operand registers, and one BUFx4 gave them 69 ps of
+# clock slew at TT, over the 60 ps limit. A crowded square is therefore split
+# along x into groups of at most 20, which keeps a BUFx4 near 40 ps.
 set square [expr {15 * $dbu}]
+set max_operand_sinks 20
 set operand_groups {}
 foreach pin $operand_pins {
   set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   lassign [$register getLocation] x y
-  dict lappend operand_groups "[expr {$x / $square}] [expr {$y / $square}]" [list $pin $register]
+  dict lappend operand_groups "[expr {$x / $square}] [expr {$y / $square}]" [list $x $pin $register]
 }
 set new_nets {macro_clock_leaves macro_clock_pair_0 macro_clock_pair_1 macro_clock_pair_2 macro_clock_pair_3}
 set index 0
 dict for {key members} $operand_groups {
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] operand_clock_buffer_$index]
-  set net [odb::dbNet_create $block operand_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  set pins {}
-  set points {}
-  foreach member $members {
-    lassign $member pin register
-    set clock_pin [$register findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect $net
-    lappend pins $pin
-    lappend points [$register getLocation]
+  set members [lsort -integer -index 0 $members]
+  set parts [expr {([llength $members] + $max_operand_sinks - 1) / $max_operand_sinks}]
+  set size [expr {([llength $members] + $parts - 1) / $parts}]
+  for {set first 0} {$first < [llength $members]} {incr first $size} {
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] operand_clock_buffer_$index]
+    set net [odb::dbNet_create $block operand_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    set pins {}
+    set points {}
+    foreach member [lrange $members $first [expr {$first + $size - 1}]] {
+      lassign $member x pin register
+      set clock_pin [$register findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $net
+      lappend pins $pin
+      lappend points [$register getLocation]
+    }
+    $buffer setLocation {*}[center $points]
+    $buffer setPlacementStatus PLACED
+    lappend new_nets operand_clock_$index
+    lappend hung [list $buffer $pins $operand_offset 25.0]
+    incr index
   }
-  $buffer setLocation {*}[center $points]
-  $buffer setPlacementStatus PLACED
-  lappend new_nets operand_clock_$index
-  lappend hung [list $buffer $pins $operand_offset 25.0]
-  incr index
 }
 puts "cts: [llength $operand_pins] loop operand registers under $index buffers"
 

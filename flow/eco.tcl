@@ -218,6 +218,10 @@ foreach vt {L SL R} {
   }
 }
 dict for {name master} $masters {
+  if {[dict size [dict get $errors $name]] == 0} {
+    puts [format "eco: %s %s kept, no threshold holds its loads to %.0f ps of clock slew at SS" \
+      $name [$master getName] $max_clock_slew]
+  }
   set start_vt [regsub {^.*_ASAP7_75t_} [$master getName] {}]
   set best $master
   set best_error inf
