@@ -50,7 +50,8 @@ def expand(name):
 # The result of a session is kept in the work directory under the hash of its
 # inputs, so the self-test times the netlist once for all damaged copies.
 def session(args, task, environment, inputs):
-    key = hashlib.sha256()
+    script = os.path.join(args.repo, "scripts", "check_views.tcl")
+    key = hashlib.sha256(read(script).encode())
     for path in inputs:
         real = os.path.realpath(path)
         status = os.stat(real)
@@ -63,7 +64,6 @@ def session(args, task, environment, inputs):
     log_file = os.path.join(args.work, f"{task}.log")
     env = dict(os.environ, CHECK_VIEWS_TASK=task, CHECK_VIEWS_OUT=out_file,
                CHECK_VIEWS_THREADS=str(args.threads), **environment)
-    script = os.path.join(args.repo, "scripts", "check_views.tcl")
     with open(log_file, "w") as log:
         try:
             result = subprocess.run(["openroad", "-no_init", "-exit", script], env=env, stdout=log,

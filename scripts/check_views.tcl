@@ -66,6 +66,15 @@ if {$task eq "timing"} {
 
   # Each port is timed alone against its clock edge at the clock pin, with no
   # budget outside, as the model states it.
+  # Every output gets its load before the first timing update. A load set
+  # after one leaves the reduced parasitics of the port net at the load of the
+  # SDC, which read cfg_ack 4 ps early in run make-signoff-5.
+  foreach {port clock} $::env(CHECK_VIEWS_OUTPUTS) {
+    unset_output_delay [get_ports $port]
+    set_output_delay 0 -clock $clock [get_ports $port]
+    set_load -pin_load $::env(CHECK_VIEWS_LOAD) [get_ports $port]
+  }
+
   foreach {port clock} $::env(CHECK_VIEWS_INPUTS) {
     set period [get_property [get_clocks $clock] period]
     unset_input_delay [get_ports $port]
@@ -79,9 +88,6 @@ if {$task eq "timing"} {
   }
 
   foreach {port clock} $::env(CHECK_VIEWS_OUTPUTS) {
-    unset_output_delay [get_ports $port]
-    set_output_delay 0 -clock $clock [get_ports $port]
-    set_load -pin_load $::env(CHECK_VIEWS_LOAD) [get_ports $port]
     set paths [find_timing_paths -from [get_clocks $clock] -to [get_ports $port] -path_delay max]
     if {[llength $paths] == 0} {
       puts $out "output $port $clock none"
