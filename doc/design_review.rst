@@ -293,8 +293,29 @@ verification plan (Subband reference aligner: verification).
        unknown in 456 valid cycles. Eight ``ifft8`` flops without a reset
        form a loop in the gate mapping, and an unknown value circulates in it.
      - minor
-     - Open. Six forced start values of those flops give the same output, so
-       it is four-state pessimism. A reset there is an RTL change for the
-       next full run.
-     - four-state check (fails, listed in signoff/pending); runs
-       make-signoff-3 and make-signoff-4
+     - Six forced start values of those flops give the same output, so it is
+       four-state pessimism. The core reset now clears the butterfly lines
+       and outputs (d47523b).
+     - four-state check of run make-signoff-5 (0 unknown samples)
+   * - R30
+     - The clock tree gave each 15 um square of loop-operand registers one
+       BUFx4. One square held 38, and their clock pins saw 69.4 ps at TT
+       (limit 60). No threshold of that buffer meets the limit, and the ECO's
+       trim kept it without a message (run make-signoff-5).
+     - serious
+     - A square is split into groups of at most 20 registers, each with its
+       own buffer, and the ECO reports a driver that no threshold holds to
+       its slew limit (564f062).
+     - sign-off clock slew of the next full run (open, listed in
+       signoff/pending)
+   * - R31
+     - The views check timed each output port after the previous one, so the
+       reduced parasitics of a port net kept the SDC's 10 fF load and the
+       check read clock-to-output up to 9 ps low. It passed the views of run
+       make-signoff-4 on that account.
+     - serious
+     - Every output gets its load before the first timing update
+       (9bc8c43). The check now fails on the views of both make-signoff-4
+       and make-signoff-5, where the SS Liberty is up to 10.6 ps below the
+       netlist on its SPEF, and the integration notes give that margin.
+     - views check (fails, listed in signoff/pending)

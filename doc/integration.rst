@@ -97,6 +97,15 @@ added about 25 ps to every clock-to-output. The models carry no derate and no
 clock uncertainty, which the chip applies itself. The ring macro has a single
 timing view, which is used at every corner.
 
+The SS models read low on the output ports. At 11.52 fF the Liberty
+clock-to-output of ``cfg_ack`` is 8.9 ps below the netlist timed on its SPEF
+(release 1.0, run make-signoff-4) and 10.6 ps below it in run
+make-signoff-5, ``cfg_rdata[0]`` 4.7 and 6.8 ps, the ``canc`` ports 2 to
+5 ps. The gap grows with the load (17.5 ps for ``cfg_ack`` at 46 fF), so
+add 10 ps to every clock-to-output of the block at SS, more above 20 fF, or
+time the block flat with its netlist and SPEF. Input setup arcs agree to
+0.1 ps.
+
 The committed constraints (flow/sra_aligner.sdc with flow/func.sdc and
 flow/shift.sdc) are the source of the written SDC. The port budgets in them
 are measured from the mean clock arrival at the block's registers, so they

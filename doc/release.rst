@@ -17,7 +17,12 @@ The sign-off command gave SIGNOFF PASS (27 checks passed, none failed). Of
 the project's own checks, the routed clock report, the scan shift simulation
 and the check of the hand-off views pass, and the four-state check fails.
 The block is therefore not signed off. The release is the best routed
-database, and the open item below says what stands between it and sign-off.
+database, and the open items below say what stands between it and sign-off.
+
+The views check passed in that run only because it timed the output ports
+with the SDC's load left in the reduced parasitics. Corrected (9bc8c43), it
+fails on these views too: the SS Liberty gives ``cfg_ack`` a clock-to-output
+of 270.7 ps where the netlist on its SPEF gives 279.6 ps.
 
 Hand-off files
 --------------
@@ -86,11 +91,17 @@ Open items
    * - item
      - figure
      - state
-   * - four-state check (signoff/pending)
+   * - four-state check
      - ``canc_data`` unknown in 456 of 1,391 valid cycles from 219 ns
      - Eight ``ifft8`` flops without a reset form a loop in the gate mapping.
        Six forced start values give the same output, so it is four-state
-       pessimism. A reset there needs an RTL change and a full run.
+       pessimism. The reset is in the RTL since d47523b, and run
+       make-signoff-5 passes the check, but that run is not this database.
+   * - Liberty clock-to-output (signoff/pending)
+     - ``cfg_ack`` 8.9 ps, ``cfg_rdata[0]`` 4.7 ps and the ``canc`` ports
+       about 2 ps below the netlist on its SPEF, at SS and 11.52 fF
+     - The chip team should add 10 ps to the block's clock-to-output at SS
+       or time the block flat with its SPEF.
    * - hold margin at FF
      - +3.7 ps
      - Under the ECO's 5 ps target. Flat timing at the top can read a few ps

@@ -329,8 +329,8 @@ twelve runs together::
 
 The pass mark is 90% for both. A branch counts both arms of every ``if`` and
 ``?:`` and each case item. Points in constant functions and in code that constants
-switch off (26 of them) are not counted. With the runs listed above the
-figures are:
+switch off (26 of them) are not counted. With the runs listed above, on the
+RTL of d47523b, the figures are:
 
 .. list-table::
    :header-rows: 1
@@ -339,10 +339,10 @@ figures are:
      - covered
      - figure
    * - lines
-     - 849 of 849
+     - 854 of 854
      - 100%
    * - branches
-     - 255 of 256
+     - 258 of 259
      - 99.6%
 
 Most points are reached by several runs. A few are reached by one run only.
@@ -422,18 +422,13 @@ three resets have acted (findings R5 and R7). It also checks ``canc_data``
 in every cycle in which ``canc_valid`` is high. ``make fourstate-selftest``
 must fail on three bad netlists.
 
-The check fails in run make-signoff-4, and the miss is listed. From 219 ns
-``canc_data`` is unknown in 456 of 1,391 valid cycles. The unknown value
-circulates in eight flops of the ``ifft8`` second stage (line bits 16 and 17
-and the difference register), which have no reset and which the gate
-mapping of the current netlist closes into a loop. The netlist before the
-weight engine's settings copies, with an ``ifft8`` of the same RTL, passes.
-Forced to all 0, all 1 and four random values after the resets, those eight
-flops give the same ``canc_data`` in every valid cycle with no unknown bit,
-and sign-off's gate-level runs from random starts pass, so the output does not
-depend on their power-up state. The miss is four-state pessimism. The fix
-would be a reset on those registers, which is an RTL change and waits for a
-full run.
+The check failed in runs make-signoff-3 and make-signoff-4. From 219 ns
+``canc_data`` was unknown in 456 of 1,391 valid cycles, because the gate
+mapping closed the sign bits of the second ``ifft8`` butterfly stage, which
+had no reset, into a loop. Forced start values on those flops gave the same
+output, so the miss was four-state pessimism. The core reset now clears the
+butterfly lines and outputs (d47523b), and in run make-signoff-5 the check
+passes with no unknown sample in 1,391 valid cycles.
 
 ``make scan-shift`` shifts data through the eight scan chains of the
 gate-level netlist in Icarus Verilog, with ``scan_en`` at 1 and every clock at

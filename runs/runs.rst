@@ -203,6 +203,17 @@ at FF. Overflow and DRC count stay empty until routing.
      - 12,890.6
      - 86,478
 
+   * - make-signoff-5_
+     - d47523b, from an empty build directory
+     - ``make signoff``, SIGNOFF FAIL (clocks: TT slew 69.4 ps on 38 operand registers); four-state check passes, views check fails
+     - +27.0
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 12,966.2
+     - 87,728
+
 .. _trial-taps4: trial-taps4.rst
 .. _trial-taps3: trial-taps3.rst
 .. _place-taps3: place-taps3.rst
@@ -218,3 +229,4 @@ at FF. Overflow and DRC count stay empty until routing.
 .. _grid-probe: grid-probe.rst
 .. _make-signoff-3: make-signoff-3.rst
 .. _make-signoff-4: make-signoff-4.rst
+.. _make-signoff-5: make-signoff-5.rst

@@ -9,51 +9,56 @@ flat block on ASAP7 at 1.0 GHz, with eight `fakeram_256x64` macros.
 
 ![Routed layout](doc/images/routed.png)
 
-Routed layout (run make-signoff-4; wires and filler not drawn): logic west
+Routed layout (run make-signoff-4, release 1.0; wires and filler not drawn): logic west
 of centre, the eight ring macros in two rows at the east end, the weight
 engine between them.
 
-**Status: not signed off.** The figures below come from run make-signoff-4,
-`make signoff` at commit e072bf7 (its pending list at fbfbef9), which
-reused the floorplan to detailed-routing databases that run make-signoff-3
-had built from an empty build directory at bb2334a. The sign-off command
-gave SIGNOFF PASS with 27 checks passed. Three of the four checks of the
-project's own pass. The four-state check fails: `canc_data` is unknown in 456
-of 1,391 valid cycles, because eight `ifft8` flops without a reset form a
-loop in the gate mapping. Forced start values show that the output does not
-depend on them, so the miss is four-state pessimism. It stays listed in
-signoff/pending until a reset there and a full run clear it. The release note
-(Subband reference aligner: release 1.0) hands off this database.
+**Status: not signed off.** Two full runs stand. Run make-signoff-4
+(`make signoff` at e072bf7, its pending list at fbfbef9, layout of run
+make-signoff-3 at bb2334a) is the database of release 1.0. The sign-off
+command passed it, and of the project's own checks the four-state check
+failed on an `ifft8` loop without a reset. Commit d47523b resets those
+registers, and run make-signoff-5 (`make signoff` at d47523b from an empty
+build directory) shows the four-state check passing. That run's clock tree
+put 38 loop-operand registers on one buffer, so sign-off failed its clock
+slew at TT (69.4 ps, limit 60). The clock tree stage now caps each operand
+buffer at 20 registers (564f062), which has not had a full run yet. The views
+check fails on both runs since its correction (9bc8c43): the SS Liberty gives
+a clock-to-output up to 10.6 ps below the netlist on its SPEF. Both misses
+stand in signoff/pending.
 
 ## RTL freeze
 
-The RTL was frozen at commit 6adcc7d. One change followed, for the worst
-setup path of make-signoff-1: the weight engine keeps its own copies of the
+The RTL was frozen at commit 6adcc7d. Two changes followed. For the worst
+setup path of make-signoff-1 the weight engine keeps its own copies of the
 per-subband settings (commit f1eb160), with writes still taking effect in
-the frame after they are served. The outline is 202.608 x 157.680 um (die
+the frame after they are served. For the four-state miss of make-signoff-3
+and make-signoff-4 the core reset clears the inverse FFT's butterfly lines
+(commit d47523b), which changes no output. The outline is 202.608 x 157.680 um (die
 area 31,947.2 um2), with a core of 198.288 x 153.360 um (30,409.4 um2), and
 the limits hold it as a goal on the die area. Later RTL changes need a
 reason from a report, a review or a failing test.
 
 ## Targets
 
-| target | limit | measured | run, commit |
+| target | limit | make-signoff-4, e072bf7 (release 1.0) | make-signoff-5, d47523b |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C | 1.000 ns | +56.7 ps in func, +562.7 ps in shift (10 ns) | make-signoff-4, e072bf7 |
-| hold at FF | no violation | +3.7 ps in func and in shift | make-signoff-4, e072bf7 |
-| throughput | 2 cycles per input and per output sample | 2 and 2 (bench figures of `signoff`) | make-signoff-4, e072bf7 |
-| size | planned 79,296 cells at TAPS 3 (ceiling 100,000) | 79,251 synthesized, 86,478 routed (taps and filler not counted) | make-signoff-4, e072bf7 |
-| starting utilization | 54% | 54.0% at the floorplan, 60.9% routed | place-taps3; make-signoff-4, e072bf7 |
-| outline aspect | at most 1.3:1 | 198.3 x 153.4 um core, 1.29 | place-taps3 |
-| SLVT share | at most 28% of cells | 6.83% routed | make-signoff-4, e072bf7 |
-| insertion delay | at most 350 ps, offsets included | 334.4 ps worst sink, routed tree | make-signoff-4, e072bf7 |
-| skew beyond the offsets | at most 80 ps | 58.9 ps, routed tree | make-signoff-4, e072bf7 |
-| offset realization | within 20 ps | macros -63.3 ps (table -60, worst member 8.8 ps off), loop operands -41.3 ps (table -40, worst member 9.9 ps off) | make-signoff-4, e072bf7 |
-| clock slew at TT | at most 60 ps | 50.6 ps at registers, 35.1 ps at macro clock pins | make-signoff-4, e072bf7 |
-| hold buffers | under 8% of std-cell area | 3.60% routed | make-signoff-4, e072bf7 |
-| static IR drop | at most 3% per rail | VDD 1.88%, VSS 2.81% | make-signoff-4, e072bf7 |
-| routing, DRC, LVS | no marker that a stock block lacks | 0 router markers, 0 DRC markers, LVS pass (metal and vias traced to the cell pins; the PDK has no LVS deck) | make-signoff-4, e072bf7 |
-| four-state check | no unknown output after the resets | `canc_data` unknown in 456 of 1,391 valid cycles: missed (pessimism, see above) | make-signoff-4, e072bf7 |
+| core_clk at SS, 0.63 V, 100 C | 1.000 ns | +56.7 ps in func, +562.7 ps in shift (10 ns) | +27.0 ps in func, +565.8 ps in shift |
+| hold at FF | no violation | +3.7 ps in func and in shift | +3.8 ps in func and in shift |
+| throughput | 2 cycles per input and per output sample | 2 and 2 (bench figures of `signoff`) | 2 and 2 |
+| size | planned 79,296 cells at TAPS 3 (ceiling 100,000) | 79,251 synthesized, 86,478 routed (taps and filler not counted) | 79,288 synthesized, 87,728 routed |
+| starting utilization | 54% | 54.0% at the floorplan (place-taps3), 60.9% routed | 61.1% routed |
+| outline aspect | at most 1.3:1 | 198.3 x 153.4 um core, 1.29 (place-taps3) | same outline |
+| SLVT share | at most 28% of cells | 6.83% routed | 6.50% routed |
+| insertion delay | at most 350 ps, offsets included | 334.4 ps worst sink, routed tree | 345.3 ps |
+| skew beyond the offsets | at most 80 ps | 58.9 ps, routed tree | 71.8 ps |
+| offset realization | within 20 ps | macros -63.3 ps (table -60, worst member 8.8 ps off), loop operands -41.3 ps (table -40, worst member 9.9 ps off) | macros -58.3 ps (worst member 4.8 ps), loop operands -42.5 ps (worst member 16.5 ps) |
+| clock slew at TT | at most 60 ps | 50.6 ps at registers, 35.1 ps at macro clock pins | 69.4 ps at 38 operand registers: missed; 35.5 ps at macro clock pins |
+| hold buffers | under 8% of std-cell area | 3.60% routed | 4.27% routed |
+| static IR drop | at most 3% per rail | VDD 1.88%, VSS 2.81% | VDD 1.84%, VSS 2.79% |
+| routing, DRC, LVS | no marker that a stock block lacks | 0 router markers, 0 DRC markers, LVS pass (metal and vias traced to the cell pins; the PDK has no LVS deck) | the same |
+| four-state check | no unknown output after the resets | `canc_data` unknown in 456 of 1,391 valid cycles: missed | 0 unknown samples in 1,391 valid cycles |
+| hand-off views | Liberty within 5 ps of the netlist on its SPEF | `cfg_ack` 8.9 ps low (check of 9bc8c43): missed | `cfg_ack` 10.6 ps low: missed |
 
 Figures come from the runs recorded in [runs/runs.rst](runs/runs.rst). The
 SRAM macro has one typical timing view, so every figure on a path through a
@@ -68,28 +73,32 @@ Closed:
 - Mutants: 30 of 30 over all modules and 20 of 20 in control logic caught.
   The former survivor (ring 5's address gate enabled in every cycle) is
   proved equivalent in functional operation by `make ring-address-gate`,
-  which runs in CI. Coverage: 849 of 849 lines and 255 of 256 branches.
-- Run make-signoff-4: SIGNOFF PASS, with setup and hold in both modes at SS,
-  TT and FF, clock slew and port skew, routing, DRC, LVS, IR drop, crossings,
-  equivalence, gate-level runs and the rest passing. The routed clock
-  report, the scan shift simulation through all eight chains and the check
-  of the hand-off views pass.
+  which runs in CI. Coverage: 854 of 854 lines and 258 of 259 branches
+  (RTL of d47523b).
+- The four-state check passes on the netlist of d47523b (run
+  make-signoff-5).
+- Runs make-signoff-4 and make-signoff-5: setup and hold in both modes at
+  SS, TT and FF, port skew, routing, DRC, LVS, IR drop, crossings,
+  equivalence, gate-level runs, the routed clock report and the scan shift
+  simulation through all eight chains pass.
 
 Open:
-- The four-state check (above), listed in signoff/pending.
-- Hold at FF is +3.7 ps, under the ECO's 5 ps target, because the cells of
+- Clock slew at TT in run make-signoff-5 (69.4 ps on 38 operand registers
+  under one BUFx4), listed in signoff/pending. The cap of 20 registers per
+  operand buffer (564f062) waits for a full run.
+- The views check (listed): the SS Liberty's clock-to-output is low by up to
+  10.6 ps (`cfg_ack`) against the netlist on its SPEF, beyond the check's
+  5 ps. The integration notes give the margin to add.
+- Hold at FF is +3.8 ps, under the ECO's 5 ps target, because the cells of
   the last path had no slower twin that kept the setup margin. A block can
   read a few ps worse in flat timing at the top.
 - The operand-line read of the weight engine (tap selects, 32:1 tap
   multiplexers, subband select and loop-phase rotation in one stage) is the
-  worst setup path before repair (-47.1 ps at global routing). The repair
-  met its 30 ps margin there, but the stage itself has not been split.
-- The worst routed setup path runs from the register file
-  (`u_cfg_regs.preset_subband`) into ring 4's half-word select across the
-  block. It meets timing with +56.7 ps, but no RTL change was made for it.
-- The comment pass of the flow scripts up to detailed routing was taken
-  back, since their content stamps would have sent the layout back to the
-  floorplan. It waits for the next full run.
+  worst setup path before repair at global routing. The repair meets its
+  30 ps margin there, but the stage itself has not been split.
+- The ECO's hold and setup passes repeat the same swap-and-check steps in
+  two loops, and the bump plan is written out in both the power grid stage
+  and scripts/ir_sources.tcl.
 
 The block is one flat level, so there is no timing across a hierarchy to run.
 
