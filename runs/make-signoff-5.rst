@@ -106,12 +106,40 @@ the check reads:
 
 The corrected check also fails on the views of make-signoff-4 (``cfg_ack``
 270.7 against 279.6 ps), which passed there only because of the same flaw.
-Timed alone at 1.44, 11.52 and 46.08 fF, ``cfg_ack`` is 9.0, 10.6 and 17.5 ps
-later than the Liberty table, so the model grows less with the load than
-the netlist does behind the weak port buffer (a BUFx2 with 3.1 fF of wire).
-The cause inside the timing-model writer was not traced further. Until it is,
-the integration notes tell the chip team to add that margin or time the block
-flat.
+
+The model itself shows the same effect. Timed with each load in place from
+the start, ``cfg_ack`` is 9.0, 10.6 and 17.5 ps later than the Liberty table
+at 1.44, 11.52 and 46.08 fF. Timed after one update at zero port load, as the
+views session stands when ``write_timing_model`` sweeps its loads, the same
+netlist matches the table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - load (fF)
+     - Liberty ``cfg_ack``
+     - loads set after an update at zero load
+     - loads set before any update
+   * - 1.44
+     - 241.0
+     - 245.9
+     - 250.0
+   * - 11.52
+     - 267.6
+     - 266.7
+     - 278.2
+   * - 46.08
+     - 355.6
+     - 354.6
+     - 373.1
+
+So the model keeps the port nets' parasitics as reduced at zero load and
+leaves out the delay of the load through the wire from the port buffer (a
+BUFx2 with 3.1 fF of wire on ``cfg_ack``). The Arnoldi delay calculator
+follows the load (276.7 ps at 11.52 fF) but differs from the default one by
+up to 8 ps, and PRIMA ignored the load altogether, so neither was taken for
+the views. The integration notes tell the chip team to add the margin or
+time the block flat.
 
 Figures
 -------
