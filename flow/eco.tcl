@@ -243,18 +243,12 @@ dict for {name master} $masters {
 }
 read_parasitics
 
-# hold by threshold
-# A cell on a path under the hold margin goes one threshold slower (SLVT to
-# LVT, LVT to RVT) where its output keeps the setup margin. RVT is kept out of
-# synthesis and repair, but as a same-footprint twin it is the one hold fix
-# left once the wires are drawn.
-set slowed {}
-for {set pass 1} {$pass <= $max_passes} {incr pass} {
-  set path_ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $hold_margin]
-  if {[llength $path_ends] == 0} {
-    break
-  }
+# One pass of threshold swaps over the data cells of the given paths. Each
+# cell for which twin_of names a twin is swapped, the parasitics are read
+# again, and the swaps that keep_swap refuses are taken back. keep_swap gets
+# the timer cell and the worst hold slack at its output before the swap.
+# Returns the number of cells swapped and the names of those kept.
+proc threshold_pass {path_ends twin_of keep_swap} {
   set cells {}
   foreach path_end $path_ends {
     set cells [dict merge $cells [data_cells $path_end]]
@@ -263,39 +257,69 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
   dict for {name cell} $cells {
     lassign $cell inst sta_cell
     set master [$inst getMaster]
-    if {![regexp {_ASAP7_75t_(L|SL)$} [$master getName] -> vt]} {
-      continue
-    }
-    set twin [threshold_twin $master [dict get {SL L L R} $vt]]
+    set twin [apply $twin_of $name $master]
     if {$twin ne ""} {
-      $inst swapMaster $twin
-      lappend batch [list $name $inst $sta_cell $master]
+      lappend batch [list $name $inst $sta_cell $master $twin [output_slack $sta_cell min]]
     }
   }
   if {[llength $batch] == 0} {
-    break
+    return {0 {}}
+  }
+  foreach entry $batch {
+    lassign $entry name inst sta_cell master twin
+    $inst swapMaster $twin
   }
   read_parasitics
-  set count 0
+  set kept {}
   set reverted 0
   foreach entry $batch {
-    lassign $entry name inst sta_cell master
-    if {[output_slack $sta_cell max] < $setup_margin} {
+    lassign $entry name inst sta_cell master twin hold_before
+    if {[apply $keep_swap $sta_cell $hold_before]} {
+      lappend kept $name
+    } else {
       $inst swapMaster $master
       incr reverted
-    } else {
-      if {$name ni $slowed} {
-        lappend slowed $name
-      }
-      incr count
     }
   }
   if {$reverted > 0} {
     read_parasitics
   }
+  return [list [llength $batch] $kept]
+}
+
+# hold by threshold
+# A cell on a path under the hold margin goes one threshold slower (SLVT to
+# LVT, LVT to RVT) where its output keeps the setup margin. RVT is kept out of
+# synthesis and repair, but as a same-footprint twin it is the one hold fix
+# left once the wires are drawn.
+set slower_twin {{name master} {
+  if {![regexp {_ASAP7_75t_(L|SL)$} [$master getName] -> vt]} {
+    return ""
+  }
+  return [threshold_twin $master [dict get {SL L L R} $vt]]
+}}
+set keeps_setup {{sta_cell hold_before} {
+  expr {[output_slack $sta_cell max] >= $::setup_margin}
+}}
+set slowed {}
+for {set pass 1} {$pass <= $max_passes} {incr pass} {
+  set path_ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $hold_margin]
+  if {[llength $path_ends] == 0} {
+    break
+  }
+  lassign [threshold_pass $path_ends $slower_twin $keeps_setup] tried kept
+  if {$tried == 0} {
+    break
+  }
+  foreach name $kept {
+    if {$name ni $slowed} {
+      lappend slowed $name
+    }
+  }
   puts [format "eco: hold pass %d, %d paths under %.1f ps, %d cells one threshold slower, worst hold now %.1f ps at FF" \
-    $pass [llength $path_ends] $hold_margin $count [worst_slack ff min]]
-  if {$count == 0} {
+    $pass [llength $path_ends] $hold_margin [llength $kept] [worst_slack ff min]]
+  if {[llength $kept] == 0} {
     break
   }
 }
@@ -304,6 +328,16 @@ puts "eco: [llength $slowed] cells made slower for hold"
 # setup by threshold, the last step
 # Each pass swaps the LVT cells on every path under the setup margin to SLVT,
 # unless the swap takes hold at the output of the cell below zero.
+set faster_twin {{name master} {
+  if {$name in $::slowed || ![string match *_L [$master getName]]} {
+    return ""
+  }
+  return [threshold_twin $master SL]
+}}
+set keeps_hold {{sta_cell hold_before} {
+  set hold_after [output_slack $sta_cell min]
+  expr {$hold_after >= 0 || $hold_after >= $hold_before}
+}}
 set swapped {}
 for {set pass 1} {$pass <= $max_passes} {incr pass} {
   set path_ends [find_timing_paths -path_delay max -scenes ss -group_path_count 1000 \
@@ -311,49 +345,14 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
   if {[llength $path_ends] == 0} {
     break
   }
-  set cells {}
-  foreach path_end $path_ends {
-    set cells [dict merge $cells [data_cells $path_end]]
-  }
-  set batch {}
-  dict for {name cell} $cells {
-    lassign $cell inst sta_cell
-    set master [$inst getMaster]
-    if {$name in $slowed || ![string match *_L [$master getName]]} {
-      continue
-    }
-    set twin [threshold_twin $master SL]
-    if {$twin ne ""} {
-      lappend batch [list $name $inst $sta_cell $master [output_slack $sta_cell min]]
-    }
-  }
-  if {[llength $batch] == 0} {
+  lassign [threshold_pass $path_ends $faster_twin $keeps_hold] tried kept
+  if {$tried == 0} {
     break
   }
-  foreach entry $batch {
-    lassign $entry name inst sta_cell master
-    $inst swapMaster [threshold_twin $master SL]
-  }
-  read_parasitics
-  set count 0
-  set reverted 0
-  foreach entry $batch {
-    lassign $entry name inst sta_cell master hold_before
-    set hold_after [output_slack $sta_cell min]
-    if {$hold_after < 0 && $hold_after < $hold_before} {
-      $inst swapMaster $master
-      incr reverted
-    } else {
-      lappend swapped $name
-      incr count
-    }
-  }
-  if {$reverted > 0} {
-    read_parasitics
-  }
+  lappend swapped {*}$kept
   puts [format "eco: setup pass %d, %d paths under %.1f ps, %d cells to SLVT, worst setup now %.1f ps at SS" \
-    $pass [llength $path_ends] $setup_margin $count [worst_slack ss max]]
-  if {$count == 0} {
+    $pass [llength $path_ends] $setup_margin [llength $kept] [worst_slack ss max]]
+  if {[llength $kept] == 0} {
     break
   }
 }
