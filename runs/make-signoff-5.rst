@@ -141,6 +141,12 @@ up to 8 ps, and PRIMA ignored the load altogether, so neither was taken for
 the views. The integration notes tell the chip team to add the margin or
 time the block flat.
 
+The gap is largest where the port buffer stands far from its pin. The
+global placement put the BUFx2 of ``cfg_ack`` 16.6 um from its pin and that
+of ``cfg_rdata[0]`` about 13 um, while the ``canc`` buffers stand about 5 um
+from theirs. Placing every port buffer at its pin shortens the wire that
+the model leaves out, and is the fix planned for the next full run.
+
 Figures
 -------
 
