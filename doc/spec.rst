@@ -648,6 +648,10 @@ blockages keep other logic out of the channel mouths.
 
 Signals use M1 to M7. M8 and M9 carry power only.
 
+Every output port is driven by a buffer that stands at its pin. The timing
+model of the hand-off views leaves out the delay that the outside load adds
+through the wire between that buffer and the pin, so the wire is kept short.
+
 Main sizes
 ~~~~~~~~~~
 

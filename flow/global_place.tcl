@@ -16,6 +16,26 @@ puts [format "global placement: density %.3f over a lowest of %.3f" $density $lo
 
 global_placement -timing_driven -routability_driven -density $density
 
+# output buffers at their pins
+# The timing model of the views leaves out the delay of the outside load
+# through the wire between an output buffer and its pin, which put the
+# Liberty 10.6 ps low on cfg_ack, 16.6 um from its pin. The buffers are moved
+# to their pins, and detailed placement legalizes them there.
+set core [$block getCoreArea]
+set moved 0
+foreach entry [output_buffers $block] {
+  lassign $entry buffer bterm
+  set master [$buffer getMaster]
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  incr moved
+}
+puts "global placement: $moved output buffers moved to their pins"
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -42,3 +42,19 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 set_dont_use $::env(SRA_DONT_USE)
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# buffers that drive output ports, with their ports
+proc output_buffers {block} {
+  set buffers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend buffers [list [$driver getInst] $bterm]
+    }
+  }
+  return $buffers
+}
