@@ -144,8 +144,9 @@ time the block flat.
 The gap is largest where the port buffer stands far from its pin. The
 global placement put the BUFx2 of ``cfg_ack`` 16.6 um from its pin and that
 of ``cfg_rdata[0]`` about 13 um, while the ``canc`` buffers stand about 5 um
-from theirs. Placing every port buffer at its pin shortens the wire that
-the model leaves out, and is the fix planned for the next full run.
+from theirs. Placing every output buffer at its pin shortens the wire that
+the model leaves out. Placement does that since 8a557ff, which has not had a
+full run yet.
 
 Figures
 -------

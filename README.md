@@ -22,7 +22,8 @@ registers, and run make-signoff-5 (`make signoff` at d47523b from an empty
 build directory) shows the four-state check passing. That run's clock tree
 put 38 loop-operand registers on one buffer, so sign-off failed its clock
 slew at TT (69.4 ps, limit 60). The clock tree stage now caps each operand
-buffer at 20 registers (564f062), which has not had a full run yet. The views
+buffer at 20 registers (564f062), and placement puts every output buffer at
+its pin (8a557ff). Neither has had a full run yet. The views
 check fails on both runs since its correction (9bc8c43): the SS Liberty gives
 a clock-to-output up to 10.6 ps below the netlist on its SPEF. Both misses
 stand in signoff/pending.
@@ -88,7 +89,10 @@ Open:
   operand buffer (564f062) waits for a full run.
 - The views check (listed): the SS Liberty's clock-to-output is low by up to
   10.6 ps (`cfg_ack`) against the netlist on its SPEF, beyond the check's
-  5 ps. The integration notes give the margin to add.
+  5 ps, because the timing model leaves out the outside load's delay
+  through the wire from the output buffer to its pin. The output buffers
+  now stand at their pins (8a557ff), which waits for a full run. The
+  integration notes give the margin to add.
 - Hold at FF is +3.8 ps, under the ECO's 5 ps target, because the cells of
   the last path had no slower twin that kept the setup margin. A block can
   read a few ps worse in flat timing at the top.
