@@ -214,6 +214,17 @@ at FF. Overflow and DRC count stay empty until routing.
      - 12,966.2
      - 87,728
 
+   * - cts-operand-cap_
+     - 564f062, build of make-signoff-5 up to scan stitching
+     - detailed routing, stopped in iteration 0 after 8a557ff changed the placement
+     - +30.9 (global route)
+     - 0
+     - +10.0
+     - 0
+     -
+     -
+     -
+
 .. _trial-taps4: trial-taps4.rst
 .. _trial-taps3: trial-taps3.rst
 .. _place-taps3: place-taps3.rst
@@ -230,3 +241,4 @@ at FF. Overflow and DRC count stay empty until routing.
 .. _make-signoff-3: make-signoff-3.rst
 .. _make-signoff-4: make-signoff-4.rst
 .. _make-signoff-5: make-signoff-5.rst
+.. _cts-operand-cap: cts-operand-cap.rst
