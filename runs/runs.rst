@@ -225,6 +225,17 @@ at FF. Overflow and DRC count stay empty until routing.
      -
      -
 
+   * - make-signoff-6_
+     - 8a557ff, from an empty build directory
+     - global routing done, detailed routing running when the session ended
+     - +27.2 (global route)
+     - 0
+     - +9.9
+     - 0
+     -
+     -
+     -
+
 .. _trial-taps4: trial-taps4.rst
 .. _trial-taps3: trial-taps3.rst
 .. _place-taps3: place-taps3.rst
@@ -242,3 +253,4 @@ at FF. Overflow and DRC count stay empty until routing.
 .. _make-signoff-4: make-signoff-4.rst
 .. _make-signoff-5: make-signoff-5.rst
 .. _cts-operand-cap: cts-operand-cap.rst
+.. _make-signoff-6: make-signoff-6.rst
