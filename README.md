@@ -21,14 +21,15 @@ failed on an `ifft8` loop without a reset. Commit d47523b resets those
 registers, and run make-signoff-5 (`make signoff` at d47523b from an empty
 build directory) shows the four-state check passing. That run's clock tree
 put 38 loop-operand registers on one buffer, so sign-off failed its clock
-slew at TT (69.4 ps, limit 60). The clock tree stage now caps each operand
-buffer at 20 registers (564f062), and placement puts every output buffer at
-its pin (8a557ff). Neither has had a full run yet. Run make-signoff-6 at
-8a557ff reached global routing (SS setup +27.2 ps, FF hold +9.9 ps, no
-overflow), with 46.5 ps of TT clock slew at worst after the clock tree. The views
-check fails on both runs since its correction (9bc8c43): the SS Liberty gives
-a clock-to-output up to 10.6 ps below the netlist on its SPEF. Both misses
-stand in signoff/pending.
+slew at TT (69.4 ps, limit 60). The views check, corrected in 9bc8c43, fails
+on both runs: the SS Liberty gives a clock-to-output up to 10.6 ps below the
+netlist on its SPEF. Both misses stand in signoff/pending.
+
+The clock tree stage now caps each operand buffer at 20 registers (564f062),
+and placement puts every output buffer at its pin (8a557ff). Neither has had
+a full run yet. Run make-signoff-6 at 8a557ff reached global routing (SS
+setup +27.2 ps, FF hold +9.9 ps, no overflow), with 46.5 ps of TT clock slew
+at worst after the clock tree.
 
 ## RTL freeze
 
