@@ -427,8 +427,9 @@ The straps are 1.6 um wide with 3.4 um between the rails.
 
 scripts/ir_sources.tcl stops with an error when a bump over the die lands
 on no M9 strap of its rail, so a bump can't silently drop out of the
-analysis. The bump plan is written in both the power-grid stage and that
-script, and a hub with another plan must change both. Each ring SRAM is
+analysis. Both the power-grid stage and that script read the bump plan
+from flow/bump_plan.tcl, so a hub with another plan changes that file
+alone. Each ring SRAM is
 counted at 1.5 mW. The chip's own drop from the bumps to the block's
 straps adds to the block's figure, so the limit of 3% per rail has to be
 shared between the levels.

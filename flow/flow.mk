@@ -31,7 +31,8 @@ SRA_SESSION := $(addprefix $(SRA_FLOW_DIR)/,open_design.tcl settings.tcl sra_ali
 $(SRA_BUILD_DIR)/2_1_floorplan.odb: $(SRA_FLOW_DIR)/floorplan.tcl $(SRA_SYNTH_ODB) $(SRA_SESSION)
 	@$(SRA_STAGE) $< $@ $(filter-out $<,$^)
 
-$(SRA_BUILD_DIR)/2_2_power_grid.odb: $(SRA_FLOW_DIR)/power_grid.tcl $(SRA_BUILD_DIR)/2_1_floorplan.odb $(SRA_SESSION)
+$(SRA_BUILD_DIR)/2_2_power_grid.odb: $(SRA_FLOW_DIR)/power_grid.tcl $(SRA_BUILD_DIR)/2_1_floorplan.odb \
+  $(SRA_FLOW_DIR)/bump_plan.tcl $(SRA_SESSION)
 	@$(SRA_STAGE) $< $@ $(filter-out $<,$^)
 
 $(SRA_BUILD_DIR)/2_3_scan.odb: $(SRA_FLOW_DIR)/scan.tcl $(SRA_BUILD_DIR)/2_2_power_grid.odb $(SRA_SESSION)

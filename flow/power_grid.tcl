@@ -16,11 +16,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.7
 
-# hub bump plan, from the south-west die corner
-set bump_pitch 50.0
-set bump_stagger 25.0
-set bump_first 25.0
-set bump_pad 16.0
+source $flow_dir/bump_plan.tcl
 
 # Each rail gets five M8 and M9 straps per bump pitch, and the rails alternate
 # at half that pitch. The stagger is then an odd number of half pitches, so

@@ -103,8 +103,6 @@ Open:
   multiplexers, subband select and loop-phase rotation in one stage) is the
   worst setup path before repair at global routing. The repair meets its
   30 ps margin there, but the stage itself has not been split.
-- The bump plan is written out in both the power grid stage and
-  scripts/ir_sources.tcl.
 
 The block is one flat level, so there is no timing across a hierarchy to run.
 
