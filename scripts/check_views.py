@@ -16,7 +16,7 @@ MODES = ("func", "shift")
 SETUP_PORTS = ("res_data[0]", "res_data[23]", "res_index[2]", "res_valid", "ref_data[0]", "ref_valid")
 OUTPUT_PORTS = ("canc_data[0]", "canc_data[23]", "canc_valid", "cfg_rdata[0]", "cfg_ack")
 TIMING_TOLERANCE = 5.0
-OUTPUT_LOAD_INDEX = 3
+OUTPUT_LOAD = 11.52
 SESSION_TIMEOUT = 1800
 
 
@@ -173,13 +173,29 @@ def liberty_pins(path):
             related = re.search(r'related_pin\s*:\s*"([^"]+)"', timing.group(1))
             kind = re.search(r"timing_type\s*:\s*(\w+)", timing.group(1))
             tables = {}
-            for table in re.finditer(r"(\w+)\s*\([^)]*\)\s*\{[^}]*?values\s*\(([^)]*)\)", timing.group(1)):
-                tables[table.group(1)] = [float(value) for value in re.findall(r"[-0-9.eE+]+", table.group(2))]
+            for table in re.finditer(r"(\w+)\s*\([^)]*\)\s*\{([^}]*?)values\s*\(([^)]*)\)", timing.group(1)):
+                index = re.search(r"index_1\s*\(([^)]*)\)", table.group(2))
+                tables[table.group(1)] = (
+                    [float(value) for value in re.findall(r"[-0-9.eE+]+", index.group(1))] if index else [],
+                    [float(value) for value in re.findall(r"[-0-9.eE+]+", table.group(3))])
             arcs.append((related.group(1) if related else None, kind.group(1) if kind else None, tables))
         pins[match.group(1)] = (direction.group(1), arcs)
     if not pins:
         raise Unreadable(f"{path}: no pins found")
     return pins
+
+
+def at_load(table, load, what):
+    """Value of a one-dimensional load table at load, read between its own index points"""
+    index, values = table
+    if len(index) != len(values) or len(index) < 2:
+        raise Unreadable(f"{what}: table has {len(index)} load points for {len(values)} values")
+    for position in range(len(index) - 1):
+        low, high = index[position], index[position + 1]
+        if low <= load <= high:
+            share = (load - low) / (high - low)
+            return values[position] + share * (values[position + 1] - values[position])
+    raise Unreadable(f"{what}: load {load} fF outside the table's {index[0]} to {index[-1]} fF")
 
 
 def sdc_ports(path):
@@ -456,10 +472,7 @@ def check_lef_geometry(args, facts):
 def check_timing(args, facts):
     views = args.views
     pins = {corner: liberty_pins(view(views, f"_{corner}.lib")) for corner in CORNERS}
-    template = re.search(r"index_1\s*\(\s*\"([^\"]+)\"", read(view(views, "_ss.lib")))
-    if not template:
-        raise Unreadable("SS Liberty has no load index")
-    load = float(template.group(1).split(",")[OUTPUT_LOAD_INDEX])
+    load = OUTPUT_LOAD
 
     def clock_of(name, kind):
         if name not in pins["ss"]:
@@ -489,17 +502,17 @@ def check_timing(args, facts):
 
     bad, worst, rows = [], 0.0, []
     for name, clock in inputs:
-        model = max(max(tables.get("rise_constraint", []) + tables.get("fall_constraint", []))
+        model = max(max(tables.get("rise_constraint", ([], []))[1] + tables.get("fall_constraint", ([], []))[1])
                     for related, timing_type, tables in pins["ss"][name][1] if timing_type == "setup_rising")
         own = measured[("setup", name)]
         rows.append((f"setup {name}/{clock}", model, own))
     for name, clock in outputs:
-        model = max(max(tables["cell_rise"][OUTPUT_LOAD_INDEX], tables["cell_fall"][OUTPUT_LOAD_INDEX])
+        model = max(max(at_load(tables["cell_rise"], load, name), at_load(tables["cell_fall"], load, name))
                     for related, timing_type, tables in pins["ss"][name][1] if timing_type == "rising_edge")
         own = measured[("output", name)]
         rows.append((f"clock-to-output {name}/{clock}", model, own))
         # The corners must order as their names say.
-        by_corner = [max(max(tables["cell_rise"][OUTPUT_LOAD_INDEX], tables["cell_fall"][OUTPUT_LOAD_INDEX])
+        by_corner = [max(max(at_load(tables["cell_rise"], load, name), at_load(tables["cell_fall"], load, name))
                          for related, timing_type, tables in pins[corner][name][1]
                          if timing_type == "rising_edge") for corner in CORNERS]
         if not by_corner[0] > by_corner[1] > by_corner[2]:
