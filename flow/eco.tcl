@@ -86,12 +86,16 @@ proc threshold_twin {master vt} {
 }
 
 # Cells of a path are collected before any swap, because a swap invalidates
-# the timer paths. Registers, clock gates and macros keep their threshold.
+# the timer paths. Registers, clock gates and macros keep their threshold,
+# except the launching register of a path with no cell after it, given
+# launch_if_bare. In run make-signoff-7 the one FF hold miss left (-0.5 ps)
+# was such a scan hop, a register's QN wired straight to the next SI.
 # A path also lists the clock tree ahead of its launching register, and a
 # slower tree buffer there moves every sink behind it, so clock pins are
 # left out.
-proc data_cells {path_end} {
+proc data_cells {path_end {launch_if_bare 0}} {
   set cells {}
+  set launch {}
   foreach pin [lrange [[$path_end path] pins] 1 end] {
     if {[$pin is_top_level_port] || [sta::is_clock $pin]} {
       continue
@@ -99,9 +103,15 @@ proc data_cells {path_end} {
     set inst [sta::sta_to_db_inst [$pin instance]]
     set master [$inst getMaster]
     if {[$master isBlock] || [regexp {^(SDF|DFF|ICG)} [$master getName]]} {
+      if {$launch eq "" && [dict size $cells] == 0 && [regexp {^(SDF|DFF)} [$master getName]]} {
+        set launch [list [$inst getName] [list $inst [$pin instance]]]
+      }
       continue
     }
     dict set cells [$inst getName] [list $inst [$pin instance]]
+  }
+  if {$launch_if_bare && [dict size $cells] == 0 && $launch ne ""} {
+    dict set cells {*}$launch
   }
   return $cells
 }
@@ -248,10 +258,10 @@ read_parasitics
 # again, and the swaps that keep_swap refuses are taken back. keep_swap gets
 # the timer cell and the worst hold slack at its output before the swap.
 # Returns the number of cells swapped and the names of those kept.
-proc threshold_pass {path_ends twin_of keep_swap} {
+proc threshold_pass {path_ends twin_of keep_swap {launch_if_bare 0}} {
   set cells {}
   foreach path_end $path_ends {
-    set cells [dict merge $cells [data_cells $path_end]]
+    set cells [dict merge $cells [data_cells $path_end $launch_if_bare]]
   }
   set batch {}
   dict for {name cell} $cells {
@@ -308,7 +318,7 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
   if {[llength $path_ends] == 0} {
     break
   }
-  lassign [threshold_pass $path_ends $slower_twin $keeps_setup] tried kept
+  lassign [threshold_pass $path_ends $slower_twin $keeps_setup 1] tried kept
   if {$tried == 0} {
     break
   }
