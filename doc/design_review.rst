@@ -306,8 +306,7 @@ verification plan (Subband reference aligner: verification).
      - A square is split into groups of at most 20 registers, each with its
        own buffer, and the ECO reports a driver that no threshold holds to
        its slew limit (564f062).
-     - sign-off clock slew of the next full run (open, listed in
-       signoff/pending)
+     - sign-off clock slew, run make-signoff-7 (passes)
    * - R31
      - The views check timed each output port after the previous one, so the
        reduced parasitics of a port net kept the SDC's 10 fF load and the
@@ -318,4 +317,23 @@ verification plan (Subband reference aligner: verification).
        (9bc8c43). The check now fails on the views of both make-signoff-4
        and make-signoff-5, where the SS Liberty is up to 10.6 ps below the
        netlist on its SPEF, and the integration notes give that margin.
-     - views check (fails, listed in signoff/pending)
+       Output buffers stand at their pins since 8a557ff.
+     - views check, run make-signoff-7 (passes, 3.4 ps at worst)
+   * - R32
+     - The views check read each clock-to-output table at its fourth
+       column, which is 11.52 fF only on a BUFx2's load axis. With BUFx4f
+       output buffers it read 23.04 fF and showed the Liberty 13 ps high
+       (probe on run make-signoff-7's global-route database).
+     - minor
+     - Each table is read at 11.52 fF on its own load axis (9ba724c).
+     - views check, run make-signoff-7 (figures unchanged)
+   * - R33
+     - Detailed routing took a scan hop with no cell between its registers
+       from +9.9 ps to -0.5 ps of FF hold, and the routed ECO, which only
+       slowed cells between registers, had nothing to swap (run
+       make-signoff-7).
+     - serious
+     - The ECO slows the launching register of such a hop by one threshold
+       where its outputs keep the setup margin (e5304e4).
+     - ECO stage on run make-signoff-7's routed database (FF hold +5.1 ps);
+       sign-off of the next full run (open, listed in signoff/pending)

@@ -236,6 +236,17 @@ at FF. Overflow and DRC count stay empty until routing.
      -
      -
 
+   * - make-signoff-7_
+     - 675168a, from an empty build directory
+     - ``make signoff``, SIGNOFF FAIL (slack: FF hold -0.5 ps on one scan hop); all four own checks pass
+     - +51.0
+     - 0
+     - -0.5
+     - 0
+     - 0
+     - 12,952.2
+     - 87,496
+
 .. _trial-taps4: trial-taps4.rst
 .. _trial-taps3: trial-taps3.rst
 .. _place-taps3: place-taps3.rst
@@ -254,3 +265,4 @@ at FF. Overflow and DRC count stay empty until routing.
 .. _make-signoff-5: make-signoff-5.rst
 .. _cts-operand-cap: cts-operand-cap.rst
 .. _make-signoff-6: make-signoff-6.rst
+.. _make-signoff-7: make-signoff-7.rst

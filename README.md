@@ -13,23 +13,17 @@ Routed layout (run make-signoff-4, release 1.0; wires and filler not drawn): log
 of centre, the eight ring macros in two rows at the east end, the weight
 engine between them.
 
-**Status: not signed off.** Two full runs stand. Run make-signoff-4
-(`make signoff` at e072bf7, its pending list at fbfbef9, layout of run
-make-signoff-3 at bb2334a) is the database of release 1.0. The sign-off
-command passed it, and of the project's own checks the four-state check
-failed on an `ifft8` loop without a reset. Commit d47523b resets those
-registers, and run make-signoff-5 (`make signoff` at d47523b from an empty
-build directory) shows the four-state check passing. That run's clock tree
-put 38 loop-operand registers on one buffer, so sign-off failed its clock
-slew at TT (69.4 ps, limit 60). The views check, corrected in 9bc8c43, fails
-on both runs: the SS Liberty gives a clock-to-output up to 10.6 ps below the
-netlist on its SPEF. Both misses stand in signoff/pending.
-
-The clock tree stage now caps each operand buffer at 20 registers (564f062),
-and placement puts every output buffer at its pin (8a557ff). Neither has had
-a full run yet. Run make-signoff-6 at 8a557ff reached global routing (SS
-setup +27.2 ps, FF hold +9.9 ps, no overflow), with 46.5 ps of TT clock slew
-at worst after the clock tree.
+**Status: not signed off.** Run make-signoff-4 (`make signoff` at e072bf7,
+its pending list at fbfbef9) is the database of release 1.0. The latest full
+run, make-signoff-7 (`make signoff` at 675168a from an empty build
+directory), passes every sign-off check but one and all four of the
+project's own checks. It misses FF hold by 0.5 ps on one scan hop (a
+register's output wired straight to the next register's scan input), which
+the routed ECO could not slow down. The ECO now slows the launching
+register of such a hop (e5304e4). On that run's routed database the ECO
+stage then ends at FF hold +5.1 ps with SS setup unchanged, but the stages
+after it and sign-off have not run on that fix. The miss stands in
+signoff/pending.
 
 ## RTL freeze
 
@@ -45,24 +39,24 @@ reason from a report, a review or a failing test.
 
 ## Targets
 
-| target | limit | make-signoff-4, e072bf7 (release 1.0) | make-signoff-5, d47523b |
+| target | limit | make-signoff-4, e072bf7 (release 1.0) | make-signoff-7, 675168a |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C | 1.000 ns | +56.7 ps in func, +562.7 ps in shift (10 ns) | +27.0 ps in func, +565.8 ps in shift |
-| hold at FF | no violation | +3.7 ps in func and in shift | +3.8 ps in func and in shift |
+| core_clk at SS, 0.63 V, 100 C | 1.000 ns | +56.7 ps in func, +562.7 ps in shift (10 ns) | +51.0 ps in func, +552.2 ps in shift |
+| hold at FF | no violation | +3.7 ps in func and in shift | -0.5 ps in func and in shift, one scan hop: missed |
 | throughput | 2 cycles per input and per output sample | 2 and 2 (bench figures of `signoff`) | 2 and 2 |
-| size | planned 79,296 cells at TAPS 3 (ceiling 100,000) | 79,251 synthesized, 86,478 routed (taps and filler not counted) | 79,288 synthesized, 87,728 routed |
+| size | planned 79,296 cells at TAPS 3 (ceiling 100,000) | 79,251 synthesized, 86,478 routed (taps and filler not counted) | 79,296 synthesized, 87,496 routed |
 | starting utilization | 54% | 54.0% at the floorplan (place-taps3), 60.9% routed | 61.1% routed |
 | outline aspect | at most 1.3:1 | 198.3 x 153.4 um core, 1.29 (place-taps3) | same outline |
-| SLVT share | at most 28% of cells | 6.83% routed | 6.50% routed |
-| insertion delay | at most 350 ps, offsets included | 334.4 ps worst sink, routed tree | 345.3 ps |
-| skew beyond the offsets | at most 80 ps | 58.9 ps, routed tree | 71.8 ps |
-| offset realization | within 20 ps | macros -63.3 ps (table -60, worst member 8.8 ps off), loop operands -41.3 ps (table -40, worst member 9.9 ps off) | macros -58.3 ps (worst member 4.8 ps), loop operands -42.5 ps (worst member 16.5 ps) |
-| clock slew at TT | at most 60 ps | 50.6 ps at registers, 35.1 ps at macro clock pins | 69.4 ps at 38 operand registers: missed; 35.5 ps at macro clock pins |
-| hold buffers | under 8% of std-cell area | 3.60% routed | 4.27% routed |
-| static IR drop | at most 3% per rail | VDD 1.88%, VSS 2.81% | VDD 1.84%, VSS 2.79% |
+| SLVT share | at most 28% of cells | 6.83% routed | 6.48% routed |
+| insertion delay | at most 350 ps, offsets included | 334.4 ps worst sink, routed tree | 342.1 ps |
+| skew beyond the offsets | at most 80 ps | 58.9 ps, routed tree | 67.6 ps |
+| offset realization | within 20 ps | macros -63.3 ps (table -60, worst member 8.8 ps off), loop operands -41.3 ps (table -40, worst member 9.9 ps off) | macros -60.3 ps (worst member 2.9 ps), loop operands -39.6 ps (worst member 19.0 ps) |
+| clock slew at TT | at most 60 ps | 50.6 ps at registers, 35.1 ps at macro clock pins | passes in sign-off (registers); 35.4 ps at macro clock pins |
+| hold buffers | under 8% of std-cell area | 3.60% routed | 4.13% routed |
+| static IR drop | at most 3% per rail | VDD 1.88%, VSS 2.81% | VDD 1.83%, VSS 2.79% |
 | routing, DRC, LVS | no marker that a stock block lacks | 0 router markers, 0 DRC markers, LVS pass (metal and vias traced to the cell pins; the PDK has no LVS deck) | the same |
 | four-state check | no unknown output after the resets | `canc_data` unknown in 456 of 1,391 valid cycles: missed | 0 unknown samples in 1,391 valid cycles |
-| hand-off views | Liberty within 5 ps of the netlist on its SPEF | `cfg_ack` 8.9 ps low (check of 9bc8c43): missed | `cfg_ack` 10.6 ps low: missed |
+| hand-off views | Liberty within 5 ps of the netlist on its SPEF | `cfg_ack` 8.9 ps low (check of 9bc8c43): missed | `canc_valid` 3.4 ps low, within the limit |
 
 Figures come from the runs recorded in [runs/runs.rst](runs/runs.rst). The
 SRAM macro has one typical timing view, so every figure on a path through a
@@ -79,26 +73,23 @@ Closed:
   proved equivalent in functional operation by `make ring-address-gate`,
   which runs in CI. Coverage: 854 of 854 lines and 258 of 259 branches
   (RTL of d47523b).
-- The four-state check passes on the netlist of d47523b (run
-  make-signoff-5).
-- Runs make-signoff-4 and make-signoff-5: setup and hold in both modes at
+- The four-state check passes on the netlist of d47523b (runs
+  make-signoff-5 and make-signoff-7).
+- Runs make-signoff-4, make-signoff-5 and make-signoff-7 (apart from the
+  FF hold miss listed below): setup and hold in both modes at
   SS, TT and FF, port skew, routing, DRC, LVS, IR drop, crossings,
   equivalence, gate-level runs, the routed clock report and the scan shift
   simulation through all eight chains pass.
 
 Open:
-- Clock slew at TT in run make-signoff-5 (69.4 ps on 38 operand registers
-  under one BUFx4), listed in signoff/pending. The cap of 20 registers per
-  operand buffer (564f062) waits for a full run.
-- The views check (listed): the SS Liberty's clock-to-output is low by up to
-  10.6 ps (`cfg_ack`) against the netlist on its SPEF, beyond the check's
-  5 ps, because the timing model leaves out the outside load's delay
-  through the wire from the output buffer to its pin. The output buffers
-  now stand at their pins (8a557ff), which waits for a full run. The
-  integration notes give the margin to add.
-- Hold at FF is +3.8 ps, under the ECO's 5 ps target, because the cells of
-  the last path had no slower twin that kept the setup margin. A block can
-  read a few ps worse in flat timing at the top.
+- Hold at FF in run make-signoff-7: -0.5 ps on one scan hop, listed in
+  signoff/pending. The ECO fix (e5304e4) gives +5.1 ps on that run's routed
+  database and waits for a full run.
+- The views check passed in make-signoff-7 with 1.6 ps of margin on
+  `canc_valid`. The model leaves out the wire and pin inside the block
+  behind each output buffer (about 1.5 fF). BUFx4f output buffers brought
+  the gap to 1.9 ps at most at global routing, but they have not had a full
+  run and are not on main. The integration notes give the margin to add.
 - The operand-line read of the weight engine (tap selects, 32:1 tap
   multiplexers, subband select and loop-phase rotation in one stage) is the
   worst setup path before repair at global routing. The repair meets its
