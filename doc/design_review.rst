@@ -134,7 +134,9 @@ verification plan (Subband reference aligner: verification).
      - clock slew at the macros and the offset realization report. In run
        make-signoff-1 the macros sat at -62.3 ps, the worst 7.6 ps off. Clock
        slew at TT was 47 ps at the south macros but 100 to 110 ps at the
-       north ones, over the 60 ps of the plan, and this stays open.
+       north ones, over the 60 ps of the plan. With each pair's driver
+       beside its two clock pins (amendment), the worst macro clock pin saw
+       35.4 ps at TT in run make-signoff-8.
    * - R16
      - At FF the -60 ps macro offset shrinks to about -36 ps, leaving about
        -22 ps of hold margin after tolerances.
@@ -335,5 +337,5 @@ verification plan (Subband reference aligner: verification).
      - serious
      - The ECO slows the launching register of such a hop by one threshold
        where its outputs keep the setup margin (e5304e4).
-     - ECO stage on run make-signoff-7's routed database (FF hold +5.1 ps);
-       sign-off of the next full run (open, listed in signoff/pending)
+     - run make-signoff-8 (ECO: 14 cells slower, FF hold +5.1 ps; ``slack``
+       passes)

@@ -104,7 +104,10 @@ make-signoff-5, ``cfg_rdata[0]`` 4.7 and 6.8 ps, the ``canc`` ports 2 to
 5 ps. The gap grows with the load (17.5 ps for ``cfg_ack`` at 46 fF), so
 add 10 ps to every clock-to-output of the block at SS, more above 20 fF, or
 time the block flat with its netlist and SPEF. Input setup arcs agree to
-0.1 ps.
+0.1 ps. With every output buffered at its pin, release 1.1 (run
+make-signoff-8) reads 1.1 ps low on ``cfg_ack``, 1.3 ps on
+``cfg_rdata[0]`` and 2.5 to 3.4 ps on the ``canc`` ports, so the 10 ps
+above is conservative there.
 
 The committed constraints (flow/sra_aligner.sdc with flow/func.sdc and
 flow/shift.sdc) are the source of the written SDC. The port budgets in them

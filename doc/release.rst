@@ -1,28 +1,22 @@
-Subband reference aligner: release 1.0
+Subband reference aligner: release 1.1
 ======================================
 
-Release 1.0 hands ``sra_aligner`` to chip integration with the figures of
-run make-signoff-4, ``make signoff`` at commit e072bf7. That run reused the
-floorplan to detailed-routing databases that run make-signoff-3 built from
-an empty build directory at bb2334a, because their inputs had the same
-content. Its pending list was that of fbfbef9. Later commits change
-documents and run records, and commit the feed-point file
-(signoff/power_sources.toml) and the figures (runs/signoff.csv) that the
-run wrote.
+Release 1.1 hands ``sra_aligner`` to chip integration, signed off. Its
+database is that of run make-signoff-8: ``make signoff`` in a fresh clone of
+commit 18617f7 with an empty build directory. The sign-off step of that run
+read the pending list of 79af2be, which removed the last row (FF hold) once
+``signoff run --only slack`` on the run's final database showed it passing.
+Later commits change documents and run records, and commit the figures that
+the run wrote (runs/signoff.csv). Release 1.0 was the database of run
+make-signoff-4, which was not signed off.
 
 Verdict
 -------
 
-The sign-off command gave SIGNOFF PASS (27 checks passed, none failed). Of
-the project's own checks, the routed clock report, the scan shift simulation
-and the check of the hand-off views pass, and the four-state check fails.
-The block is therefore not signed off. The release is the best routed
-database, and the open items below say what stands between it and sign-off.
-
-The views check passed in that run only because it timed the output ports
-with the SDC's load left in the reduced parasitics. Corrected (9bc8c43), it
-fails on these views too: the SS Liberty gives ``cfg_ack`` a clock-to-output
-of 270.7 ps where the netlist on its SPEF gives 279.6 ps.
+The sign-off command gave SIGNOFF PASS (27 checks passed, none failed), with nothing left in
+signoff/pending. The project's own checks (the routed clock report, the scan
+shift simulation through all eight chains, the four-state check and the
+check of the hand-off views) pass.
 
 Hand-off files
 --------------
@@ -64,48 +58,47 @@ Main figures
 
    * - figure
      - value
-   * - setup at SS, mode ``func``
-     - +56.7 ps at 1.0 GHz
-   * - hold at FF, both modes
-     - +3.7 ps
+   * - setup at SS, 1.0 GHz
+     - +51.0 ps in mode ``func``, +552.2 ps in mode ``shift``
+   * - hold at FF
+     - +5.1 ps in ``func``, +5.2 ps in ``shift``
    * - clock insertion, skew beyond the offsets
-     - 334.4 ps, 58.9 ps
+     - 342.1 ps, 67.6 ps
    * - realized offsets
-     - macros -63.3 ps, loop operands -41.3 ps (worst members 8.8 and 9.9 ps
-       from the table)
+     - macros -60.3 ps, loop operands -39.6 ps (worst members 2.9 and
+       19.0 ps from the table)
    * - IR drop VDD, VSS
-     - 1.88%, 2.81%
+     - 1.83%, 2.79%
    * - cells, utilization
-     - 86,478 routed, 60.9%
+     - 87,496 routed, 61.1%
    * - SLVT share, hold-buffer share
-     - 6.83%, 3.60%
+     - 6.48%, 4.13%
    * - power at TT, workload run
-     - 77.7 mW
+     - 77.9 mW
 
-Open items
-----------
+Known limits
+------------
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-     - state
-   * - four-state check
-     - ``canc_data`` unknown in 456 of 1,391 valid cycles from 219 ns
-     - Eight ``ifft8`` flops without a reset form a loop in the gate mapping.
-       Six forced start values give the same output, so it is four-state
-       pessimism. The reset is in the RTL since d47523b, and run
-       make-signoff-5 passes the check, but that run is not this database.
-   * - Liberty clock-to-output (signoff/pending)
-     - ``cfg_ack`` 8.9 ps, ``cfg_rdata[0]`` 4.7 ps and the ``canc`` ports
-       about 2 ps below the netlist on its SPEF, at SS and 11.52 fF
-     - The chip team should add 10 ps to the block's clock-to-output at SS
-       or time the block flat with its SPEF.
+     - what to do
+   * - Liberty clock-to-output
+     - ``canc_valid`` 3.4 ps below the netlist on its SPEF at SS and
+       11.52 fF (limit 5 ps)
+     - The model leaves out about 1.5 fF of wire and pin behind each output
+       buffer. Add the margin that the integration notes give, or time the
+       block flat with its netlist and SPEF.
    * - hold margin at FF
-     - +3.7 ps
-     - Under the ECO's 5 ps target. Flat timing at the top can read a few ps
-       worse, so the chip team should time the block flat.
+     - +5.1 ps
+     - Flat timing at the top can read a few ps worse, so the chip team
+       should time the block flat.
+   * - loop-operand offset
+     - worst member 19.0 ps from the table (limit 20 ps)
+     - None at the block. A change to the operand clock buffers needs the
+       routed clock report again.
    * - SRAM timing
      - every path through a macro
      - An estimate, from the macro's single typical view.

@@ -247,6 +247,17 @@ at FF. Overflow and DRC count stay empty until routing.
      - 12,952.2
      - 87,496
 
+   * - make-signoff-8_
+     - 18617f7, from an empty build directory; sign-off step at 79af2be
+     - ``make signoff``, SIGNOFF PASS; all four own checks pass
+     - +51.0
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 12,952.2
+     - 87,496
+
 .. _trial-taps4: trial-taps4.rst
 .. _trial-taps3: trial-taps3.rst
 .. _place-taps3: place-taps3.rst
@@ -266,3 +277,4 @@ at FF. Overflow and DRC count stay empty until routing.
 .. _cts-operand-cap: cts-operand-cap.rst
 .. _make-signoff-6: make-signoff-6.rst
 .. _make-signoff-7: make-signoff-7.rst
+.. _make-signoff-8: make-signoff-8.rst

@@ -6,10 +6,10 @@ sra_aligner,core_area_um2,30409.4
 sra_aligner,die_area_um2,31947.2
 sra_aligner,excepted_endpoints,648
 sra_aligner,exceptions,12
-sra_aligner,hold_slack_ns,-0.000531
+sra_aligner,hold_slack_ns,0.005054
 sra_aligner,max_delays_ns,1
 sra_aligner,period_ns,1
-sra_aligner,power_mw,77.8944
+sra_aligner,power_mw,77.8943
 sra_aligner,setup_slack_ns,0.050987
 sra_aligner,synth_cells,79288
 sra_aligner,timed_endpoints,60378

@@ -9,21 +9,15 @@ flat block on ASAP7 at 1.0 GHz, with eight `fakeram_256x64` macros.
 
 ![Routed layout](doc/images/routed.png)
 
-Routed layout (run make-signoff-4, release 1.0; wires and filler not drawn): logic west
+Routed layout (run make-signoff-8; wires and filler not drawn): logic west
 of centre, the eight ring macros in two rows at the east end, the weight
 engine between them.
 
-**Status: not signed off.** Run make-signoff-4 (`make signoff` at e072bf7,
-its pending list at fbfbef9) is the database of release 1.0. The latest full
-run, make-signoff-7 (`make signoff` at 675168a from an empty build
-directory), passes every sign-off check but one and all four of the
-project's own checks. It misses FF hold by 0.5 ps on one scan hop (a
-register's output wired straight to the next register's scan input), which
-the routed ECO could not slow down. The ECO now slows the launching
-register of such a hop (e5304e4). On that run's routed database the ECO
-stage then ends at FF hold +5.1 ps with SS setup unchanged, but the stages
-after it and sign-off have not run on that fix. The miss stands in
-signoff/pending.
+**Status: signed off.** Run make-signoff-8 (`make signoff` from a fresh
+clone of 18617f7 with an empty build directory, its sign-off step at
+79af2be, which only removed the last row of signoff/pending) gave
+SIGNOFF PASS, and all four of the project's own checks passed. Its
+database is that of release 1.1 (doc/release.rst).
 
 ## RTL freeze
 
@@ -39,24 +33,24 @@ reason from a report, a review or a failing test.
 
 ## Targets
 
-| target | limit | make-signoff-4, e072bf7 (release 1.0) | make-signoff-7, 675168a |
-|---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C | 1.000 ns | +56.7 ps in func, +562.7 ps in shift (10 ns) | +51.0 ps in func, +552.2 ps in shift |
-| hold at FF | no violation | +3.7 ps in func and in shift | -0.5 ps in func and in shift, one scan hop: missed |
-| throughput | 2 cycles per input and per output sample | 2 and 2 (bench figures of `signoff`) | 2 and 2 |
-| size | planned 79,296 cells at TAPS 3 (ceiling 100,000) | 79,251 synthesized, 86,478 routed (taps and filler not counted) | 79,296 synthesized, 87,496 routed |
-| starting utilization | 54% | 54.0% at the floorplan (place-taps3), 60.9% routed | 61.1% routed |
-| outline aspect | at most 1.3:1 | 198.3 x 153.4 um core, 1.29 (place-taps3) | same outline |
-| SLVT share | at most 28% of cells | 6.83% routed | 6.48% routed |
-| insertion delay | at most 350 ps, offsets included | 334.4 ps worst sink, routed tree | 342.1 ps |
-| skew beyond the offsets | at most 80 ps | 58.9 ps, routed tree | 67.6 ps |
-| offset realization | within 20 ps | macros -63.3 ps (table -60, worst member 8.8 ps off), loop operands -41.3 ps (table -40, worst member 9.9 ps off) | macros -60.3 ps (worst member 2.9 ps), loop operands -39.6 ps (worst member 19.0 ps) |
-| clock slew at TT | at most 60 ps | 50.6 ps at registers, 35.1 ps at macro clock pins | passes in sign-off (registers); 35.4 ps at macro clock pins |
-| hold buffers | under 8% of std-cell area | 3.60% routed | 4.13% routed |
-| static IR drop | at most 3% per rail | VDD 1.88%, VSS 2.81% | VDD 1.83%, VSS 2.79% |
-| routing, DRC, LVS | no marker that a stock block lacks | 0 router markers, 0 DRC markers, LVS pass (metal and vias traced to the cell pins; the PDK has no LVS deck) | the same |
-| four-state check | no unknown output after the resets | `canc_data` unknown in 456 of 1,391 valid cycles: missed | 0 unknown samples in 1,391 valid cycles |
-| hand-off views | Liberty within 5 ps of the netlist on its SPEF | `cfg_ack` 8.9 ps low (check of 9bc8c43): missed | `canc_valid` 3.4 ps low, within the limit |
+| target | limit | make-signoff-8 (release 1.1) |
+|---|---|---|
+| core_clk at SS, 0.63 V, 100 C | 1.000 ns | +51.0 ps in func, +552.2 ps in shift (10 ns) |
+| hold at FF | no violation | +5.1 ps in func, +5.2 ps in shift |
+| throughput | 2 cycles per input and per output sample | 2 and 2 (bench figures of `signoff`) |
+| size | planned 79,296 cells at TAPS 3 (ceiling 100,000) | 79,296 synthesized, 87,496 routed (taps and filler not counted) |
+| starting utilization | 54% | 54.0% at the floorplan (place-taps3), 61.1% routed |
+| outline aspect | at most 1.3:1 | 198.3 x 153.4 um core, 1.29 |
+| SLVT share | at most 28% of cells | 6.48% routed |
+| insertion delay | at most 350 ps, offsets included | 342.1 ps worst sink, routed tree |
+| skew beyond the offsets | at most 80 ps | 67.6 ps, routed tree |
+| offset realization | within 20 ps | macros -60.3 ps (table -60, worst member 2.9 ps off), loop operands -39.6 ps (table -40, worst member 19.0 ps off) |
+| clock slew at TT | at most 60 ps | passes in sign-off at the registers, 35.4 ps at the macro clock pins |
+| hold buffers | under 8% of std-cell area | 4.13% routed |
+| static IR drop | at most 3% per rail | VDD 1.83%, VSS 2.79% |
+| routing, DRC, LVS | no marker that a stock block lacks | 0 router markers, 0 DRC markers, LVS pass (metal and vias traced to the cell pins; the PDK has no LVS deck) |
+| four-state check | no unknown output after the resets | 0 unknown samples in 1,391 valid cycles |
+| hand-off views | Liberty within 5 ps of the netlist on its SPEF | `canc_valid` 3.4 ps low, the worst of 11 port arcs |
 
 Figures come from the runs recorded in [runs/runs.rst](runs/runs.rst). The
 SRAM macro has one typical timing view, so every figure on a path through a
@@ -73,27 +67,26 @@ Closed:
   proved equivalent in functional operation by `make ring-address-gate`,
   which runs in CI. Coverage: 854 of 854 lines and 258 of 259 branches
   (RTL of d47523b).
-- The four-state check passes on the netlist of d47523b (runs
-  make-signoff-5 and make-signoff-7).
-- Runs make-signoff-4, make-signoff-5 and make-signoff-7 (apart from the
-  FF hold miss listed below): setup and hold in both modes at
-  SS, TT and FF, port skew, routing, DRC, LVS, IR drop, crossings,
-  equivalence, gate-level runs, the routed clock report and the scan shift
-  simulation through all eight chains pass.
+- Run make-signoff-8: every check of `signoff` in both modes at SS, TT
+  and FF (setup, hold, port skew, clocks, electrical, routing,
+  DRC, LVS, grid, IR drop, crossings, equivalence, gate-level runs, size,
+  goals and the rest), the routed clock report, the scan shift simulation
+  through all eight chains, the four-state check and the views check.
 
-Open:
-- Hold at FF in run make-signoff-7: -0.5 ps on one scan hop, listed in
-  signoff/pending. The ECO fix (e5304e4) gives +5.1 ps on that run's routed
-  database and waits for a full run.
-- The views check passed in make-signoff-7 with 1.6 ps of margin on
-  `canc_valid`. The model leaves out the wire and pin inside the block
-  behind each output buffer (about 1.5 fF). BUFx4f output buffers brought
-  the gap to 1.9 ps at most at global routing, but they have not had a full
-  run and are not on main. The integration notes give the margin to add.
+Open, none of them a miss:
+- Margins that are thin: FF hold +5.1 ps, loop-operand worst member
+  19.0 ps from its offset (limit 20), views check 1.6 ps inside
+  its 5 ps limit on `canc_valid`. The Liberty model leaves out the wire and
+  pin inside the block behind each output buffer (about 1.5 fF). BUFx4f
+  output buffers brought the gap to 1.9 ps at most at global routing in a
+  probe, but they have not had a full run and are not on main. The
+  integration notes give the margin to add.
 - The operand-line read of the weight engine (tap selects, 32:1 tap
   multiplexers, subband select and loop-phase rotation in one stage) is the
   worst setup path before repair at global routing. The repair meets its
   30 ps margin there, but the stage itself has not been split.
+- Every path through a ring macro rests on the macro's single typical
+  timing view, so its figures are estimates.
 
 The block is one flat level, so there is no timing across a hierarchy to run.
 
@@ -134,5 +127,5 @@ reruns only when the content of its inputs changes.
 - doc/design_review.rst: the review table.
 - doc/verification.rst: the testbench runs, coverage, mutants and the own
   gate-level checks.
-- doc/release.rst: release 1.0, its verdict, hand-off files and open items.
+- doc/release.rst: release 1.1, its verdict, hand-off files and open items.
 - runs/: the table of runs and a record of each.
