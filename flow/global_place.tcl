@@ -6,7 +6,14 @@ source $::env(SRA_FLOW_DIR)/open_design.tcl
 # Synthesis buffers are removed because timing-driven placement buffers
 # afresh, and every switching port then gets a buffer.
 remove_buffers
-buffer_ports
+buffer_ports -inputs
+
+# Output ports get BUFx4f. The timing model of the views reads each output
+# from its driver's delay table, and the wire and pin inside the block (about
+# 1.5 fF) cost a BUFx2 about 2.5 ps a fF. On the global-route database of run
+# make-signoff-7 that put the SS Liberty 5.0 ps below the netlist on
+# canc_valid, and 3.2 ps with BUFx4f.
+buffer_ports -outputs -buffer_cell BUFx4f_ASAP7_75t_L
 
 # The target density leaves a fifth of the free area above the lowest density
 # the placer accepts, as the density addon of the flow does.
