@@ -90,6 +90,7 @@ foreach row $skew_schedule {
   lassign $row group sinks offset
   set sum 0.0
   set worst 0.0
+  set worst_name ""
   set members 0
   dict for {name entry} $offsets {
     if {[lindex $entry 0] ne $group} {
@@ -98,17 +99,30 @@ foreach row $skew_schedule {
     incr members
     if {![dict exists $arrivals core_clk $name]} {
       set worst inf
+      set worst_name $name
+      set worst_error inf
       continue
     }
     set realized [expr {[dict get $arrivals core_clk $name] - $mean}]
     set sum [expr {$sum + $realized}]
-    set worst [expr {max($worst, abs($realized - $offset))}]
+    if {$worst ne "inf" && abs($realized - $offset) >= $worst} {
+      set worst [expr {abs($realized - $offset)}]
+      set worst_name $name
+      set worst_error [expr {$realized - $offset}]
+    }
   }
   set realized [expr {$sum / $members}]
   verdict "$group offset, ps ($members sinks, table $offset)" [format %.1f $realized] \
     [format "%d +- %.0f" $offset $offset_tolerance] [expr {abs($realized - $offset) <= $offset_tolerance}]
   verdict "$group worst member from the table, ps" [format %.1f $worst] "<= $offset_tolerance" \
     [expr {$worst <= $offset_tolerance}]
+
+  # worst member and the clock driver behind it
+  set driver [[[sta::sta_to_db_net [get_nets -of_objects [get_pins $worst_name]]] getFirstOutput] getInst]
+  set line [format "%s worst member %s, %+.1f ps from the table, behind %s (%s)" $group $worst_name \
+    $worst_error [$driver getName] [[$driver getMaster] getName]]
+  puts $line
+  lappend table $line
 }
 
 # macro clock slew at TT
