@@ -40,8 +40,12 @@ if {$patches == 0} {
 
 # Every change here keeps the outline and pin shapes of the cell, so no wire
 # is touched and the router is not run again.
+# Hold is taken to 12 ps at FF, because sign-off must keep at least 10 ps for
+# a chip that times the block flat, where hold reads 4 to 6 ps worse. On the
+# routed database of run make-signoff-8 the 12 ps target left 5 endpoints
+# under 10 ps, where a 5 ps target had left 306.
 set setup_margin 5.0
-set hold_margin 5.0
+set hold_margin 12.0
 set max_passes 10
 
 proc worst_slack {scene side} {
@@ -135,10 +139,15 @@ shift_input_floor
 # reduced parasitics of the nets that feed the cell, which once put SS setup
 # at -760 ps with the cell swapped back. The SPEF stays valid because no wire
 # moves.
+# Every arrival is then computed afresh. Without that, the schedule trim on
+# the routed database of run make-signoff-8 read the same arrivals for 4 of
+# its 18 operand drivers at every threshold, so operand_clock_buffer_4 stayed
+# at LVT with its loads 19.0 ps off the table, where RVT gives 11.1 ps.
 proc read_parasitics {} {
   foreach corner {ss ff} {
     read_spef -corner $corner $::spef_file
   }
+  sta::arrivals_invalid
 }
 
 report_slack "before"
