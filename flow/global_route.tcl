@@ -26,11 +26,13 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/globa
 # repair on global-route parasitics
 # Every repair that adds or moves a cell runs here, because the routed ECO only
 # swaps thresholds. Setup keeps a 30 ps margin because a reroute of the
-# repaired block lost 28 ps of SS setup. Hold keeps 10 ps, although routing
-# lost 17 ps of FF hold at one endpoint, because a 20 ps margin had added
-# 4,722 buffers when it was stopped after 20 minutes.
+# repaired block lost 28 ps of SS setup. Hold keeps 15 ps. With 10 ps, run
+# make-signoff-8 lost up to 12 ps on scan hops by sign-off, and after the
+# routed ECO 5 endpoints stayed under 10 ps, 4 of them scan hops launched from
+# a gated ring or readback clock whose data cells were already at RVT. On the
+# same clock tree 15 ps took 4,009 hold buffers here where 10 ps took 689.
 set setup_margin 30
-set hold_margin 10
+set hold_margin 15
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
