@@ -97,17 +97,17 @@ added about 25 ps to every clock-to-output. The models carry no derate and no
 clock uncertainty, which the chip applies itself. The ring macro has a single
 timing view, which is used at every corner.
 
-The SS models read low on the output ports. At 11.52 fF the Liberty
-clock-to-output of ``cfg_ack`` is 8.9 ps below the netlist timed on its SPEF
-(release 1.0, run make-signoff-4) and 10.6 ps below it in run
-make-signoff-5, ``cfg_rdata[0]`` 4.7 and 6.8 ps, the ``canc`` ports 2 to
-5 ps. The gap grows with the load (17.5 ps for ``cfg_ack`` at 46 fF), so
-add 10 ps to every clock-to-output of the block at SS, more above 20 fF, or
-time the block flat with its netlist and SPEF. Input setup arcs agree to
-0.1 ps. With every output buffered at its pin, release 1.1 (run
-make-signoff-8) reads 1.1 ps low on ``cfg_ack``, 1.3 ps on
-``cfg_rdata[0]`` and 2.5 to 3.4 ps on the ``canc`` ports, so the 10 ps
-above is conservative there.
+The SS models read low on the output ports. In release 1.1 (run
+make-signoff-8) every output is driven by a buffer at its pin, and at
+11.52 fF the Liberty clock-to-output is below the netlist timed on its SPEF
+by 1.1 ps for ``cfg_ack``, 1.2 ps for ``cfg_rdata[0]`` and 2.5 to 3.4 ps
+for the ``canc`` ports. The model leaves out the wire and pin between each
+output buffer and its pin. Input setup arcs agree within 0.1 ps. These
+outputs have been compared at 11.52 fF only. When the output buffers still
+stood away from their pins, the gap grew with the load (run make-signoff-5,
+10.6 ps for ``cfg_ack`` at 11.52 fF and 17.5 ps at 46 fF). We therefore
+keep the margin. Add 10 ps to every clock-to-output of the block at SS, more
+above 20 fF, or time the block flat with its netlist and SPEF.
 
 The committed constraints (flow/sra_aligner.sdc with flow/func.sdc and
 flow/shift.sdc) are the source of the written SDC. The port budgets in them
@@ -119,8 +119,8 @@ constraints that have been read can't be taken back for a second mode.
 Every port stands on one edge and its layers as below. The order counts
 along the edge from south to north on the west and east edges and from west
 to east on the south edge, with bus bits in ascending order. The area pins
-are the supply stripes over the die. The positions are those of run
-make-signoff-4.
+are the supply stripes over the die. The positions are those of the views
+of run make-signoff-8.
 
 .. list-table::
    :header-rows: 1
@@ -139,14 +139,14 @@ make-signoff-4.
      - west
      - M4
      - 3 to 53
-     - from y = 73.3 um
+     - y = 73.3 to 82.9 um
    * - ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_we``,
        ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``, ``cfg_ack``,
        ``cfg_rdata[31:0]``
      - west
      - M4
      - 54 to 130
-     - up to y = 136.5 um
+     - y = 121.9 to 136.5 um
    * - ``res_data[23:0]``, ``res_index[2:0]``, ``res_valid``,
        ``canc_data[23:0]``, ``canc_valid``
      - east
@@ -210,50 +210,60 @@ Clocks
 ------
 
 The three clocks are asynchronous to each other and need no balancing
-against one another at the top. The routed tree of run make-signoff-4 gives
-these arrivals at SS, from the clock pin to the register clock pins, on the
-extracted parasitics.
+against one another at the top. The table gives the routed tree of run
+make-signoff-8 from the clock pin to the register clock pins, on the
+extracted parasitics. The mean register arrival is that of sign-off, taken
+midway between the early and late arrival over every register of the clock,
+at SS, TT and FF. The latest sink and the skew beyond the offsets are those
+of the routed clock report at SS, whose sinks include the eight macro clock
+pins on ``core_clk``.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - sinks
-     - mean register arrival
+     - mean register arrival (SS / TT / FF)
      - latest sink
      - skew beyond the offsets
    * - ``core_clk``
-     - 13,841
-     - 301.7 ps
-     - 334.4 ps
-     - 58.9 ps
+     - 13,840
+     - 287.4 / 221.6 / 187.6 ps
+     - 342.1 ps
+     - 67.6 ps
    * - ``ref_clk``
      - 798
-     -
-     - 203.3 ps
-     - 9.9 ps
+     - 183.5 / 136.4 / 112.6 ps
+     - 205.3 ps
+     - 11.3 ps
    * - ``cfg_clk``
      - 81
-     -
-     - 158.7 ps
-     - 5.0 ps
+     - 143.0 / 106.1 / 87.6 ps
+     - 157.9 ps
+     - 5.8 ps
 
 The port budgets are counted from the mean register arrival of each clock,
 so the chip's tree must bring its own launching and capturing registers of
 these buses to the same point. For ``core_clk`` that means the chip's
-registers at the ``res_`` and ``canc_`` buses must be clocked about 302 ps
-after the block's ``core_clk`` pin at SS, or the
-difference must come out of the 450 ps and 400 ps budgets. The ring macros
-(-63.3 ps realized, worst member 8.8 ps off the table's -60 ps) and the loop
-operand registers (-41.3 ps realized, worst member 9.9 ps off -40 ps) are
-clocked earlier on purpose (the skew schedule in the specification). No
-register facing a port carries an offset.
+registers at the ``res_`` and ``canc_`` buses must be clocked about 287 ps
+after the block's ``core_clk`` pin at SS, or the difference must come out of
+the 450 ps and 400 ps budgets. The 65 ``core_clk`` registers at the ports
+arrive within 32.1 ps of that mean at SS (sign-off limit 50 ps). The routed
+clock report's own mean for ``core_clk`` (309.2 ps) takes the late arrival
+alone and leaves out the registers with an offset. It is the reference of
+the skew schedule's offsets, not of the port budgets.
 
-Hold at FF inside the block is +3.7 ps in both modes, on an internal path
-(``u_cfg_regs.preset_value[5]`` into a scan input of an operand line). Flat timing of a
-block inside a top has been seen to read hold a few ps worse than the block
-alone, so the chip team should time the block flat with its netlist and SPEF
-before tape-out.
+The ring macros (-60.3 ps realized, worst member 2.9 ps off the table's
+-60 ps) and the loop operand registers (-39.6 ps realized, worst member
+19.0 ps off -40 ps) are clocked earlier on purpose (the skew schedule in the
+specification). No register facing a port carries an offset.
+
+Sign-off of run make-signoff-8 gives a hold margin at FF of +5.1 ps inside
+the block in both modes. The path is internal, from ring 0's half-word
+select (``u_ring_bank.ring[0].pick[0]``) into the scan input of
+``u_ifft8.u_twiddle.out_data[28]``. Flat timing of a block inside a top has
+been seen to read hold a few ps worse than the block alone, so the chip team
+should time the block flat with its netlist and SPEF before tape-out.
 
 In mode ``shift`` every clock pin runs at 10 ns and ``scan_en`` is held at 1.
 
@@ -387,6 +397,32 @@ flops, their order or their clocks.
 Power
 -----
 
+Sign-off of run make-signoff-8 gives the power below at TT in mode ``func``,
+on the workload run of the testbench (test=workload). The activity comes from
+a simulation without cell delays, so glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - power at TT
+   * - clock network
+     - 12.36 mW
+   * - sequential cells
+     - 13.66 mW
+   * - combinational cells
+     - 17.25 mW
+   * - ring macros (estimate)
+     - 34.62 mW
+   * - total
+     - 77.89 mW
+   * - leakage, included in the groups above
+     - 1.30 mW
+
+The macro figure is an estimate. The SRAM has a typical view only, and the
+figure is what that Liberty gives for the eight macros (22.6 mW) plus the
+1.5 mW that the sign-off configuration adds to each of them (12.0 mW).
+
 The block takes ``VDD`` and ``VSS`` from the hub's bumps through its M9
 straps. The static IR analysis assumes each rail's bumps on a 50 um grid,
 with the ``VSS`` grid moved by 25 um in both directions and the first
@@ -432,7 +468,7 @@ scripts/ir_sources.tcl stops with an error when a bump over the die lands
 on no M9 strap of its rail, so a bump can't silently drop out of the
 analysis. Both the power-grid stage and that script read the bump plan
 from flow/bump_plan.tcl, so a hub with another plan changes that file
-alone. Each ring SRAM is
-counted at 1.5 mW. The chip's own drop from the bumps to the block's
-straps adds to the block's figure, so the limit of 3% per rail has to be
-shared between the levels.
+alone. The analysis draws the power given above. In run make-signoff-8
+sign-off gives a static drop of 1.83% on ``VDD`` and 2.79% on ``VSS``. The
+chip's own drop from the bumps to the block's straps adds to the block's
+figure, so the limit of 3% per rail has to be shared between the levels.

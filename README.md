@@ -33,28 +33,33 @@ reason from a report, a review or a failing test.
 
 ## Targets
 
-| target | limit | make-signoff-8 (release 1.1) |
-|---|---|---|
-| core_clk at SS, 0.63 V, 100 C | 1.000 ns | +51.0 ps in func, +552.2 ps in shift (10 ns) |
-| hold at FF | no violation | +5.1 ps in func, +5.2 ps in shift |
-| throughput | 2 cycles per input and per output sample | 2 and 2 (bench figures of `signoff`) |
-| size | planned 79,296 cells at TAPS 3 (ceiling 100,000) | 79,296 synthesized, 87,496 routed (taps and filler not counted) |
-| starting utilization | 54% | 54.0% at the floorplan (place-taps3), 61.1% routed |
-| outline aspect | at most 1.3:1 | 198.3 x 153.4 um core, 1.29 |
-| SLVT share | at most 28% of cells | 6.48% routed |
-| insertion delay | at most 350 ps, offsets included | 342.1 ps worst sink, routed tree |
-| skew beyond the offsets | at most 80 ps | 67.6 ps, routed tree |
-| offset realization | within 20 ps | macros -60.3 ps (table -60, worst member 2.9 ps off), loop operands -39.6 ps (table -40, worst member 19.0 ps off) |
-| clock slew at TT | at most 60 ps | passes in sign-off at the registers, 35.4 ps at the macro clock pins |
-| hold buffers | under 8% of std-cell area | 4.13% routed |
-| static IR drop | at most 3% per rail | VDD 1.83%, VSS 2.79% |
-| routing, DRC, LVS | no marker that a stock block lacks | 0 router markers, 0 DRC markers, LVS pass (metal and vias traced to the cell pins; the PDK has no LVS deck) |
-| four-state check | no unknown output after the resets | 0 unknown samples in 1,391 valid cycles |
-| hand-off views | Liberty within 5 ps of the netlist on its SPEF | `canc_valid` 3.4 ps low, the worst of 11 port arcs |
+| target | limit | make-signoff-8 (release 1.1) | reported by |
+|---|---|---|---|
+| core_clk at SS, 0.63 V, 100 C | 1.000 ns | +51.0 ps in func, +563.8 ps in shift (10 ns) | sign-off |
+| hold at FF | no violation | +5.1 ps in func and in shift | sign-off |
+| throughput | 2 cycles per input and per output sample | 2 and 2 | sign-off (bench figures) |
+| size | planned 79,296 cells at TAPS 3, 100,000 in the sign-off limits (ceiling 150,000) | 74,304 logic cells (buffers and ties aside), 79,288 synthesized, 87,496 routed (taps and filler not counted) | sign-off |
+| starting utilization | 54% | 54.0% at the floorplan, and routed 61.4% with the tap cells or 61.1% without | floorplan stage of the flow, sign-off (with taps), routed clock report (without) |
+| outline aspect | at most 1.3:1 | 198.3 x 153.4 um core, 1.29 | sign-off |
+| SLVT share | at most 28% of cells | 6.48% routed | routed clock report |
+| insertion delay | at most 350 ps, offsets included | 342.1 ps worst sink | routed clock report |
+| skew beyond the offsets | at most 80 ps | 67.6 ps | routed clock report |
+| offset realization | within 20 ps | macros -60.3 ps (table -60, worst member 2.9 ps off), loop operands -39.6 ps (table -40, worst member 19.0 ps off) | routed clock report |
+| clock slew at TT | at most 60 ps | 52.4 ps at the register clock pins, 35.4 ps at the macro clock pins | sign-off (registers), routed clock report (macros) |
+| hold buffers | under 8% of std-cell area | 4.13% routed | routed clock report |
+| static IR drop | at most 3% per rail | VDD 1.83%, VSS 2.79% | sign-off |
+| routing, DRC, LVS | no marker that a stock block lacks | 0 router markers, 0 DRC markers, LVS pass (metal and vias traced to the cell pins; the PDK has no LVS deck) | sign-off |
+| four-state check | no unknown output after the resets | 0 unknown samples in 1,391 valid cycles | the project's four-state check |
+| hand-off views | Liberty within 5 ps of the netlist on its SPEF | `canc_valid` 3.4 ps low, the worst of 11 port arcs | the project's views check |
 
-Figures come from the runs recorded in [runs/runs.rst](runs/runs.rst). The
-SRAM macro has one typical timing view, so every figure on a path through a
-macro is an estimate.
+Every figure is from run make-signoff-8, recorded with the other runs in
+[runs/runs.rst](runs/runs.rst). "Sign-off" is the report of the `signoff`
+command, and the table gives its figure wherever it reports one. The routed
+clock report, the four-state check and the views check are the project's
+own. The flow's final report reads some figures differently (+552.2 ps for
+SS setup in mode shift) and is not used here. The SRAM macro has one
+typical timing view, so every figure on a path through a macro is an
+estimate.
 
 ## What is closed and what is open
 
@@ -62,11 +67,11 @@ Closed:
 - Specification, interface, design review and integration notes (doc/).
 - Bit-accurate model, RTL of every unit at full size, unit tests, and a
   top-level testbench of 12 runs that passes bit for bit against the model.
-- Mutants: 30 of 30 over all modules and 20 of 20 in control logic caught.
-  The former survivor (ring 5's address gate enabled in every cycle) is
-  proved equivalent in functional operation by `make ring-address-gate`,
-  which runs in CI. Coverage: 854 of 854 lines and 258 of 259 branches
-  (RTL of d47523b).
+- Mutants (sign-off of make-signoff-8): 30 of 30 over all modules and 19
+  of 20 in control logic caught. The survivor (ring 5's address gate
+  enabled in every cycle) is proved equivalent in functional operation by
+  `make ring-address-gate`, which runs in CI. Coverage: 854 of 854 lines
+  and 258 of 259 branches (RTL of d47523b).
 - Run make-signoff-8: every check of `signoff` in both modes at SS, TT
   and FF (setup, hold, port skew, clocks, electrical, routing,
   DRC, LVS, grid, IR drop, crossings, equivalence, gate-level runs, size,
@@ -79,8 +84,8 @@ Open, none of them a miss:
   its 5 ps limit on `canc_valid`. The Liberty model leaves out the wire and
   pin inside the block behind each output buffer (about 1.5 fF). BUFx4f
   output buffers brought the gap to 1.9 ps at most at global routing in a
-  probe, but they have not had a full run and are not on main. The
-  integration notes give the margin to add.
+  probe. The flow on main has placed them since commit 0f097ba, but they
+  have not had a full run. The integration notes give the margin to add.
 - The operand-line read of the weight engine (tap selects, 32:1 tap
   multiplexers, subband select and loop-phase rotation in one stage) is the
   worst setup path before repair at global routing. The repair meets its
