@@ -139,14 +139,17 @@ shift_input_floor
 # reduced parasitics of the nets that feed the cell, which once put SS setup
 # at -760 ps with the cell swapped back. The SPEF stays valid because no wire
 # moves.
-# Every arrival is then computed afresh. Without that, the schedule trim on
-# the routed database of run make-signoff-8 read the same arrivals for 4 of
-# its 18 operand drivers at every threshold, so operand_clock_buffer_4 stayed
-# at LVT with its loads 19.0 ps off the table, where RVT gives 11.1 ps.
+# The timer is updated once and every arrival is then computed again. On the
+# routed database of run make-signoff-8 the first update after a read kept
+# the old arrivals behind 4 of the 18 operand drivers, at every threshold and
+# also with all delays or all arrivals invalidated before it. The schedule
+# trim then kept operand_clock_buffer_4 at LVT, its loads 19.0 ps off the
+# table, where RVT gives 11.1 ps.
 proc read_parasitics {} {
   foreach corner {ss ff} {
     read_spef -corner $corner $::spef_file
   }
+  sta::worst_slack_cmd max
   sta::arrivals_invalid
 }
 
