@@ -257,6 +257,16 @@ at FF. Overflow and DRC count stay empty until routing.
      - 0
      - 12,952.2
      - 87,496
+   * - margin-probes_
+     - ECO and global route of 001c2d6 to f4ceb17 on the databases of make-signoff-8
+     - routed ECO (12 ps hold target) and global route (15 ps hold margin)
+     - +51.0 (ECO)
+     - 0
+     - +5.7 (ECO)
+     -
+     - 21,125 after the first router pass
+     -
+     - 87,496 (ECO), 4,009 hold buffers at global route
 
 .. _trial-taps4: trial-taps4.rst
 .. _trial-taps3: trial-taps3.rst
@@ -278,3 +288,4 @@ at FF. Overflow and DRC count stay empty until routing.
 .. _make-signoff-6: make-signoff-6.rst
 .. _make-signoff-7: make-signoff-7.rst
 .. _make-signoff-8: make-signoff-8.rst
+.. _margin-probes: margin-probes.rst
