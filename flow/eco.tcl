@@ -324,27 +324,45 @@ set keeps_setup {{sta_cell hold_before} {
   expr {[output_slack $sta_cell max] >= $::setup_margin}
 }}
 set slowed {}
-for {set pass 1} {$pass <= $max_passes} {incr pass} {
-  set path_ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $hold_margin]
-  if {[llength $path_ends] == 0} {
-    break
-  }
-  lassign [threshold_pass $path_ends $slower_twin $keeps_setup 1] tried kept
-  if {$tried == 0} {
-    break
-  }
-  foreach name $kept {
-    if {$name ni $slowed} {
-      lappend slowed $name
+proc hold_passes {view args} {
+  global hold_margin max_passes slower_twin keeps_setup slowed
+  for {set pass 1} {$pass <= $max_passes} {incr pass} {
+    set path_ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $hold_margin {*}$args]
+    if {[llength $path_ends] == 0} {
+      break
+    }
+    lassign [threshold_pass $path_ends $slower_twin $keeps_setup 1] tried kept
+    if {$tried == 0} {
+      break
+    }
+    foreach name $kept {
+      if {$name ni $slowed} {
+        lappend slowed $name
+      }
+    }
+    puts [format "eco: hold pass %d (%s), %d paths under %.1f ps, %d cells one threshold slower, worst hold now %.1f ps at FF" \
+      $pass $view [llength $path_ends] $hold_margin [llength $kept] [worst_slack ff min]]
+    if {[llength $kept] == 0} {
+      break
     }
   }
-  puts [format "eco: hold pass %d, %d paths under %.1f ps, %d cells one threshold slower, worst hold now %.1f ps at FF" \
-    $pass [llength $path_ends] $hold_margin [llength $kept] [worst_slack ff min]]
-  if {[llength $kept] == 0} {
-    break
-  }
 }
+hold_passes flow
+
+# hold in the sign-off modes
+# The constraints of each sign-off mode time the input ports from another
+# reference register than the flow constraints. At global routing of run
+# make-signoff-9, scan_in[2] had +22.6 ps at FF in the flow constraints,
+# +6.4 ps in those of mode shift and +5.6 ps in those of mode func. The hold
+# passes therefore run again on the constraints of mode shift, over the paths
+# from input ports (their cells carry scan or port data, whose setup in mode
+# func has a budget to spare), and then on those of mode func over every
+# path. The setup step below also runs on mode func, as sign-off does.
+read_sdc $flow_dir/shift.sdc
+hold_passes shift -from [all_inputs -no_clocks]
+read_sdc $flow_dir/func.sdc
+hold_passes func
 puts "eco: [llength $slowed] cells made slower for hold"
 
 # setup by threshold, the last step
