@@ -6,7 +6,8 @@ concrete cases worked through it in ordinary operation, at limits and mode
 changes, and against the budgets. Every finding comes with the case that shows
 it. A second reading of the plan and the requirements added R17 to R21. The
 amendments after the first full pass were read the same way (A1 to A4), and
-the closing work on that pass added R22 to R27. Bench runs are named as in the
+the closing work on that pass added R22 to R27. The work towards release 1.2
+added R34 to R39. Bench runs are named as in the
 verification plan (Subband reference aligner: verification).
 
 .. list-table::
@@ -339,3 +340,64 @@ verification plan (Subband reference aligner: verification).
        where its outputs keep the setup margin (e5304e4).
      - run make-signoff-8 (ECO: 14 cells slower, FF hold +5.1 ps; ``slack``
        passes)
+   * - R34
+     - Release 1.1 keeps +5.1 ps of FF hold, and a chip that times the block
+       flat reads hold 4 to 6 ps worse. After its ECO, 306 endpoints in mode
+       ``func`` were under 10 ps, 237 of them scan hops that lost up to
+       12.4 ps between global routing and sign-off (run make-signoff-8).
+     - serious
+     - The routed ECO takes hold to 12 ps by slower twins (5f556f5), and
+       global routing keeps 15 ps instead of 10 ps (d1830f6, 4,009 hold
+       buffers where 10 ps took 689 on the same tree).
+     - margin probes on the make-signoff-8 databases (5 endpoints under
+       10 ps after the ECO, worst +5.7 ps); run make-signoff-9 for the
+       release
+   * - R35
+     - The ECO's schedule trim read the same arrivals behind 4 of the 18
+       loop-operand drivers at every threshold, so one group stayed 19.0 ps
+       off its offset (limit 20 ps) where RVT gives 11.1 ps (run
+       make-signoff-8).
+     - serious
+     - One timer update after each SPEF read, then every arrival again
+       (f4ceb17). The routed clock report names the worst member of each
+       group and the driver behind it (001c2d6).
+     - margin probes (worst member 13.4 ps on the make-signoff-8 routed
+       database); run make-signoff-9 for the release
+   * - R36
+     - The sign-off modes time the input ports from another reference
+       register than the flow constraints. At global routing of run
+       make-signoff-9, ``scan_in[2]`` had +22.6 ps at FF in the flow
+       constraints and +5.6 ps in mode ``func``, so a hold repair met in the
+       flow constraints can leave a port path under its margin at sign-off.
+     - serious
+     - The ECO runs its hold passes again on the constraints of modes
+       ``shift`` and ``func`` (b5a177d). Global routing still repairs in
+       the flow constraints alone.
+     - run make-signoff-9
+   * - R37
+     - The SS Liberty reads ``canc_valid`` 3.4 ps below the netlist on its
+       SPEF (limit 5 ps) with BUFx2 output buffers (run make-signoff-8).
+     - minor
+     - Outputs are buffered with BUFx4f (0f097ba).
+     - views check of run make-signoff-9
+   * - R38
+     - Detailed routing took 1 h 30 min to 3 h 20 min and up to 29.8 GB,
+       with 21,125 markers after its first pass (run make-signoff-8).
+     - minor
+     - None yet. The markers follow the local cell density (82 per 10 um
+       square at 0.45 to 0.55, 154 above 0.75), 63% of them on M2, with no
+       hot spot at the macros or the power grid. Padding or a lower target
+       density needs a detailed-routing pass to prove.
+     - first-pass probe on the make-signoff-8 global-route database
+   * - R39
+     - The integration notes, the specification and the verification plan
+       gave clock arrivals, offsets, the hold path, pin positions, routed
+       sizes and scan-shift figures of run make-signoff-4 while release 1.1
+       was the database of run make-signoff-8, and the README quoted the
+       flow's +552.2 ps for SS setup in mode ``shift`` where sign-off gives
+       +563.8 ps.
+     - minor
+     - Every hand-off figure now comes from the released run and names it,
+       and the README table says which report gives each figure (de64342).
+       The integration notes give power by group at TT.
+     - figures read again from the reports of run make-signoff-8

@@ -19,6 +19,14 @@ clone of 18617f7 with an empty build directory, its sign-off step at
 SIGNOFF PASS, and all four of the project's own checks passed. Its
 database is that of release 1.1 (doc/release.rst).
 
+Main has moved on since release 1.1 for margins that chip integration
+needs: BUFx4f output buffers, 15 ps of hold margin at global routing, an
+ECO that takes hold to 12 ps at FF in the flow constraints and in both
+sign-off modes, and a schedule trim that reads fresh arrivals
+(runs/margin-probes.rst). Their full run, make-signoff-9, has reached
+detailed routing and has not finished, so none of these changes is signed
+off yet. The figures below are those of release 1.1.
+
 ## RTL freeze
 
 The RTL was frozen at commit 6adcc7d. Two changes followed. For the worst
@@ -79,13 +87,21 @@ Closed:
   through all eight chains, the four-state check and the views check.
 
 Open, none of them a miss:
-- Margins that are thin: FF hold +5.1 ps, loop-operand worst member
-  19.0 ps from its offset (limit 20), views check 1.6 ps inside
-  its 5 ps limit on `canc_valid`. The Liberty model leaves out the wire and
-  pin inside the block behind each output buffer (about 1.5 fF). BUFx4f
-  output buffers brought the gap to 1.9 ps at most at global routing in a
-  probe. The flow on main has placed them since commit 0f097ba, but they
-  have not had a full run. The integration notes give the margin to add.
+- Margins that are thin in release 1.1: FF hold +5.1 ps, loop-operand worst
+  member 19.0 ps from its offset (limit 20), views check 1.6 ps inside its
+  5 ps limit on `canc_valid`. On the make-signoff-8 databases the changes on
+  main gave 5 endpoints under 10 ps of FF hold (worst +5.7 ps) and a worst
+  operand member of 13.4 ps. The output buffers brought the views gap to
+  1.9 ps at most at global routing in a probe. These figures are probes, not
+  sign-off. The integration notes give the margin to add.
+- Global routing repairs hold in the flow constraints, which time the input
+  ports from another reference register than the sign-off modes. In
+  make-signoff-9 that left `scan_in[2]` at +5.6 ps at FF in mode `func`
+  against a 15 ps margin (+22.6 ps in the flow constraints). The routed ECO
+  repairs it in both modes; the global-route stage has not been changed.
+- Detailed routing takes 1.5 to 3.5 hours. Its 21,125 first-pass markers
+  follow the local cell density and sit mostly on M2 (runs/margin-probes.rst).
+  Cell padding or a lower target density has not been tried.
 - The operand-line read of the weight engine (tap selects, 32:1 tap
   multiplexers, subband select and loop-phase rotation in one stage) is the
   worst setup path before repair at global routing. The repair meets its
