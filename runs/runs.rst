@@ -267,6 +267,16 @@ at FF. Overflow and DRC count stay empty until routing.
      - 21,125 after the first router pass
      -
      - 87,496 (ECO), 4,009 hold buffers at global route
+   * - make-signoff-9_
+     - de64342, from an empty build directory
+     - detailed routing, 0 markers; ECO onward not run
+     - +29.9 (global route)
+     - 0
+     - +5.6 (global route, ``scan_in[2]``)
+     -
+     - 0 (20,172 after the first router pass)
+     -
+     -
 
 .. _trial-taps4: trial-taps4.rst
 .. _trial-taps3: trial-taps3.rst
@@ -289,3 +299,4 @@ at FF. Overflow and DRC count stay empty until routing.
 .. _make-signoff-7: make-signoff-7.rst
 .. _make-signoff-8: make-signoff-8.rst
 .. _margin-probes: margin-probes.rst
+.. _make-signoff-9: make-signoff-9.rst

@@ -1,0 +1,81 @@
+Ninth make signoff: through detailed routing
+============================================
+
+``make signoff`` started in a fresh clone of de64342 with an empty build
+directory, on 8 threads. The commit carries BUFx4f output buffers
+(0f097ba), the global-route hold margin of 15 ps (d1830f6) and the routed
+clock report that names the worst member of each offset group (001c2d6).
+Its ECO was then corrected twice (f4ceb17, b5a177d), so the run is to be
+stopped when its ECO stage starts and ``make signoff`` run again on the
+same build directory from a checkout of the corrected commit. The content
+stamps of the stages keep every database up to detailed routing, because
+no input of those stages changed.
+
+Up to global routing
+--------------------
+
+Placement took the same target density as make-signoff-8 (0.642 over a
+lowest of 0.540) and moved the 58 output buffers to their pins. The clock
+tree stage inserted 5,769 hold buffers against its 10 ps margin and ended
+at +1.6 ps SS setup and +9.9 ps FF hold on placement parasitics. Global
+routing found 4,592 endpoints under its new 15 ps hold margin and inserted
+4,448 hold buffers (make-signoff-8: 689 at 10 ps). On global-route
+parasitics the hold-buffer share is 5.67% (limit 8%) and SLVT 6.27%::
+
+    global route: func ss setup, worst slack 29.9 ps, TNS 0.0 ps
+    global route: func ss hold, worst slack 13.4 ps, TNS 0.0 ps
+    global route: func ff setup, worst slack 404.9 ps, TNS 0.0 ps
+    global route: func ff hold, worst slack 5.6 ps, TNS 0.0 ps
+
+Reference registers of the input ports
+--------------------------------------
+
+The FF hold figure of mode ``func`` was under the 15 ps margin that the
+repair had just met. The two endpoints under 12 ps are scan inputs fed from
+ports (``scan_in[2]`` +5.6 ps, ``scan_in[1]`` +7.25 ps). Timed on the same
+database, the path from ``scan_in[2]`` reads
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraints
+     - FF hold of ``scan_in[2]``
+     - reference register of ``core_clk`` ports
+   * - flow (as the repair sees them)
+     - +22.6 ps
+     - ``u_ring_bank.ring[0].even_sample[11]``
+   * - mode ``shift``
+     - +6.4 ps
+     -
+   * - mode ``func``
+     - +5.6 ps
+     - ``u_weight_engine.rotation_carry_i[16]``
+
+Port delays are counted from the register nearest the mean clock arrival
+at every corner, and that register is chosen again for each set of
+constraints. The two choices lie about 17 ps apart at FF, so hold met in
+the flow constraints does not carry over to a port path in the sign-off
+modes. No other endpoint was under 12 ps in either mode. The ECO now runs
+its hold passes again on the constraints of both modes (b5a177d). Global
+routing still repairs in the flow constraints alone, so a port path can
+reach detailed routing under the margin, as here.
+
+Detailed routing
+----------------
+
+Detailed routing started at 03:24 and ended at 06:39 with no marker and no
+antenna violation, in 3 h 06 min at 8 threads (peak 29.9 GB). Its
+iterations left 20,172, 2,060, 1,221, 27, 4, 4 and 0 markers
+(make-signoff-8: 21,125, 2,132, 1,239, 33, 2, 2, 0), with 388,680 um of
+wire and 830,182 vias::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+
+Not run yet
+-----------
+
+The ECO at the corrected commit, the final stage, the views, the own checks
+and sign-off. The routed database and its stage stamps stay in the run's
+build directory for the next ``make signoff``.

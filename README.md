@@ -23,9 +23,9 @@ Main has moved on since release 1.1 for margins that chip integration
 needs: BUFx4f output buffers, 15 ps of hold margin at global routing, an
 ECO that takes hold to 12 ps at FF in the flow constraints and in both
 sign-off modes, and a schedule trim that reads fresh arrivals
-(runs/margin-probes.rst). Their full run, make-signoff-9, has reached
-detailed routing and has not finished, so none of these changes is signed
-off yet. The figures below are those of release 1.1.
+(runs/margin-probes.rst). Their full run, make-signoff-9, has been routed
+with no marker, but its ECO, views and sign-off have not run, so none of
+these changes is signed off yet. The figures below are those of release 1.1.
 
 ## RTL freeze
 
