@@ -66,7 +66,7 @@ ci:
 # in signoff/pending under its target name, and signoff gives the verdict.
 OWN_CHECKS := routed-clock-report scan-shift fourstate views-check
 
-ir-sources: build/layout/6_final.odb
+ir-sources: $(SRA_LAYOUT_DIR)/6_final.odb
 	IR_SOURCES_ODB=$< IR_SOURCES_TOML=signoff/power_sources.toml openroad -no_init -exit scripts/ir_sources.tcl
 
 signoff:

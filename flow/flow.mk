@@ -228,6 +228,7 @@ SRA_SCAN_ORDER ?= $(SRA_LAYOUT_DIR)/scan_order.txt
 
 $(SRA_VIEWS_DIR)/sra_aligner_scan_order.txt: $(SRA_SCAN_ORDER)
 	@test -s $< || { echo "views: scan order $< is missing or empty"; false; }
+	@mkdir -p $(@D)
 	cp $< $@
 
 SRA_VIEWS_FILES := $(addprefix $(SRA_VIEWS_DIR)/sra_aligner,.gds .lef .v _lvs.v _ss.lib _tt.lib _ff.lib \

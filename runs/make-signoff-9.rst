@@ -73,6 +73,14 @@ wire and 830,182 vias::
     [INFO ANT-0002] Found 0 net violations.
     [INFO ANT-0001] Found 0 pin violations.
 
+The run was stopped when its ECO stage started, and ``make -j2 signoff``
+was started on the same build directory from a checkout of 08f4d69. The
+stamps kept every stage through extraction. With two jobs, make found no
+rule for ``ir-sources``, whose prerequisite named the final database by a
+relative path, and the copy of the scan order ran before the views folder
+existed. Both were fixed in the Makefiles (the prerequisite by its full
+path, the folder made by the rule), which no stage stamp covers.
+
 Not run yet
 -----------
 
