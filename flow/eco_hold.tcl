@@ -1,0 +1,250 @@
+# Hold buffers by ECO on the routed database, with incremental routing
+#
+# The threshold ECO before this stage cannot help a path whose cells are all
+# at RVT already, such as a scan_in port into the first flop of its chain,
+# where the only cell is the port buffer. In run make-signoff-9 the sign-off
+# command found scan_in[2] into u_weight_engine.correlation_i[13] at -10.3 ps
+# at FF after that ECO, with five more endpoints under +10 ps. This stage puts
+# delay buffers in front of every endpoint that stays under the hold margin in
+# the constraints of either sign-off mode, places only the new cells, and
+# routes only the nets that changed.
+
+set ::clock_tree_built 1
+set stage_input $::env(SRA_BUILD_DIR)/5_3_eco.odb
+# FF alone, as the sign-off command times each corner in a session of its
+# own. With SS and FF loaded together, scan_in[2] read +3.0 ps at FF on the
+# database where the sign-off command and an FF session both read -10.3 ps:
+# the reference register of the port, chosen when the constraints are read,
+# took another arrival.
+set session_corners {ff}
+source $::env(SRA_FLOW_DIR)/open_design.tcl
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# The same 12 ps as the threshold ECO, since sign-off must keep at least 10 ps.
+set hold_margin 12.0
+# func SS setup must stay at least 30 ps
+set setup_floor 30.0
+# BUFx2 at RVT, the slowest buffer that the flow already uses for hold. With
+# a short wire it gave 11.9 ps at FF in run make-signoff-9 (the hold buffer in
+# front of the scan_in[1] port buffer); 10 ps is counted for each. At SS one is
+# counted at 35 ps against the setup floor.
+set delay_cell BUFx2_ASAP7_75t_R
+# RVT cells are kept out of synthesis and repair (SRA_DONT_USE); this stage
+# names its one cell itself.
+unset_dont_use [get_lib_cells */$delay_cell]
+set buffer_ff_ps 10.0
+set buffer_ss_ps 35.0
+# at most this many in front of one endpoint
+set max_buffers 4
+
+proc ps {time} {
+  return [sta::time_sta_ui $time]
+}
+
+proc worst_hold {} {
+  return [ps [sta::worst_slack_scene [sta::find_scene ff] min]]
+}
+
+# Endpoints under the hold margin at FF in each sign-off mode. The input ports
+# are timed from a reference register that the constraints choose from the
+# arrivals when they are read, so each mode's constraints are read after the
+# parasitics, in the order of the sign-off command, which this session then
+# repeats to the tenth of a ps on the worst six endpoints.
+read_spef -corner ff $build_dir/5_3_eco.spef
+set hold_slack {}
+foreach mode {func shift} {
+  read_sdc $flow_dir/$mode.sdc
+  puts [format "eco_hold: mode %s before, FF hold %.1f ps" $mode [worst_hold]]
+  set path_ends [find_timing_paths -path_delay min -scenes ff -group_path_count 5000 \
+    -endpoint_path_count 1 -slack_max $hold_margin]
+  foreach path_end $path_ends {
+    set pin [get_full_name [get_property $path_end endpoint]]
+    set slack [get_property $path_end slack]
+    if {![dict exists $hold_slack $pin] || $slack < [dict get $hold_slack $pin]} {
+      dict set hold_slack $pin $slack
+    }
+  }
+}
+puts "eco_hold: [dict size $hold_slack] endpoints under $hold_margin ps at FF in mode func or shift"
+
+# SS setup at the same endpoints, and the schedule drivers' loads against
+# their offsets, from a session of SS alone
+set pin_file $build_dir/eco_hold_pins.txt
+set setup_file $build_dir/eco_hold_setup.txt
+set offset_file $build_dir/eco_hold_offsets.txt
+set stream [open $pin_file w]
+puts $stream [join [dict keys $hold_slack] \n]
+close $stream
+file delete $setup_file $offset_file
+exec env ECO_HOLD_PINS=$pin_file ECO_HOLD_SETUP=$setup_file ECO_HOLD_OFFSETS=$offset_file \
+  openroad -no_init -exit $flow_dir/eco_hold_ss.tcl > $build_dir/logs/eco_hold_ss.log 2>@1
+set setup_slack {}
+set stream [open $setup_file]
+foreach line [split [string trim [read $stream]] \n] {
+  lassign $line pin setup
+  dict set setup_slack $pin $setup
+}
+close $stream
+dict for {pin slack} $hold_slack {
+  if {![dict exists $setup_slack $pin]} {
+    error "eco_hold: no SS setup slack for $pin"
+  }
+}
+
+# the buffers that each endpoint needs, and what its setup allows
+set plan {}
+set report [open $report_dir/eco_hold_endpoints.rpt w]
+puts $report "# endpoint, worst FF hold slack (ps) of the two modes, worst SS setup slack (ps), buffers"
+dict for {pin slack} $hold_slack {
+  set setup [dict get $setup_slack $pin]
+  set count [expr {min($max_buffers, int(ceil(($hold_margin - $slack) / $buffer_ff_ps)))}]
+  while {$count > 0 && $setup - $count * $buffer_ss_ps < $setup_floor} {
+    incr count -1
+  }
+  puts $report [format "%s %.2f %.1f %d" $pin $slack $setup $count]
+  if {$count == 0} {
+    puts [format "eco_hold: %s left at %.1f ps, setup %.1f ps allows no buffer" $pin $slack $setup]
+  } else {
+    dict set plan $pin $count
+  }
+}
+close $report
+
+# schedule drivers whose loads all stay early
+# The threshold ECO trims each driver of the skew schedule to the twin whose
+# loads come nearest their offset. A driver with a single load on an early
+# tree net stays early even at RVT: in run make-signoff-9
+# operand_clock_buffer_12 drove one loop operand register, 19.4 ps ahead of
+# its offset (limit 20 ps), where the other operand drivers carry 6 to 8
+# loads each. A driver whose latest load is more than the threshold below
+# ahead of its offset gets one delay buffer behind it, in front of all its
+# loads; at SS one is counted at 15 to 20 ps behind a lightly loaded driver.
+set offset_early 10.0
+set clock_plan {}
+set stream [open $offset_file]
+foreach line [split [string trim [read $stream]] \n] {
+  lassign $line driver earliest latest
+  if {$latest < -$offset_early} {
+    dict set clock_plan $driver [list $earliest $latest]
+    puts [format "eco_hold: %s loads %.1f to %.1f ps from their offset, one delay buffer behind it" \
+      $driver $earliest $latest]
+  }
+}
+close $stream
+
+# Placement status of every cell, so that only the new ones move.
+set statuses {}
+foreach inst [$block getInsts] {
+  dict set statuses [$inst getName] [$inst getPlacementStatus]
+}
+
+# routing layers and capacity as in the global-route stage
+foreach {layer adjustment} {M2 0.6 M3 0.45 M4 0.3 M5 0.15 M6 0.15 M7 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-$max_routing_layer
+global_route -start_incremental
+
+set changed_nets {}
+set added 0
+dict for {pin count} $plan {
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    error "eco_hold: no pin $pin in the database"
+  }
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  lappend changed_nets [[$iterm getNet] getName]
+  for {set n 0} {$n < $count} {incr n} {
+    set name eco_hold_$added
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $name -net_name ${name}_net
+    lappend changed_nets ${name}_net
+    incr added
+  }
+}
+puts "eco_hold: $added buffers in front of [dict size $plan] endpoints"
+set clock_added 0
+dict for {driver errors} $clock_plan {
+  set inst [$block findInst $driver]
+  set net [[$inst findITerm Y] getNet]
+  lappend changed_nets [$net getName]
+  lassign [$inst getLocation] x y
+  set name eco_offset_$clock_added
+  insert_buffer -buffer_cell $delay_cell -net [get_nets [$net getName]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name $name -net_name ${name}_net
+  [$block findNet ${name}_net] setSigType CLOCK
+  lappend changed_nets ${name}_net
+  incr clock_added
+}
+puts "eco_hold: $clock_added delay buffers behind schedule drivers"
+set added [expr {$added + $clock_added}]
+
+if {$added > 0} {
+  foreach inst [$block getInsts] {
+    if {[dict exists $statuses [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[dict exists $statuses [$inst getName]]} {
+      $inst setPlacementStatus [dict get $statuses [$inst getName]]
+    }
+  }
+  check_placement -verbose
+  global_connect
+
+  # The nets of the moved pins are drawn again.
+  foreach name [lsort -unique $changed_nets] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental -congestion_report_file $report_dir/eco_hold_congestion.rpt
+
+if {$added > 0} {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer
+  detailed_route -output_drc $report_dir/eco_hold_drc.rpt -verbose 1
+  set markers 0
+  set drc [open $report_dir/eco_hold_drc.rpt]
+  foreach line [split [read $drc] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $drc
+  puts "eco_hold: $markers routing markers"
+  if {$markers > 0} {
+    error "eco_hold: detailed routing left $markers markers"
+  }
+}
+check_antennas -report_file $report_dir/eco_hold_antennas.rpt
+if {![design_is_routed]} {
+  error "eco_hold: some nets are not routed"
+}
+
+# The database is written before extraction, which once dropped the router
+# patches.
+write_db $build_dir/5_4_eco_hold.odb
+
+# Extraction as in the other stages, read for the one corner of this session
+set work_dir [pwd]
+cd $build_dir
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+cd $work_dir
+write_spef $build_dir/5_4_eco_hold.spef
+read_spef -corner ff $build_dir/5_4_eco_hold.spef
+foreach mode {func shift} {
+  read_sdc $flow_dir/$mode.sdc
+  puts [format "eco_hold: mode %s after, FF hold %.1f ps" $mode [worst_hold]]
+  report_checks -path_delay min -scenes ff -group_path_count 10 -format end \
+    > $report_dir/eco_hold_${mode}_ff_hold_end.rpt
+}

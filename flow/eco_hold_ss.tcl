@@ -1,0 +1,75 @@
+# SS figures for the hold-buffer ECO (eco_hold.tcl), from a session of SS
+# alone on the threshold ECO's database:
+# - SS setup slack at the endpoints that the ECO names (ECO_HOLD_PINS, one pin
+#   a line), the worse of the two sign-off modes, written to ECO_HOLD_SETUP as
+#   'pin slack_ps';
+# - for each driver of the skew schedule, the earliest and the latest of its
+#   loads against their offset from the mean register arrival, written to
+#   ECO_HOLD_OFFSETS as 'driver earliest_ps latest_ps'.
+
+set ::clock_tree_built 1
+set stage_input $::env(SRA_BUILD_DIR)/5_3_eco.odb
+set session_corners {ss}
+source $::env(SRA_FLOW_DIR)/open_design.tcl
+source $flow_dir/arrivals.tcl
+read_spef -corner ss $build_dir/5_3_eco.spef
+
+# schedule drivers, read in the flow constraints like the threshold ECO
+set scheduled {}
+foreach row $skew_schedule {
+  lassign $row group sinks offset
+  foreach pin [skew_schedule_pins $sinks] {
+    dict set scheduled [get_full_name $pin] [list $pin $offset]
+  }
+}
+set sum 0.0
+set count 0
+dict for {name time} [dict get [late_arrivals [sta::all_registers -clock_pins]] core_clk] {
+  if {![dict exists $scheduled $name]} {
+    set sum [expr {$sum + $time}]
+    incr count
+  }
+}
+set mean [expr {$sum / $count}]
+set arrivals [dict get [late_arrivals [lmap entry [dict values $scheduled] {lindex $entry 0}]] core_clk]
+set errors {}
+dict for {name entry} $scheduled {
+  lassign $entry pin offset
+  set driver [[[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput] getInst]
+  dict lappend errors [$driver getName] [expr {[dict get $arrivals $name] - $mean - $offset}]
+}
+set stream [open $::env(ECO_HOLD_OFFSETS) w]
+dict for {driver list} $errors {
+  puts $stream [format "%s %.2f %.2f" $driver [tcl::mathfunc::min {*}$list] [tcl::mathfunc::max {*}$list]]
+}
+close $stream
+puts [format "eco_hold_ss: mean register arrival %.1f ps, %d schedule drivers" $mean [dict size $errors]]
+
+set stream [open $::env(ECO_HOLD_PINS)]
+set pins [split [string trim [read $stream]] \n]
+close $stream
+
+set worst {}
+foreach mode {func shift} {
+  read_sdc $flow_dir/$mode.sdc
+  foreach pin $pins {
+    set path_ends [find_timing_paths -path_delay max -scenes ss -to [get_pins $pin] \
+      -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $path_ends] == 0} {
+      # an endpoint without a setup path in this mode has nothing to lose
+      continue
+    }
+    set slack [get_property [lindex $path_ends 0] slack]
+    if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+      dict set worst $pin $slack
+    }
+  }
+}
+set stream [open $::env(ECO_HOLD_SETUP) w]
+foreach pin $pins {
+  if {![dict exists $worst $pin]} {
+    error "eco_hold_ss: $pin has no setup path in either mode"
+  }
+  puts $stream [list $pin [format %.2f [dict get $worst $pin]]]
+}
+close $stream
