@@ -81,9 +81,76 @@ relative path, and the copy of the scan order ran before the views folder
 existed. Both were fixed in the Makefiles (the prerequisite by its full
 path, the folder made by the rule), which no stage stamp covers.
 
-Not run yet
------------
+ECO at 8508a89
+--------------
 
-The ECO at the corrected commit, the final stage, the views, the own checks
-and sign-off. The routed database and its stage stamps stay in the run's
-build directory for the next ``make signoff``.
+``make signoff`` was started once more on the same build directory from a
+checkout of 8508a89. The stamps kept every stage through detailed routing.
+The ECO read a mean register arrival of 307.9 ps, trimmed every loop-operand
+driver to RVT and slowed 801 cells in its hold passes (791 and 9 in the
+flow constraints, 3 in mode ``shift`` and 1 in mode ``func``). It ended at
++36.8 ps SS setup and 6.23% SLVT. The routed clock report of the final
+database gave
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - make-signoff-8
+     - make-signoff-9
+   * - latest sink (limit 350 ps)
+     - 342.1 ps
+     - 339.7 ps
+   * - skew beyond the offsets (limit 80 ps)
+     - 67.6 ps
+     - 72.0 ps
+   * - macro group, realized offset (worst member)
+     - -60.3 ps (2.9 ps)
+     - -57.2 ps (6.1 ps)
+   * - loop-operand group, realized offset (worst member)
+     - -39.6 ps (19.0 ps)
+     - -40.7 ps (19.4 ps)
+   * - hold buffers (limit 8%)
+     - 4.13%
+     - 5.67%
+
+The worst operand member is ``rotation_operand_correlation_q[0]``, the only
+load of ``operand_clock_buffer_12``. Its clock arrives at 248.6 ps against a
+target of 267.9 ps at SS, because the buffer hangs on the early tree net
+``delaynet_9_core_clk`` (215.8 ps), while the other operand buffers sit on
+``clknet_leaf_4`` at about 202 ps and drive 6 to 8 registers each, which
+slows their output. With one light load the buffer stays early even as the
+slowest twin, so a threshold swap cannot move it further.
+
+Sign-off timing
+---------------
+
+``signoff run --only slack`` on the final database (its own output folder)
+failed on one endpoint, in both modes::
+
+    scan_in[2] -> u_weight_engine.correlation_i[13]$_SDFF_PN1_/SI
+    FF hold  -10.3 ps (func and shift)   TT hold  -2.4 ps
+
+The next endpoints at FF were ``scan_in[1]`` (+2.1 ps),
+``local_loop_phase[17]/D`` (+5.6 ps), ``scan_in[3]`` (+5.8 ps),
+``ring[4].chip_enable/SI`` (+6.8 ps) and ``scan_in[6]`` (+9.1 ps). The
+ECO had read this path at +3.0 ps. Its session loads SS and FF together,
+and the reference register of the ports is chosen when the constraints
+are read. Timed in a session of FF alone, the same path reads -7.7 ps when
+the constraints come before the parasitics and -10.3 ps when they come
+after, which is the order of the sign-off command. The only cell on the
+path is the port buffer, which is already at RVT, so no threshold swap can
+repair it. This led to the hold-buffer ECO stage after the threshold ECO
+(2d2e1d3), which judges every endpoint at FF in each mode as the sign-off
+command reads it, and puts one delay buffer behind a schedule driver whose
+loads all stay early.
+
+Not completed
+-------------
+
+The final stage, the views and the own checks ran, and the sign-off command
+had passed its corner and shift trace checks when the machine running it
+was shut down. Of the own checks, only the scan shift (all 8 chains
+passing) was read before then. The run gave no
+verdict, and its build directory was lost with the machine. The FF hold
+miss above would have failed it.

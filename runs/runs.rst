@@ -268,11 +268,11 @@ at FF. Overflow and DRC count stay empty until routing.
      -
      - 87,496 (ECO), 4,009 hold buffers at global route
    * - make-signoff-9_
-     - de64342, from an empty build directory
-     - detailed routing, 0 markers; ECO onward not run
-     - +29.9 (global route)
+     - de64342, from an empty build directory; ECO onward at 8508a89
+     - sign-off command started, no verdict (machine shut down); ``signoff run --only slack``: FAIL, FF hold -10.3 ps on ``scan_in[2]``
+     - +36.8
      - 0
-     - +5.6 (global route, ``scan_in[2]``)
+     - -10.3
      -
      - 0 (20,172 after the first router pass)
      -
