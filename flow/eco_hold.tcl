@@ -11,11 +11,7 @@
 
 set ::clock_tree_built 1
 set stage_input $::env(SRA_BUILD_DIR)/5_3_eco.odb
-# FF alone, as the sign-off command times each corner in a session of its
-# own. With SS and FF loaded together, scan_in[2] read +3.0 ps at FF on the
-# database where the sign-off command and an FF session both read -10.3 ps:
-# the reference register of the port, chosen when the constraints are read,
-# took another arrival.
+# The edits need no timing, which comes from sessions of their own below.
 set session_corners {ff}
 source $::env(SRA_FLOW_DIR)/open_design.tcl
 
@@ -39,29 +35,53 @@ set buffer_ss_ps 35.0
 # at most this many in front of one endpoint
 set max_buffers 4
 
-proc ps {time} {
-  return [sta::time_sta_ui $time]
+# FF hold of one mode, from a session of its own
+proc ff_hold {odb spef mode tag} {
+  global build_dir flow_dir report_dir hold_margin
+  set file $build_dir/eco_hold_${tag}_$mode.txt
+  file delete $file
+  exec env ECO_HOLD_ODB=$odb ECO_HOLD_SPEF=$spef ECO_HOLD_MODE=$mode \
+    ECO_HOLD_MARGIN=$hold_margin ECO_HOLD_ENDPOINTS=$file \
+    ECO_HOLD_REPORT=$report_dir/eco_hold_${tag}_${mode}_ff_hold_end.rpt \
+    openroad -no_init -exit $flow_dir/eco_hold_ff.tcl > $build_dir/logs/eco_hold_ff_${tag}_$mode.log 2>@1
+  set stream [open $file]
+  set lines [split [string trim [read $stream]] \n]
+  close $stream
+  lassign [lindex $lines 0] key worst
+  if {$key ne "worst"} {
+    error "eco_hold: no worst slack in $file"
+  }
+  set endpoints {}
+  foreach line [lrange $lines 1 end] {
+    if {[lindex $line 0] eq "driver"} {
+      lassign $line key driver slack
+      if {![dict exists $::capture_hold $driver] || $slack < [dict get $::capture_hold $driver]} {
+        dict set ::capture_hold $driver $slack
+      }
+      continue
+    }
+    lassign $line pin slack
+    dict set endpoints $pin $slack
+  }
+  puts [format "eco_hold: mode %s %s, FF hold %.1f ps, %d endpoints under %.1f ps" \
+    $mode $tag $worst [dict size $endpoints] $hold_margin]
+  return [list $worst $endpoints]
 }
 
-proc worst_hold {} {
-  return [ps [sta::worst_slack_scene [sta::find_scene ff] min]]
-}
-
-# Endpoints under the hold margin at FF in each sign-off mode. The input ports
-# are timed from a reference register that the constraints choose from the
-# arrivals when they are read, so each mode's constraints are read after the
-# parasitics, in the order of the sign-off command, which this session then
-# repeats to the tenth of a ps on the worst six endpoints.
-read_spef -corner ff $build_dir/5_3_eco.spef
+# Endpoints under the hold margin at FF in either sign-off mode. The input
+# ports are timed from a reference register that the constraints choose from
+# the arrivals when they are read. With SS and FF loaded together, or with
+# another mode read first, scan_in[2] read up to 13 ps better at FF than the
+# sign-off command found, so each mode is timed in a session of FF alone.
 set hold_slack {}
+set capture_hold {}
 foreach mode {func shift} {
-  read_sdc $flow_dir/$mode.sdc
-  puts [format "eco_hold: mode %s before, FF hold %.1f ps" $mode [worst_hold]]
-  set path_ends [find_timing_paths -path_delay min -scenes ff -group_path_count 5000 \
-    -endpoint_path_count 1 -slack_max $hold_margin]
-  foreach path_end $path_ends {
-    set pin [get_full_name [get_property $path_end endpoint]]
-    set slack [get_property $path_end slack]
+  lassign [ff_hold $build_dir/5_3_eco.odb $build_dir/5_3_eco.spef $mode before] worst endpoints
+  dict for {pin slack} $endpoints {
+    if {[llength [get_ports -quiet $pin]] > 0} {
+      puts [format "eco_hold: output port %s at %.1f ps in mode %s, not buffered" $pin $slack $mode]
+      continue
+    }
     if {![dict exists $hold_slack $pin] || $slack < [dict get $hold_slack $pin]} {
       dict set hold_slack $pin $slack
     }
@@ -83,6 +103,9 @@ exec env ECO_HOLD_PINS=$pin_file ECO_HOLD_SETUP=$setup_file ECO_HOLD_OFFSETS=$of
 set setup_slack {}
 set stream [open $setup_file]
 foreach line [split [string trim [read $stream]] \n] {
+  if {$line eq ""} {
+    continue
+  }
   lassign $line pin setup
   dict set setup_slack $pin $setup
 }
@@ -120,17 +143,35 @@ close $report
 # its offset (limit 20 ps), where the other operand drivers carry 6 to 8
 # loads each. A driver whose latest load is more than the threshold below
 # ahead of its offset gets one delay buffer behind it, in front of all its
-# loads; at SS one is counted at 15 to 20 ps behind a lightly loaded driver.
+# loads, where the setup of the paths that they launch and the hold of the
+# paths that they capture can take it (25 ps counted at SS, 15 ps at FF).
 set offset_early 10.0
+set clock_buffer_ss_ps 25.0
+set clock_buffer_ff_ps 15.0
 set clock_plan {}
 set stream [open $offset_file]
 foreach line [split [string trim [read $stream]] \n] {
-  lassign $line driver earliest latest
-  if {$latest < -$offset_early} {
-    dict set clock_plan $driver [list $earliest $latest]
-    puts [format "eco_hold: %s loads %.1f to %.1f ps from their offset, one delay buffer behind it" \
-      $driver $earliest $latest]
+  if {$line eq ""} {
+    continue
   }
+  lassign $line driver earliest latest launch
+  if {$latest >= -$offset_early} {
+    continue
+  }
+  if {$launch - $clock_buffer_ss_ps < $setup_floor} {
+    puts [format "eco_hold: %s loads %.1f to %.1f ps from their offset, launch setup %.1f ps allows no buffer" \
+      $driver $earliest $latest $launch]
+    continue
+  }
+  set capture [dict get $capture_hold $driver]
+  if {$capture - $clock_buffer_ff_ps < $hold_margin} {
+    puts [format "eco_hold: %s loads %.1f to %.1f ps from their offset, capture hold %.1f ps allows no buffer" \
+      $driver $earliest $latest $capture]
+    continue
+  }
+  dict set clock_plan $driver [list $earliest $latest]
+  puts [format "eco_hold: %s loads %.1f to %.1f ps from their offset, one delay buffer behind it" \
+    $driver $earliest $latest]
 }
 close $stream
 
@@ -157,12 +198,13 @@ dict for {pin count} $plan {
   set inst [$iterm getInst]
   lassign [$inst getLocation] x y
   lappend changed_nets [[$iterm getNet] getName]
+  # The routed clock report counts hold buffers by their hold prefix.
   for {set n 0} {$n < $count} {incr n} {
-    set name eco_hold_$added
-    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $delay_cell \
+      -load_pins [get_pins $pin] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name $name -net_name ${name}_net
-    lappend changed_nets ${name}_net
+      -buffer_name hold_eco -net_name hold_eco_net]]
+    lappend changed_nets [[[$buffer findITerm Y] getNet] getName]
     incr added
   }
 }
@@ -170,15 +212,23 @@ puts "eco_hold: $added buffers in front of [dict size $plan] endpoints"
 set clock_added 0
 dict for {driver errors} $clock_plan {
   set inst [$block findInst $driver]
-  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
   lappend changed_nets [$net getName]
   lassign [$inst getLocation] x y
-  set name eco_offset_$clock_added
-  insert_buffer -buffer_cell $delay_cell -net [get_nets [$net getName]] \
+  # The loads keep the tree net, and the new net joins driver and buffer.
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $delay_cell \
+    -net [get_nets [$net getName]] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name $name -net_name ${name}_net
-  [$block findNet ${name}_net] setSigType CLOCK
-  lappend changed_nets ${name}_net
+    -buffer_name eco_offset -net_name eco_offset_net]]
+  foreach term {A Y} {
+    set tree_net [[$buffer findITerm $term] getNet]
+    $tree_net setSigType CLOCK
+    lappend changed_nets [$tree_net getName]
+  }
   incr clock_added
 }
 puts "eco_hold: $clock_added delay buffers behind schedule drivers"
@@ -234,17 +284,13 @@ if {![design_is_routed]} {
 # patches.
 write_db $build_dir/5_4_eco_hold.odb
 
-# Extraction as in the other stages, read for the one corner of this session
+# extraction as in the other stages
 set work_dir [pwd]
 cd $build_dir
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 cd $work_dir
 write_spef $build_dir/5_4_eco_hold.spef
-read_spef -corner ff $build_dir/5_4_eco_hold.spef
 foreach mode {func shift} {
-  read_sdc $flow_dir/$mode.sdc
-  puts [format "eco_hold: mode %s after, FF hold %.1f ps" $mode [worst_hold]]
-  report_checks -path_delay min -scenes ff -group_path_count 10 -format end \
-    > $report_dir/eco_hold_${mode}_ff_hold_end.rpt
+  ff_hold $build_dir/5_4_eco_hold.odb $build_dir/5_4_eco_hold.spef $mode after
 }

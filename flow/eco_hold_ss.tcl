@@ -4,8 +4,9 @@
 #   a line), the worse of the two sign-off modes, written to ECO_HOLD_SETUP as
 #   'pin slack_ps';
 # - for each driver of the skew schedule, the earliest and the latest of its
-#   loads against their offset from the mean register arrival, written to
-#   ECO_HOLD_OFFSETS as 'driver earliest_ps latest_ps'.
+#   loads against their offset from the mean register arrival, and the worst
+#   func setup slack of the paths that its loads launch, written to
+#   ECO_HOLD_OFFSETS as 'driver earliest_ps latest_ps launch_ps'.
 
 set ::clock_tree_built 1
 set stage_input $::env(SRA_BUILD_DIR)/5_3_eco.odb
@@ -33,25 +34,36 @@ dict for {name time} [dict get [late_arrivals [sta::all_registers -clock_pins]] 
 set mean [expr {$sum / $count}]
 set arrivals [dict get [late_arrivals [lmap entry [dict values $scheduled] {lindex $entry 0}]] core_clk]
 set errors {}
+set driver_pins {}
 dict for {name entry} $scheduled {
   lassign $entry pin offset
   set driver [[[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput] getInst]
   dict lappend errors [$driver getName] [expr {[dict get $arrivals $name] - $mean - $offset}]
+  dict lappend driver_pins [$driver getName] $pin
 }
-set stream [open $::env(ECO_HOLD_OFFSETS) w]
-dict for {driver list} $errors {
-  puts $stream [format "%s %.2f %.2f" $driver [tcl::mathfunc::min {*}$list] [tcl::mathfunc::max {*}$list]]
-}
-close $stream
 puts [format "eco_hold_ss: mean register arrival %.1f ps, %d schedule drivers" $mean [dict size $errors]]
 
 set stream [open $::env(ECO_HOLD_PINS)]
-set pins [split [string trim [read $stream]] \n]
+set pins [lsearch -all -inline -not -exact [split [string trim [read $stream]] \n] {}]
 close $stream
 
 set worst {}
+set launch {}
 foreach mode {func shift} {
   read_sdc $flow_dir/$mode.sdc
+
+  # setup of the paths that each schedule driver's loads launch
+  if {$mode eq "func"} {
+    dict for {driver loads} $driver_pins {
+      set slack 1e6
+      foreach path_end [find_timing_paths -path_delay max -scenes ss -from $loads \
+          -group_path_count 1 -endpoint_path_count 1] {
+        set slack [expr {min($slack, [get_property $path_end slack])}]
+      }
+      dict set launch $driver $slack
+    }
+  }
+
   foreach pin $pins {
     set path_ends [find_timing_paths -path_delay max -scenes ss -to [get_pins $pin] \
       -group_path_count 1 -endpoint_path_count 1]
@@ -71,5 +83,12 @@ foreach pin $pins {
     error "eco_hold_ss: $pin has no setup path in either mode"
   }
   puts $stream [list $pin [format %.2f [dict get $worst $pin]]]
+}
+close $stream
+
+set stream [open $::env(ECO_HOLD_OFFSETS) w]
+dict for {driver list} $errors {
+  puts $stream [format "%s %.2f %.2f %.2f" $driver [tcl::mathfunc::min {*}$list] \
+    [tcl::mathfunc::max {*}$list] [dict get $launch $driver]]
 }
 close $stream

@@ -117,7 +117,7 @@ $(SRA_LAYOUT_DIR)/5_3_eco.odb: $(SRA_FLOW_DIR)/eco.tcl $(SRA_LAYOUT_DIR)/5_2_rou
 
 $(SRA_LAYOUT_DIR)/5_3_eco.spef: $(SRA_LAYOUT_DIR)/5_3_eco.odb ;
 
-$(SRA_LAYOUT_DIR)/5_4_eco_hold.odb: $(SRA_FLOW_DIR)/eco_hold.tcl $(SRA_FLOW_DIR)/eco_hold_ss.tcl \
+$(SRA_LAYOUT_DIR)/5_4_eco_hold.odb: $(SRA_FLOW_DIR)/eco_hold.tcl $(SRA_FLOW_DIR)/eco_hold_ss.tcl $(SRA_FLOW_DIR)/eco_hold_ff.tcl \
   $(SRA_LAYOUT_DIR)/5_3_eco.odb \
   $(SRA_LAYOUT_DIR)/5_3_eco.spef $(SRA_FLOW_DIR)/func.sdc $(SRA_FLOW_DIR)/shift.sdc $(SRA_SESSION)
 	@$(SRA_LAYOUT_STAGE) $< $@ $(filter-out $<,$^)
