@@ -401,3 +401,28 @@ verification plan (Subband reference aligner: verification).
        and the README table says which report gives each figure (de64342).
        The integration notes give power by group at TT.
      - figures read again from the reports of run make-signoff-8
+   * - R40
+     - After the ECO of run make-signoff-9, sign-off read ``scan_in[2]`` into
+       the first flop of its chain at -10.3 ps of FF hold in both modes,
+       where the ECO had read +3.0 ps. The ECO times SS and FF in one
+       session, and the reference register of the ports, chosen when the
+       constraints are read, then takes other arrivals. The path's only
+       cell is the port buffer, already at RVT, so no threshold swap can
+       repair it.
+     - serious
+     - A stage after the threshold ECO times each mode at FF in a session of
+       its own, in the order of the sign-off command, and puts RVT delay
+       buffers in front of every endpoint under 12 ps where SS setup keeps
+       30 ps, with incremental detailed routing (2d2e1d3, 56e6a03).
+     - run make-signoff-10
+   * - R41
+     - The worst loop-operand member of run make-signoff-9
+       (``rotation_operand_correlation_q[0]``, 19.4 ps early) is the only
+       load of ``operand_clock_buffer_12``, which hangs on an early tree net.
+       With one light load the driver stays early at every threshold.
+     - minor
+     - The same stage puts one delay buffer behind a schedule driver whose
+       loads are all more than 10 ps early, where the setup of the paths
+       that they launch and the hold of those that they capture allow it
+       (56e6a03).
+     - routed clock report of run make-signoff-10
