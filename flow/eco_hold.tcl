@@ -144,10 +144,11 @@ close $report
 # loads each. A driver whose latest load is more than the threshold below
 # ahead of its offset gets one delay buffer behind it, in front of all its
 # loads, where the setup of the paths that they launch and the hold of the
-# paths that they capture can take it (25 ps counted at SS, 15 ps at FF).
+# paths that they capture can take it. The buffer is counted at 25 ps at SS
+# and 13 ps at FF, where four of them in a row gave 50.3 ps of hold.
 set offset_early 10.0
 set clock_buffer_ss_ps 25.0
-set clock_buffer_ff_ps 15.0
+set clock_buffer_ff_ps 13.0
 set clock_plan {}
 set stream [open $offset_file]
 foreach line [split [string trim [read $stream]] \n] {
