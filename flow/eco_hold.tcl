@@ -34,14 +34,17 @@ set buffer_ff_ps 10.0
 set buffer_ss_ps 35.0
 # at most this many in front of one endpoint
 set max_buffers 4
+# a delay buffer behind a schedule driver, counted at FF
+set clock_buffer_ff_ps 15.0
 
 # FF hold of one mode, from a session of its own
 proc ff_hold {odb spef mode tag} {
-  global build_dir flow_dir report_dir hold_margin
+  global build_dir flow_dir report_dir hold_margin clock_buffer_ff_ps
   set file $build_dir/eco_hold_${tag}_$mode.txt
   file delete $file
   exec env ECO_HOLD_ODB=$odb ECO_HOLD_SPEF=$spef ECO_HOLD_MODE=$mode \
     ECO_HOLD_MARGIN=$hold_margin ECO_HOLD_ENDPOINTS=$file \
+    ECO_HOLD_CAPTURE_MARGIN=[expr {$hold_margin + $clock_buffer_ff_ps}] \
     ECO_HOLD_REPORT=$report_dir/eco_hold_${tag}_${mode}_ff_hold_end.rpt \
     openroad -no_init -exit $flow_dir/eco_hold_ff.tcl > $build_dir/logs/eco_hold_ff_${tag}_$mode.log 2>@1
   set stream [open $file]
@@ -53,10 +56,10 @@ proc ff_hold {odb spef mode tag} {
   }
   set endpoints {}
   foreach line [lrange $lines 1 end] {
-    if {[lindex $line 0] eq "driver"} {
-      lassign $line key driver slack
-      if {![dict exists $::capture_hold $driver] || $slack < [dict get $::capture_hold $driver]} {
-        dict set ::capture_hold $driver $slack
+    if {[lindex $line 0] eq "capture"} {
+      lassign $line key driver pin slack
+      if {![dict exists $::capture_hold $driver $pin] || $slack < [dict get $::capture_hold $driver $pin]} {
+        dict set ::capture_hold $driver $pin $slack
       }
       continue
     }
@@ -96,6 +99,9 @@ set setup_file $build_dir/eco_hold_setup.txt
 set offset_file $build_dir/eco_hold_offsets.txt
 set stream [open $pin_file w]
 puts $stream [join [dict keys $hold_slack] \n]
+dict for {driver pins} $capture_hold {
+  puts $stream [join [dict keys $pins] \n]
+}
 close $stream
 file delete $setup_file $offset_file
 exec env ECO_HOLD_PINS=$pin_file ECO_HOLD_SETUP=$setup_file ECO_HOLD_OFFSETS=$offset_file \
@@ -110,6 +116,53 @@ foreach line [split [string trim [read $stream]] \n] {
   dict set setup_slack $pin $setup
 }
 close $stream
+
+# schedule drivers whose loads all stay early
+# The threshold ECO trims each driver of the skew schedule to the twin whose
+# loads come nearest their offset. A driver with a single load on an early
+# tree net stays early even at RVT: in run make-signoff-9
+# operand_clock_buffer_12 drove one loop operand register, 19.4 ps ahead of
+# its offset (limit 20 ps), where the other operand drivers carry 6 to 8
+# loads each. A driver whose latest load is more than the threshold below
+# ahead of its offset gets one delay buffer behind it, in front of all its
+# loads, where the setup of the paths that they launch can take it. The
+# buffer is counted at 25 ps at SS and 15 ps at FF, as the Liberty gives for
+# one or two register clock pins.
+set offset_early 10.0
+set clock_buffer_ss_ps 25.0
+set clock_plan {}
+set stream [open $offset_file]
+foreach line [split [string trim [read $stream]] \n] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line driver earliest latest launch
+  if {$latest >= -$offset_early} {
+    continue
+  }
+  if {$launch - $clock_buffer_ss_ps < $setup_floor} {
+    puts [format "eco_hold: %s loads %.1f to %.1f ps from their offset, launch setup %.1f ps allows no buffer" \
+      $driver $earliest $latest $launch]
+    continue
+  }
+  dict set clock_plan $driver [list $earliest $latest]
+  puts [format "eco_hold: %s loads %.1f to %.1f ps from their offset, one delay buffer behind it" \
+    $driver $earliest $latest]
+
+  # The later clock takes hold from the paths into the loads, which then join
+  # the endpoints that get hold buffers.
+  if {[dict exists $capture_hold $driver]} {
+    dict for {pin slack} [dict get $capture_hold $driver] {
+      set slack [expr {$slack - $clock_buffer_ff_ps}]
+      if {$slack < $hold_margin && (![dict exists $hold_slack $pin] || $slack < [dict get $hold_slack $pin])} {
+        dict set hold_slack $pin $slack
+        puts [format "eco_hold: %s counted at %.1f ps behind the later clock" $pin $slack]
+      }
+    }
+  }
+}
+close $stream
+
 dict for {pin slack} $hold_slack {
   if {![dict exists $setup_slack $pin]} {
     error "eco_hold: no SS setup slack for $pin"
@@ -134,47 +187,6 @@ dict for {pin slack} $hold_slack {
   }
 }
 close $report
-
-# schedule drivers whose loads all stay early
-# The threshold ECO trims each driver of the skew schedule to the twin whose
-# loads come nearest their offset. A driver with a single load on an early
-# tree net stays early even at RVT: in run make-signoff-9
-# operand_clock_buffer_12 drove one loop operand register, 19.4 ps ahead of
-# its offset (limit 20 ps), where the other operand drivers carry 6 to 8
-# loads each. A driver whose latest load is more than the threshold below
-# ahead of its offset gets one delay buffer behind it, in front of all its
-# loads, where the setup of the paths that they launch and the hold of the
-# paths that they capture can take it. The buffer is counted at 25 ps at SS
-# and 13 ps at FF, where four of them in a row gave 50.3 ps of hold.
-set offset_early 10.0
-set clock_buffer_ss_ps 25.0
-set clock_buffer_ff_ps 13.0
-set clock_plan {}
-set stream [open $offset_file]
-foreach line [split [string trim [read $stream]] \n] {
-  if {$line eq ""} {
-    continue
-  }
-  lassign $line driver earliest latest launch
-  if {$latest >= -$offset_early} {
-    continue
-  }
-  if {$launch - $clock_buffer_ss_ps < $setup_floor} {
-    puts [format "eco_hold: %s loads %.1f to %.1f ps from their offset, launch setup %.1f ps allows no buffer" \
-      $driver $earliest $latest $launch]
-    continue
-  }
-  set capture [dict get $capture_hold $driver]
-  if {$capture - $clock_buffer_ff_ps < $hold_margin} {
-    puts [format "eco_hold: %s loads %.1f to %.1f ps from their offset, capture hold %.1f ps allows no buffer" \
-      $driver $earliest $latest $capture]
-    continue
-  }
-  dict set clock_plan $driver [list $earliest $latest]
-  puts [format "eco_hold: %s loads %.1f to %.1f ps from their offset, one delay buffer behind it" \
-    $driver $earliest $latest]
-}
-close $stream
 
 # Placement status of every cell, so that only the new ones move.
 set statuses {}

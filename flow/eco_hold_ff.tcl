@@ -3,8 +3,9 @@
 # One corner and one mode a session, with the mode's constraints read after
 # the parasitics as the sign-off command reads them. Writes the worst hold
 # slack, every endpoint under ECO_HOLD_MARGIN and, for each driver of the skew
-# schedule, the worst hold slack into its loads to ECO_HOLD_ENDPOINTS, as
-# 'worst slack_ps', 'pin slack_ps' and 'driver name slack_ps' lines.
+# schedule, the endpoints at its loads under ECO_HOLD_CAPTURE_MARGIN to
+# ECO_HOLD_ENDPOINTS, as 'worst slack_ps', 'pin slack_ps' and
+# 'capture driver pin slack_ps' lines.
 
 set ::clock_tree_built 1
 set stage_input $::env(ECO_HOLD_ODB)
@@ -24,7 +25,7 @@ foreach path_end $path_ends {
     [format %.2f [get_property $path_end slack]]]
 }
 
-# hold of the paths that each schedule driver's loads capture
+# hold at the loads of each schedule driver
 set loads {}
 foreach row $skew_schedule {
   foreach pin [skew_schedule_pins [lindex $row 1]] {
@@ -33,12 +34,11 @@ foreach row $skew_schedule {
   }
 }
 dict for {driver cells} $loads {
-  set slack 1e6
   foreach path_end [find_timing_paths -path_delay min -scenes ff -to $cells \
-      -group_path_count 1 -endpoint_path_count 1] {
-    set slack [expr {min($slack, [get_property $path_end slack])}]
+      -group_path_count 5000 -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_CAPTURE_MARGIN)] {
+    puts $stream [list capture $driver [get_full_name [get_property $path_end endpoint]] \
+      [format %.2f [get_property $path_end slack]]]
   }
-  puts $stream [format "driver %s %.2f" $driver $slack]
 }
 close $stream
 
