@@ -350,8 +350,8 @@ verification plan (Subband reference aligner: verification).
        global routing keeps 15 ps instead of 10 ps (d1830f6, 4,009 hold
        buffers where 10 ps took 689 on the same tree).
      - margin probes on the make-signoff-8 databases (5 endpoints under
-       10 ps after the ECO, worst +5.7 ps); run make-signoff-9 for the
-       release
+       10 ps after the ECO, worst +5.7 ps). Not met in run make-signoff-9:
+       sign-off timing read -10.3 ps at FF on a port path (R40)
    * - R35
      - The ECO's schedule trim read the same arrivals behind 4 of the 18
        loop-operand drivers at every threshold, so one group stayed 19.0 ps
@@ -362,7 +362,8 @@ verification plan (Subband reference aligner: verification).
        (f4ceb17). The routed clock report names the worst member of each
        group and the driver behind it (001c2d6).
      - margin probes (worst member 13.4 ps on the make-signoff-8 routed
-       database); run make-signoff-9 for the release
+       database). Run make-signoff-9 gave 19.4 ps, behind a single-load
+       driver (R41)
    * - R36
      - The sign-off modes time the input ports from another reference
        register than the flow constraints. At global routing of run
@@ -373,13 +374,14 @@ verification plan (Subband reference aligner: verification).
      - The ECO runs its hold passes again on the constraints of modes
        ``shift`` and ``func`` (b5a177d). Global routing still repairs in
        the flow constraints alone.
-     - run make-signoff-9
+     - run make-signoff-9 (not enough: R40)
    * - R37
      - The SS Liberty reads ``canc_valid`` 3.4 ps below the netlist on its
        SPEF (limit 5 ps) with BUFx2 output buffers (run make-signoff-8).
      - minor
      - Outputs are buffered with BUFx4f (0f097ba).
-     - views check of run make-signoff-9
+     - views check of a full run, not yet read (make-signoff-9 ran it
+       but its output was lost with the machine)
    * - R38
      - Detailed routing took 1 h 30 min to 3 h 20 min and up to 29.8 GB,
        with 21,125 markers after its first pass (run make-signoff-8).
@@ -410,19 +412,20 @@ verification plan (Subband reference aligner: verification).
        cell is the port buffer, already at RVT, so no threshold swap can
        repair it.
      - serious
-     - A stage after the threshold ECO times each mode at FF in a session of
-       its own, in the order of the sign-off command, and puts RVT delay
-       buffers in front of every endpoint under 12 ps where SS setup keeps
-       30 ps, with incremental detailed routing (2d2e1d3, 56e6a03).
-     - run make-signoff-10
+     - Open. A stage after the threshold ECO timed each mode at FF in a
+       session of its own and planned RVT hold buffers in front of the 62
+       endpoints under 12 ps (56e6a03, 9ae8511), but its second detailed
+       routing stopped on DRT-1231 in run make-signoff-10, and the stage was
+       taken out of the flow. The miss stands in signoff/pending. The
+       buffers are to go in at the end of global routing instead.
+     - run make-signoff-10 (stage stopped, no verdict)
    * - R41
      - The worst loop-operand member of run make-signoff-9
        (``rotation_operand_correlation_q[0]``, 19.4 ps early) is the only
        load of ``operand_clock_buffer_12``, which hangs on an early tree net.
        With one light load the driver stays early at every threshold.
      - minor
-     - The same stage puts one delay buffer behind a schedule driver whose
-       loads are all more than 10 ps early, where the setup of the paths
-       that they launch and the hold of those that they capture allow it
-       (56e6a03).
-     - routed clock report of run make-signoff-10
+     - Open. The same stage planned one delay buffer behind such a driver,
+       with hold buffers for the endpoints that the later clock takes under
+       the margin (9ae8511), and stopped with it in detailed routing.
+     - run make-signoff-10 (stage stopped, not measured)

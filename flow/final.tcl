@@ -1,7 +1,7 @@
 # Filler cells, then the final database and DEF
 
 set ::clock_tree_built 1
-set stage_input $::env(SRA_BUILD_DIR)/5_4_eco_hold.odb
+set stage_input $::env(SRA_BUILD_DIR)/5_3_eco.odb
 source $::env(SRA_FLOW_DIR)/open_design.tcl
 
 # Filler goes in after the threshold swaps of the ECO and must match the

@@ -117,14 +117,7 @@ $(SRA_LAYOUT_DIR)/5_3_eco.odb: $(SRA_FLOW_DIR)/eco.tcl $(SRA_LAYOUT_DIR)/5_2_rou
 
 $(SRA_LAYOUT_DIR)/5_3_eco.spef: $(SRA_LAYOUT_DIR)/5_3_eco.odb ;
 
-$(SRA_LAYOUT_DIR)/5_4_eco_hold.odb: $(SRA_FLOW_DIR)/eco_hold.tcl $(SRA_FLOW_DIR)/eco_hold_ss.tcl $(SRA_FLOW_DIR)/eco_hold_ff.tcl \
-  $(SRA_LAYOUT_DIR)/5_3_eco.odb \
-  $(SRA_LAYOUT_DIR)/5_3_eco.spef $(SRA_FLOW_DIR)/func.sdc $(SRA_FLOW_DIR)/shift.sdc $(SRA_SESSION)
-	@$(SRA_LAYOUT_STAGE) $< $@ $(filter-out $<,$^)
-
-$(SRA_LAYOUT_DIR)/5_4_eco_hold.spef: $(SRA_LAYOUT_DIR)/5_4_eco_hold.odb ;
-
-$(SRA_LAYOUT_DIR)/6_final.odb: $(SRA_FLOW_DIR)/final.tcl $(SRA_LAYOUT_DIR)/5_4_eco_hold.odb \
+$(SRA_LAYOUT_DIR)/6_final.odb: $(SRA_FLOW_DIR)/final.tcl $(SRA_LAYOUT_DIR)/5_3_eco.odb \
   $(SRA_FLOW_DIR)/extract.tcl $(SRA_SESSION)
 	@$(SRA_LAYOUT_STAGE) $< $@ $(filter-out $<,$^)
 
@@ -140,7 +133,7 @@ $(SRA_LAYOUT_DIR)/clock_report.txt: $(SRA_REPO_DIR)/scripts/clock_report.tcl $(S
 	  CLOCK_REPORT_TABLE=$@.new openroad -no_init -exit $< > $(SRA_LAYOUT_DIR)/logs/clock_report.log 2>&1; \
 	  status=$$?; cat $@.new; mv $@.new $@; exit $$status
 
-.PHONY: scan-stitch cts global-route route eco eco-hold final final-report clock-report routed-clock-report
+.PHONY: scan-stitch cts global-route route eco final final-report clock-report routed-clock-report
 
 scan-stitch: $(SRA_LAYOUT_DIR)/3_4_scan_stitched.odb $(SRA_LAYOUT_DIR)/scan_order.txt
 
@@ -151,8 +144,6 @@ global-route: $(SRA_LAYOUT_DIR)/5_1_global_route.odb
 route: $(SRA_LAYOUT_DIR)/5_2_route.odb
 
 eco: $(SRA_LAYOUT_DIR)/5_3_eco.odb
-
-eco-hold: $(SRA_LAYOUT_DIR)/5_4_eco_hold.odb
 
 final: $(SRA_LAYOUT_DIR)/6_final.odb
 

@@ -278,6 +278,17 @@ at FF. Overflow and DRC count stay empty until routing.
      -
      -
 
+   * - make-signoff-10_
+     - 56e6a03, from an empty build directory; hold-buffer ECO onward at 9ae8511
+     - hold-buffer ECO, stopped on DRT-1231 in the third router iteration (1,815 and 1,738 markers); no final database
+     - +36.8 (threshold ECO)
+     - 0
+     - -10.3 (before the hold-buffer ECO)
+     -
+     - 0 after the first routing (20,172 after its first pass)
+     -
+     -
+
 .. _trial-taps4: trial-taps4.rst
 .. _trial-taps3: trial-taps3.rst
 .. _place-taps3: place-taps3.rst
@@ -300,3 +311,4 @@ at FF. Overflow and DRC count stay empty until routing.
 .. _make-signoff-8: make-signoff-8.rst
 .. _margin-probes: margin-probes.rst
 .. _make-signoff-9: make-signoff-9.rst
+.. _make-signoff-10: make-signoff-10.rst

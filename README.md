@@ -13,19 +13,22 @@ Routed layout (run make-signoff-8; wires and filler not drawn): logic west
 of centre, the eight ring macros in two rows at the east end, the weight
 engine between them.
 
-**Status: signed off.** Run make-signoff-8 (`make signoff` from a fresh
+**Status: release 1.1 is signed off, main is not.** Run make-signoff-8 (`make signoff` from a fresh
 clone of 18617f7 with an empty build directory, its sign-off step at
 79af2be, which only removed the last row of signoff/pending) gave
 SIGNOFF PASS, and all four of the project's own checks passed. Its
 database is that of release 1.1 (doc/release.rst).
 
 Main has moved on since release 1.1 for margins that chip integration
-needs: BUFx4f output buffers, 15 ps of hold margin at global routing, an
-ECO that takes hold to 12 ps at FF in the flow constraints and in both
-sign-off modes, and a schedule trim that reads fresh arrivals
-(runs/margin-probes.rst). Their full run, make-signoff-9, has been routed
-with no marker, but its ECO, views and sign-off have not run, so none of
-these changes is signed off yet. The figures below are those of release 1.1.
+needs (BUFx4f output buffers, 15 ps of hold margin at global routing, ECO
+hold passes in both sign-off modes, fresh arrivals for the schedule trim),
+and main is not signed off. Its full run make-signoff-9 ended with FF hold
+at -10.3 ps on `scan_in[2]` in the sign-off command's timing (`--only
+slack`; the machine was shut down before the whole sign-off ended). That
+miss and the TT hold of the same path stand in signoff/pending. A
+hold-buffer ECO stage that planned 65 buffers for it stopped in its
+detailed routing in run make-signoff-10 and was taken out of the flow
+(runs/make-signoff-10.rst). The figures below are those of release 1.1.
 
 ## RTL freeze
 
@@ -86,20 +89,25 @@ Closed:
   goals and the rest), the routed clock report, the scan shift simulation
   through all eight chains, the four-state check and the views check.
 
-Open, none of them a miss:
+Open:
+- Main misses FF hold: -10.3 ps in both modes and -2.4 ps at TT on
+  `scan_in[2]` into the first flop of chain 2 (run make-signoff-9, listed in
+  signoff/pending). The sign-off modes time the input ports from another
+  reference register than the flow constraints and the ECO's two-corner
+  view, which read the path at +3.0 ps, and its only cell is the port
+  buffer, already at RVT. Hold buffers by ECO on the routed database
+  stopped on the router's DRT-1231 in run make-signoff-10. They are to go
+  in at the end of global routing, timed per mode at FF as sign-off does.
 - Margins that are thin in release 1.1: FF hold +5.1 ps, loop-operand worst
   member 19.0 ps from its offset (limit 20), views check 1.6 ps inside its
-  5 ps limit on `canc_valid`. On the make-signoff-8 databases the changes on
-  main gave 5 endpoints under 10 ps of FF hold (worst +5.7 ps) and a worst
-  operand member of 13.4 ps. The output buffers brought the views gap to
-  1.9 ps at most at global routing in a probe. These figures are probes, not
-  sign-off. The integration notes give the margin to add.
-- Global routing repairs hold in the flow constraints, which time the input
-  ports from another reference register than the sign-off modes. In
-  make-signoff-9 that left `scan_in[2]` at +5.6 ps at FF in mode `func`
-  against a 15 ps margin (+22.6 ps in the flow constraints). The routed ECO
-  repairs it in both modes; the global-route stage has not been changed.
-- Detailed routing takes 1.5 to 3.5 hours. Its 21,125 first-pass markers
+  5 ps limit on `canc_valid`. Run make-signoff-9 gave a worst operand member
+  of 19.4 ps, the single load of `operand_clock_buffer_12`, which no
+  threshold of that buffer moves. The output buffers brought the views gap
+  to 1.9 ps at most at global routing in a probe, not yet read on a full
+  run. The integration notes give the margin to add.
+- Detailed routing takes 1.5 to 3.5 hours (3 h 06 min and 1 h 44 min on
+  the same database in runs make-signoff-9 and make-signoff-10, on
+  different machines). Its 21,125 first-pass markers
   follow the local cell density and sit mostly on M2 (runs/margin-probes.rst).
   Cell padding or a lower target density has not been tried.
 - The operand-line read of the weight engine (tap selects, 32:1 tap
@@ -129,7 +137,7 @@ with NumPy.
 | `make place` | synthesis, floorplan, power grid, scan swap and placement |
 | `make flow-check`, `make floorplan-check` | the checks on the placed database |
 | `make early` | `signoff run --early` on the placed database |
-| `make cts`, `make global-route`, `make route`, `make eco`, `make eco-hold`, `make final` | scan stitching and the clock tree with the skew schedule, global routing with every repair that adds or moves cells, detailed routing, the routed ECO of same-footprint threshold swaps, the routed ECO of hold and clock delay buffers with incremental routing, filler and the final database |
+| `make cts`, `make global-route`, `make route`, `make eco`, `make final` | scan stitching and the clock tree with the skew schedule, global routing with every repair that adds or moves cells, detailed routing, the routed ECO of same-footprint threshold swaps, filler and the final database |
 | `make final-report`, `make routed-clock-report` | timing per mode on extracted parasitics, and the clock targets on the routed tree |
 | `make gds`, `make views`, `make views-check` | the GDS, the hand-off views (LEF, Liberty and SPEF for SS, TT and FF, netlists, SDC for func and shift, scan order, pin order) in build/views/, and the check that they agree with each other and the database |
 | `make ring-address-gate` | the formal proof that the surviving mutant is equivalent |
