@@ -81,6 +81,42 @@ lost its access point lies in an operand line that the ECO did not touch.
 The router's report of those markers was not written, because the stage
 writes it only when routing ends, so their kinds and places were not read.
 
+Four of the seven worst FF hold endpoints in the stage's ``func`` session
+are the first flops of scan chains, fed straight from their ``scan_in``
+pins at the south edge (x = 46 to 47 um). That session repeats the
+sign-off command of make-signoff-9 on the three that both list. The scan
+plan cuts one serpentine over every ``core_clk`` flop into six pieces, so
+each chain starts where the one before it ends, far from its pin. The
+places below were read on the threshold ECO's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - first flop
+     - place (um)
+     - FF hold, ``func`` session (sign-off, make-signoff-9)
+   * - 1
+     - ``u_weight_engine.g_bank[4].rate[16]``
+     - 32.9, 88.3
+     - +2.1 ps (+2.1 ps)
+   * - 2
+     - ``u_weight_engine.correlation_i[13]``
+     - 69.3, 86.1
+     - -10.3 ps (-10.3 ps)
+   * - 3
+     - ``u_weight_engine.g_line[4].u_line.entries[91]``
+     - 80.6, 113.9
+     - +5.9 ps (+5.8 ps)
+   * - 5
+     - ``u_synthesis_filter.history[948]``
+     - 150.3, 51.6
+     - +7.5 ps
+
+The distance alone does not order them (chain 5 is the farthest). We
+expect the clock arrival at each first flop, against the reference
+register of the port, to decide, but that was not read in this run.
+
 The stage was taken out of the flow again, so that ``make signoff`` on main
 builds the database of run make-signoff-9, whose FF hold miss stands in
 signoff/pending. The hold buffers and the clock delay buffer belong before
