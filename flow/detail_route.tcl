@@ -1,7 +1,7 @@
 # Detailed routing
 
 set ::clock_tree_built 1
-set stage_input $::env(SRA_BUILD_DIR)/5_1_global_route.odb
+set stage_input $::env(SRA_BUILD_DIR)/5_1_hold_buffers.odb
 source $::env(SRA_FLOW_DIR)/open_design.tcl
 
 set report_dir $build_dir/reports

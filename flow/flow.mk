@@ -103,7 +103,19 @@ $(SRA_LAYOUT_DIR)/5_1_global_route.odb: $(SRA_FLOW_DIR)/global_route.tcl $(SRA_L
   $(SRA_FLOW_DIR)/arrivals.tcl $(SRA_FLOW_DIR)/setup_classes.tcl $(SRA_FLOW_DIR)/func.sdc $(SRA_SESSION)
 	@$(SRA_LAYOUT_STAGE) $< $@ $(filter-out $<,$^)
 
-$(SRA_LAYOUT_DIR)/5_2_route.odb: $(SRA_FLOW_DIR)/detail_route.tcl $(SRA_LAYOUT_DIR)/5_1_global_route.odb \
+$(SRA_LAYOUT_DIR)/5_1_trial_route.odb: $(SRA_FLOW_DIR)/trial_route.tcl $(SRA_LAYOUT_DIR)/5_1_global_route.odb \
+  $(SRA_FLOW_DIR)/extract.tcl $(SRA_SESSION)
+	@$(SRA_LAYOUT_STAGE) $< $@ $(filter-out $<,$^)
+
+$(SRA_LAYOUT_DIR)/5_1_trial_route.spef: $(SRA_LAYOUT_DIR)/5_1_trial_route.odb ;
+
+$(SRA_LAYOUT_DIR)/5_1_hold_buffers.odb: $(SRA_FLOW_DIR)/hold_buffers.tcl $(SRA_FLOW_DIR)/hold_buffers_ff.tcl \
+  $(SRA_FLOW_DIR)/hold_buffers_ss.tcl $(SRA_LAYOUT_DIR)/5_1_global_route.odb $(SRA_LAYOUT_DIR)/5_1_trial_route.odb \
+  $(SRA_LAYOUT_DIR)/5_1_trial_route.spef $(SRA_FLOW_DIR)/arrivals.tcl $(SRA_FLOW_DIR)/func.sdc \
+  $(SRA_FLOW_DIR)/shift.sdc $(SRA_SESSION)
+	@$(SRA_LAYOUT_STAGE) $< $@ $(filter-out $<,$^)
+
+$(SRA_LAYOUT_DIR)/5_2_route.odb: $(SRA_FLOW_DIR)/detail_route.tcl $(SRA_LAYOUT_DIR)/5_1_hold_buffers.odb \
   $(SRA_SESSION)
 	@$(SRA_LAYOUT_STAGE) $< $@ $(filter-out $<,$^)
 
@@ -133,13 +145,17 @@ $(SRA_LAYOUT_DIR)/clock_report.txt: $(SRA_REPO_DIR)/scripts/clock_report.tcl $(S
 	  CLOCK_REPORT_TABLE=$@.new openroad -no_init -exit $< > $(SRA_LAYOUT_DIR)/logs/clock_report.log 2>&1; \
 	  status=$$?; cat $@.new; mv $@.new $@; exit $$status
 
-.PHONY: scan-stitch cts global-route route eco final final-report clock-report routed-clock-report
+.PHONY: scan-stitch cts global-route trial-route hold-buffers route eco final final-report clock-report routed-clock-report
 
 scan-stitch: $(SRA_LAYOUT_DIR)/3_4_scan_stitched.odb $(SRA_LAYOUT_DIR)/scan_order.txt
 
 cts: $(SRA_LAYOUT_DIR)/4_1_cts.odb
 
 global-route: $(SRA_LAYOUT_DIR)/5_1_global_route.odb
+
+trial-route: $(SRA_LAYOUT_DIR)/5_1_trial_route.odb
+
+hold-buffers: $(SRA_LAYOUT_DIR)/5_1_hold_buffers.odb
 
 route: $(SRA_LAYOUT_DIR)/5_2_route.odb
 

@@ -1,0 +1,54 @@
+# FF hold of one sign-off mode on the trial routing, for hold_buffers.tcl
+#
+# Writes the worst hold slack, every endpoint under HOLD_MARGIN and, for each
+# driver of the skew schedule, the endpoints at its loads under
+# HOLD_CAPTURE_MARGIN, as 'worst slack', 'pin slack' and
+# 'capture driver pin slack' lines (ps).
+
+set ::clock_tree_built 1
+set stage_input $::env(HOLD_ODB)
+set session_corners {ff}
+
+# The session setup reads the flow constraints, which are skipped here. Any
+# constraints read before the parasitics stay in force and time the input
+# ports from another reference register than the sign-off command does.
+rename read_sdc session_read_sdc
+proc read_sdc {args} {}
+source $::env(SRA_FLOW_DIR)/open_design.tcl
+rename read_sdc {}
+rename session_read_sdc read_sdc
+
+# parasitics, then the mode's constraints, in the sign-off command's order
+read_spef -corner ff $::env(HOLD_SPEF)
+read_sdc $flow_dir/$::env(HOLD_MODE).sdc
+
+set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
+set path_ends [find_timing_paths -path_delay min -scenes ff -group_path_count 20000 \
+  -endpoint_path_count 1 -slack_max $::env(HOLD_MARGIN)]
+set stream [open $::env(HOLD_ENDPOINTS) w]
+puts $stream [format "worst %.2f" $worst]
+foreach path_end $path_ends {
+  puts $stream [list [get_full_name [get_property $path_end endpoint]] \
+    [format %.2f [get_property $path_end slack]]]
+}
+
+# hold at the loads of each schedule driver
+set loads {}
+foreach row $skew_schedule {
+  foreach pin [skew_schedule_pins [lindex $row 1]] {
+    set driver [[[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput] getInst]
+    dict lappend loads [$driver getName] [get_cells -of_objects $pin]
+  }
+}
+dict for {driver cells} $loads {
+  foreach path_end [find_timing_paths -path_delay min -scenes ff -to $cells \
+      -group_path_count 5000 -endpoint_path_count 1 -slack_max $::env(HOLD_CAPTURE_MARGIN)] {
+    puts $stream [list capture $driver [get_full_name [get_property $path_end endpoint]] \
+      [format %.2f [get_property $path_end slack]]]
+  }
+}
+close $stream
+
+report_checks -path_delay min -scenes ff -group_path_count 10 -format end > $::env(HOLD_REPORT)
+puts [format "hold_buffers_ff: mode %s, FF hold %.1f ps, %d endpoints under %s ps" \
+  $::env(HOLD_MODE) $worst [llength $path_ends] $::env(HOLD_MARGIN)]
