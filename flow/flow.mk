@@ -110,7 +110,7 @@ $(SRA_LAYOUT_DIR)/5_1_trial_route.odb: $(SRA_FLOW_DIR)/trial_route.tcl $(SRA_LAY
 $(SRA_LAYOUT_DIR)/5_1_trial_route.spef: $(SRA_LAYOUT_DIR)/5_1_trial_route.odb ;
 
 $(SRA_LAYOUT_DIR)/5_1_hold_buffers.odb: $(SRA_FLOW_DIR)/hold_buffers.tcl $(SRA_FLOW_DIR)/hold_buffers_ff.tcl \
-  $(SRA_FLOW_DIR)/hold_buffers_ss.tcl $(SRA_LAYOUT_DIR)/5_1_global_route.odb $(SRA_LAYOUT_DIR)/5_1_trial_route.odb \
+  $(SRA_FLOW_DIR)/hold_buffers_ss.tcl $(SRA_FLOW_DIR)/schedule_drivers.tcl $(SRA_LAYOUT_DIR)/5_1_global_route.odb $(SRA_LAYOUT_DIR)/5_1_trial_route.odb \
   $(SRA_LAYOUT_DIR)/5_1_trial_route.spef $(SRA_FLOW_DIR)/arrivals.tcl $(SRA_FLOW_DIR)/func.sdc \
   $(SRA_FLOW_DIR)/shift.sdc $(SRA_SESSION)
 	@$(SRA_LAYOUT_STAGE) $< $@ $(filter-out $<,$^)

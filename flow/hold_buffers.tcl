@@ -190,6 +190,10 @@ dict for {pin slack} $hold_slack {
 }
 close $report
 
+# The schedule drivers go to RVT, where the plan put them.
+source $flow_dir/schedule_drivers.tcl
+puts "hold_buffers: [llength [schedule_drivers_to_rvt]] schedule drivers at RVT"
+
 # Placement status of every cell, so that only the new ones move.
 set statuses {}
 foreach inst [$block getInsts] {

@@ -18,6 +18,10 @@ source $::env(SRA_FLOW_DIR)/open_design.tcl
 rename read_sdc {}
 rename session_read_sdc read_sdc
 
+source $flow_dir/skew_schedule.tcl
+source $flow_dir/schedule_drivers.tcl
+schedule_drivers_to_rvt
+
 # parasitics, then the mode's constraints, in the sign-off command's order
 read_spef -corner ff $::env(HOLD_SPEF)
 read_sdc $flow_dir/$::env(HOLD_MODE).sdc

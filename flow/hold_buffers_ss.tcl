@@ -4,13 +4,16 @@
 # HOLD_PINS to HOLD_SETUP ('pin slack'), and for each driver of the skew
 # schedule the earliest and latest of its loads against their offset, with
 # the worst func setup slack of the paths that they launch, to HOLD_OFFSETS
-# ('driver earliest latest launch', ps).
+# ('driver earliest latest launch', ps). The schedule drivers are at their
+# RVT twins throughout.
 
 set ::clock_tree_built 1
 set stage_input $::env(HOLD_ODB)
 set session_corners {ss}
 source $::env(SRA_FLOW_DIR)/open_design.tcl
 source $flow_dir/arrivals.tcl
+source $flow_dir/schedule_drivers.tcl
+schedule_drivers_to_rvt
 read_spef -corner ss $::env(HOLD_SPEF)
 
 # schedule drivers, read in the flow constraints like the threshold ECO
