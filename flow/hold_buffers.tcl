@@ -57,6 +57,9 @@ proc ff_hold {odb spef mode tag} {
   }
   set endpoints {}
   foreach line [lrange $lines 1 end] {
+    if {$line eq ""} {
+      continue
+    }
     if {[lindex $line 0] eq "capture"} {
       lassign $line key driver pin slack
       if {![dict exists $::capture_hold $driver $pin] || $slack < [dict get $::capture_hold $driver $pin]} {

@@ -26,15 +26,38 @@ schedule_drivers_to_rvt
 read_spef -corner ff $::env(HOLD_SPEF)
 read_sdc $flow_dir/$::env(HOLD_MODE).sdc
 
+# Shift mode holds scan_en at 1, and OpenSTA passes no clock through a clock
+# gate whose SE is held at 1, so every gated register went untimed here. The
+# sign-off command times them, so scan_en is left free instead.
+# That session also read scan_in[2] 5.4 ps better than the sign-off command,
+# which times the ports in this mode from the same reference register as in
+# mode func (make-signoff-9 database). Port paths in mode shift are counted
+# with 6 ps less.
+set margin $::env(HOLD_MARGIN)
+set port_allowance 0.0
+if {$::env(HOLD_MODE) eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set port_allowance 6.0
+}
+
 set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
 set path_ends [find_timing_paths -path_delay min -scenes ff -group_path_count 20000 \
-  -endpoint_path_count 1 -slack_max $::env(HOLD_MARGIN)]
+  -endpoint_path_count 1 -slack_max [expr {$margin + $port_allowance}]]
 set stream [open $::env(HOLD_ENDPOINTS) w]
-puts $stream [format "worst %.2f" $worst]
+set lines {}
 foreach path_end $path_ends {
-  puts $stream [list [get_full_name [get_property $path_end endpoint]] \
-    [format %.2f [get_property $path_end slack]]]
+  set slack [get_property $path_end slack]
+  if {[[get_property $path_end startpoint] is_top_level_port]} {
+    set slack [expr {$slack - $port_allowance}]
+  }
+  set worst [expr {min($worst, $slack)}]
+  if {$slack < $margin} {
+    lappend lines [list [get_full_name [get_property $path_end endpoint]] [format %.2f $slack]]
+  }
 }
+puts $stream [format "worst %.2f" $worst]
+puts $stream [join $lines \n]
+set count [llength $lines]
 
 # hold at the loads of each schedule driver
 set loads {}
@@ -55,4 +78,4 @@ close $stream
 
 report_checks -path_delay min -scenes ff -group_path_count 10 -format end > $::env(HOLD_REPORT)
 puts [format "hold_buffers_ff: mode %s, FF hold %.1f ps, %d endpoints under %s ps" \
-  $::env(HOLD_MODE) $worst [llength $path_ends] $::env(HOLD_MARGIN)]
+  $::env(HOLD_MODE) $worst $count $margin]
