@@ -800,6 +800,18 @@ The SLVT share is held to 28% of the cells, so the base library is LVT with
 SLVT only on critical cells. Hold buffers stay under 8% of the standard-cell
 area.
 
+Hold at FF is kept at +10 ps or more inside the block in both sign-off modes,
+because a block timed flat inside a chip reads hold 4 to 6 ps worse than the
+block alone. Three steps keep it, cheapest last in the flow. Global routing
+repairs hold to 15 ps in the flow constraints. A trial pass of the detailed
+router then gives parasitics close to the final ones (global-route estimates
+read some port paths 16 ps better than the routed block), and each sign-off
+mode is timed on them at FF in a session of its own. Every endpoint still
+under 13 ps gets RVT buffers in front of it, as its setup allows, and the
+drivers of the skew schedule are set to RVT, where the routed ECO has always
+trimmed them. After detailed routing the ECO makes data cells one threshold
+slower wherever hold is under 12 ps.
+
 
 Power
 -----

@@ -46,6 +46,10 @@ if {$patches == 0} {
 # under 10 ps, where a 5 ps target had left 306.
 set setup_margin 5.0
 set hold_margin 12.0
+# The setup pass lifts SS setup in mode func to 30 ps. With the hold buffers
+# planned on the trial routing, the ECO of run make-signoff-11 ended at
+# +29.3 ps with a 5 ps target, on an operand path whose cells were mostly LVT.
+set setup_floor 30.0
 set max_passes 10
 
 proc worst_slack {scene side} {
@@ -366,8 +370,8 @@ hold_passes func
 puts "eco: [llength $slowed] cells made slower for hold"
 
 # setup by threshold, the last step
-# Each pass swaps the LVT cells on every path under the setup margin to SLVT,
-# unless the swap takes hold at the output of the cell below zero.
+# Each pass swaps the LVT cells on every path under the setup floor to SLVT,
+# unless the swap takes hold at the output of the cell below the hold margin.
 set faster_twin {{name master} {
   if {$name in $::slowed || ![string match *_L [$master getName]]} {
     return ""
@@ -376,12 +380,12 @@ set faster_twin {{name master} {
 }}
 set keeps_hold {{sta_cell hold_before} {
   set hold_after [output_slack $sta_cell min]
-  expr {$hold_after >= 0 || $hold_after >= $hold_before}
+  expr {$hold_after >= $::hold_margin || $hold_after >= $hold_before}
 }}
 set swapped {}
 for {set pass 1} {$pass <= $max_passes} {incr pass} {
   set path_ends [find_timing_paths -path_delay max -scenes ss -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max $setup_margin]
+    -endpoint_path_count 1 -slack_max $setup_floor]
   if {[llength $path_ends] == 0} {
     break
   }
@@ -391,7 +395,7 @@ for {set pass 1} {$pass <= $max_passes} {incr pass} {
   }
   lappend swapped {*}$kept
   puts [format "eco: setup pass %d, %d paths under %.1f ps, %d cells to SLVT, worst setup now %.1f ps at SS" \
-    $pass [llength $path_ends] $setup_margin [llength $kept] [worst_slack ss max]]
+    $pass [llength $path_ends] $setup_floor [llength $kept] [worst_slack ss max]]
   if {[llength $kept] == 0} {
     break
   }

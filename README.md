@@ -137,7 +137,7 @@ with NumPy.
 | `make place` | synthesis, floorplan, power grid, scan swap and placement |
 | `make flow-check`, `make floorplan-check` | the checks on the placed database |
 | `make early` | `signoff run --early` on the placed database |
-| `make cts`, `make global-route`, `make route`, `make eco`, `make final` | scan stitching and the clock tree with the skew schedule, global routing with every repair that adds or moves cells, detailed routing, the routed ECO of same-footprint threshold swaps, filler and the final database |
+| `make cts`, `make global-route`, `make trial-route`, `make hold-buffers`, `make route`, `make eco`, `make final` | scan stitching and the clock tree with the skew schedule, global routing with every repair that adds or moves cells, one trial pass of the detailed router with its parasitics, hold and clock delay buffers planned on them per sign-off mode, detailed routing, the routed ECO of same-footprint threshold swaps, filler and the final database |
 | `make final-report`, `make routed-clock-report` | timing per mode on extracted parasitics, and the clock targets on the routed tree |
 | `make gds`, `make views`, `make views-check` | the GDS, the hand-off views (LEF, Liberty and SPEF for SS, TT and FF, netlists, SDC for func and shift, scan order, pin order) in build/views/, and the check that they agree with each other and the database |
 | `make ring-address-gate` | the formal proof that the surviving mutant is equivalent |
