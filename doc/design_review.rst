@@ -7,7 +7,7 @@ changes, and against the budgets. Every finding comes with the case that shows
 it. A second reading of the plan and the requirements added R17 to R21. The
 amendments after the first full pass were read the same way (A1 to A4), and
 the closing work on that pass added R22 to R27. The work towards release 1.2
-added R34 to R39. Bench runs are named as in the
+added R34 to R43. Bench runs are named as in the
 verification plan (Subband reference aligner: verification).
 
 .. list-table::
@@ -350,8 +350,9 @@ verification plan (Subband reference aligner: verification).
        global routing keeps 15 ps instead of 10 ps (d1830f6, 4,009 hold
        buffers where 10 ps took 689 on the same tree).
      - margin probes on the make-signoff-8 databases (5 endpoints under
-       10 ps after the ECO, worst +5.7 ps). Not met in run make-signoff-9:
-       sign-off timing read -10.3 ps at FF on a port path (R40)
+       10 ps after the ECO, worst +5.7 ps). Not met in run make-signoff-9
+       (-10.3 ps on a port path, R40). Met with the hold buffers of R40 in
+       run make-signoff-11 (FF hold +12.1 ps in both modes)
    * - R35
      - The ECO's schedule trim read the same arrivals behind 4 of the 18
        loop-operand drivers at every threshold, so one group stayed 19.0 ps
@@ -363,7 +364,7 @@ verification plan (Subband reference aligner: verification).
        group and the driver behind it (001c2d6).
      - margin probes (worst member 13.4 ps on the make-signoff-8 routed
        database). Run make-signoff-9 gave 19.4 ps, behind a single-load
-       driver (R41)
+       driver (R41). Run make-signoff-11: worst member 8.8 ps, insertion 339.7 ps
    * - R36
      - The sign-off modes time the input ports from another reference
        register than the flow constraints. At global routing of run
@@ -374,14 +375,15 @@ verification plan (Subband reference aligner: verification).
      - The ECO runs its hold passes again on the constraints of modes
        ``shift`` and ``func`` (b5a177d). Global routing still repairs in
        the flow constraints alone.
-     - run make-signoff-9 (not enough: R40)
+     - run make-signoff-9 (not enough: R40). The hold-buffer plan times
+       each sign-off mode on its own (R40), run make-signoff-11
    * - R37
      - The SS Liberty reads ``canc_valid`` 3.4 ps below the netlist on its
        SPEF (limit 5 ps) with BUFx2 output buffers (run make-signoff-8).
      - minor
      - Outputs are buffered with BUFx4f (0f097ba).
-     - views check of a full run, not yet read (make-signoff-9 ran it
-       but its output was lost with the machine)
+     - views check of run make-signoff-11 (1.0 ps at worst, against 3.4 ps
+       with BUFx2)
    * - R38
      - Detailed routing took 1 h 30 min to 3 h 20 min and up to 29.8 GB,
        with 21,125 markers after its first pass (run make-signoff-8).
@@ -412,20 +414,46 @@ verification plan (Subband reference aligner: verification).
        cell is the port buffer, already at RVT, so no threshold swap can
        repair it.
      - serious
-     - Open. A stage after the threshold ECO timed each mode at FF in a
-       session of its own and planned RVT hold buffers in front of the 62
-       endpoints under 12 ps (56e6a03, 9ae8511), but its second detailed
-       routing stopped on DRT-1231 in run make-signoff-10, and the stage was
-       taken out of the flow. The miss stands in signoff/pending. The
-       buffers are to go in at the end of global routing instead.
-     - run make-signoff-10 (stage stopped, no verdict)
+     - A stage after the threshold ECO that added hold buffers on the routed
+       block stopped in its second detailed routing (run make-signoff-10,
+       R42). The buffers are now planned on the parasitics of a trial
+       detailed routing, with each sign-off mode timed at FF in a session
+       of its own, and placed before the full routing (e6bc1bb, 1b3463a,
+       1cc0506): 450 buffers in front of 445 endpoints under 13 ps.
+     - run make-signoff-11 (FF hold +12.1 ps in both modes, sign-off)
    * - R41
      - The worst loop-operand member of run make-signoff-9
        (``rotation_operand_correlation_q[0]``, 19.4 ps early) is the only
        load of ``operand_clock_buffer_12``, which hangs on an early tree net.
        With one light load the driver stays early at every threshold.
      - minor
-     - Open. The same stage planned one delay buffer behind such a driver,
-       with hold buffers for the endpoints that the later clock takes under
-       the margin (9ae8511), and stopped with it in detailed routing.
-     - run make-signoff-10 (stage stopped, not measured)
+     - The hold-buffer stage puts one delay buffer behind a schedule driver
+       whose loads all stay more than 10 ps early with the driver at RVT,
+       and hold buffers where the later clock takes an endpoint under the
+       margin (e6bc1bb). The ECO's trim then set the new buffer to LVT,
+       0.6 ps from the offset.
+     - routed clock report of run make-signoff-11 (worst member 8.8 ps, insertion 339.7 ps)
+   * - R42
+     - A second detailed routing over a routed block starts from markers of
+       its own. On the routed database of run make-signoff-10 with nothing
+       changed, its first iteration found 632 M1 and 1,103 M2 spacing
+       markers with the wire length unchanged, and the hold-buffer ECO of
+       that run kept about 1,740 of them until the router stopped on
+       DRT-1231.
+     - serious
+     - No cell is added after detailed routing. The routed ECO only swaps
+       same-footprint twins, and the hold buffers go in before the full
+       routing, planned on a trial routing (R40).
+     - run make-signoff-11 (detailed routing 0 markers in 1 h 25 min, trial
+       routing 52 min)
+   * - R43
+     - With ``scan_en`` held at 1, OpenSTA passes no clock through a clock
+       gate whose test enable is set, so a session of mode ``shift`` leaves
+       every gated register untimed, where the sign-off command times them.
+       On the make-signoff-10 database such a session found 10 endpoints
+       under 13 ps of FF hold, against 206 with ``scan_en`` free.
+     - serious
+     - The hold-buffer plan times mode ``shift`` with ``scan_en`` free, and
+       counts its port paths 6 ps worse, the gap it showed to the sign-off
+       command's reference register (1cc0506).
+     - run make-signoff-11 (sign-off hold in mode ``shift``)

@@ -97,17 +97,18 @@ added about 25 ps to every clock-to-output. The models carry no derate and no
 clock uncertainty, which the chip applies itself. The ring macro has a single
 timing view, which is used at every corner.
 
-The SS models read low on the output ports. In release 1.1 (run
-make-signoff-8) every output is driven by a buffer at its pin, and at
+The SS models read a little low on the output ports. In release 1.2 (run
+make-signoff-11) every output is driven by a BUFx4f at its pin, and at
 11.52 fF the Liberty clock-to-output is below the netlist timed on its SPEF
-by 1.1 ps for ``cfg_ack``, 1.2 ps for ``cfg_rdata[0]`` and 2.5 to 3.4 ps
-for the ``canc`` ports. The model leaves out the wire and pin between each
-output buffer and its pin. Input setup arcs agree within 0.1 ps. These
-outputs have been compared at 11.52 fF only. When the output buffers still
-stood away from their pins, the gap grew with the load (run make-signoff-5,
-10.6 ps for ``cfg_ack`` at 11.52 fF and 17.5 ps at 46 fF). We therefore
-keep the margin. Add 10 ps to every clock-to-output of the block at SS, more
-above 20 fF, or time the block flat with its netlist and SPEF.
+by 1.0 ps for ``cfg_ack``, ``cfg_rdata[0]`` and ``canc_valid`` and 0.9 ps
+for ``canc_data[0]`` and ``canc_data[23]``. Release 1.1, with BUFx2 output
+buffers, read up to 3.4 ps low on ``canc_valid``. The model leaves out the
+wire and pin between each output buffer and its pin. Input setup arcs agree
+within 0.1 ps. These outputs have been compared at 11.52 fF only. When the
+output buffers still stood away from their pins, the gap grew with the load
+(run make-signoff-5, 10.6 ps for ``cfg_ack`` at 11.52 fF and 17.5 ps at
+46 fF). Add 2 ps to every clock-to-output of the block at SS up to 20 fF,
+10 ps above it, or time the block flat with its netlist and SPEF.
 
 The committed constraints (flow/sra_aligner.sdc with flow/func.sdc and
 flow/shift.sdc) are the source of the written SDC. The port budgets in them
@@ -120,7 +121,7 @@ Every port stands on one edge and its layers as below. The order counts
 along the edge from south to north on the west and east edges and from west
 to east on the south edge, with bus bits in ascending order. The area pins
 are the supply stripes over the die. The positions are those of the views
-of run make-signoff-8.
+of run make-signoff-11, the same as in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +212,7 @@ Clocks
 
 The three clocks are asynchronous to each other and need no balancing
 against one another at the top. The table gives the routed tree of run
-make-signoff-8 from the clock pin to the register clock pins, on the
+make-signoff-11 from the clock pin to the register clock pins, on the
 extracted parasitics. The mean register arrival is that of sign-off, taken
 midway between the early and late arrival over every register of the clock,
 at SS, TT and FF. The latest sink and the skew beyond the offsets are those
@@ -228,42 +229,43 @@ pins on ``core_clk``.
      - skew beyond the offsets
    * - ``core_clk``
      - 13,840
-     - 287.4 / 221.6 / 187.6 ps
-     - 342.1 ps
-     - 67.6 ps
+     - 285.8 / 219.7 / 185.5 ps
+     - 339.7 ps
+     - 72.1 ps
    * - ``ref_clk``
      - 798
-     - 183.5 / 136.4 / 112.6 ps
-     - 205.3 ps
-     - 11.3 ps
+     - 180.9 / 134.5 / 111.0 ps
+     - 201.2 ps
+     - 7.6 ps
    * - ``cfg_clk``
      - 81
-     - 143.0 / 106.1 / 87.6 ps
-     - 157.9 ps
-     - 5.8 ps
+     - 142.7 / 106.0 / 87.6 ps
+     - 156.4 ps
+     - 4.5 ps
 
 The port budgets are counted from the mean register arrival of each clock,
 so the chip's tree must bring its own launching and capturing registers of
 these buses to the same point. For ``core_clk`` that means the chip's
-registers at the ``res_`` and ``canc_`` buses must be clocked about 287 ps
+registers at the ``res_`` and ``canc_`` buses must be clocked about 286 ps
 after the block's ``core_clk`` pin at SS, or the difference must come out of
 the 450 ps and 400 ps budgets. The 65 ``core_clk`` registers at the ports
-arrive within 32.1 ps of that mean at SS (sign-off limit 50 ps). The routed
-clock report's own mean for ``core_clk`` (309.2 ps) takes the late arrival
+arrive within 17.5 ps of that mean at SS (sign-off limit 50 ps). The routed
+clock report's own mean for ``core_clk`` (307.9 ps) takes the late arrival
 alone and leaves out the registers with an offset. It is the reference of
 the skew schedule's offsets, not of the port budgets.
 
-The ring macros (-60.3 ps realized, worst member 2.9 ps off the table's
--60 ps) and the loop operand registers (-39.6 ps realized, worst member
-19.0 ps off -40 ps) are clocked earlier on purpose (the skew schedule in the
+The ring macros (-57.8 ps realized, worst member 5.1 ps off the table's
+-60 ps) and the loop operand registers (-40.6 ps realized, worst member
+8.8 ps off -40 ps) are clocked earlier on purpose (the skew schedule in the
 specification). No register facing a port carries an offset.
 
-Sign-off of run make-signoff-8 gives a hold margin at FF of +5.1 ps inside
-the block in both modes. The path is internal, from ring 0's half-word
-select (``u_ring_bank.ring[0].pick[0]``) into the scan input of
-``u_ifft8.u_twiddle.out_data[28]``. Flat timing of a block inside a top has
-been seen to read hold a few ps worse than the block alone, so the chip team
-should time the block flat with its netlist and SPEF before tape-out.
+Sign-off of run make-signoff-11 gives a hold margin at FF of +12.1 ps inside
+the block in both modes (+19.8 ps at TT). The path is a scan hop inside the
+weight engine, from ``u_weight_engine.g_bank[0].rate[9]`` into the scan
+input of ``u_weight_engine.rotation_i[20]``. Flat timing of a block inside
+a top has been seen to read hold 4 to 6 ps worse than the block alone, and
+the block keeps at least 10 ps for that. The chip team can still time the
+block flat with its netlist and SPEF before tape-out.
 
 In mode ``shift`` every clock pin runs at 10 ns and ``scan_en`` is held at 1.
 
@@ -397,7 +399,7 @@ flops, their order or their clocks.
 Power
 -----
 
-Sign-off of run make-signoff-8 gives the power below at TT in mode ``func``,
+Sign-off of run make-signoff-11 gives the power below at TT in mode ``func``,
 on the workload run of the testbench (test=workload). The activity comes from
 a simulation without cell delays, so glitch power is left out.
 
@@ -407,17 +409,17 @@ a simulation without cell delays, so glitch power is left out.
    * - group
      - power at TT
    * - clock network
-     - 12.36 mW
+     - 11.75 mW
    * - sequential cells
-     - 13.66 mW
+     - 13.62 mW
    * - combinational cells
-     - 17.25 mW
+     - 17.70 mW
    * - ring macros (estimate)
      - 34.62 mW
    * - total
-     - 77.89 mW
+     - 77.68 mW
    * - leakage, included in the groups above
-     - 1.30 mW
+     - 1.29 mW
 
 The macro figure is an estimate. The SRAM has a typical view only, and the
 figure is what that Liberty gives for the eight macros (22.6 mW) plus the
@@ -468,7 +470,7 @@ scripts/ir_sources.tcl stops with an error when a bump over the die lands
 on no M9 strap of its rail, so a bump can't silently drop out of the
 analysis. Both the power-grid stage and that script read the bump plan
 from flow/bump_plan.tcl, so a hub with another plan changes that file
-alone. The analysis draws the power given above. In run make-signoff-8
-sign-off gives a static drop of 1.83% on ``VDD`` and 2.79% on ``VSS``. The
+alone. The analysis draws the power given above. In run make-signoff-11
+sign-off gives a static drop of 1.85% on ``VDD`` and 2.78% on ``VSS``. The
 chip's own drop from the bumps to the block's straps adds to the block's
 figure, so the limit of 3% per rail has to be shared between the levels.

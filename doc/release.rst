@@ -1,22 +1,27 @@
-Subband reference aligner: release 1.1
+Subband reference aligner: release 1.2
 ======================================
 
-Release 1.1 hands ``sra_aligner`` to chip integration, signed off. Its
-database is that of run make-signoff-8: ``make signoff`` in a fresh clone of
-commit 18617f7 with an empty build directory. The sign-off step of that run
-read the pending list of 79af2be, which removed the last row (FF hold) once
-``signoff run --only slack`` on the run's final database showed it passing.
-Later commits change documents and run records, and commit the figures that
-the run wrote (runs/signoff.csv). Release 1.0 was the database of run
-make-signoff-4, which was not signed off.
+Release 1.2 hands ``sra_aligner`` to chip integration, signed off. Its
+database is that of run make-signoff-11: ``make signoff`` in a fresh clone of
+commit 02e7b31, on 8 threads. The build directory came from run
+make-signoff-10, whose stages up to global routing had the same inputs, so
+their content stamps kept those databases. The trial routing, the hold
+buffers and the detailed routing ran at 1cc0506, whose inputs to those
+stages 02e7b31 leaves unchanged. The ECO, the final database, the views and
+the sign-off ran at 02e7b31. Later commits change documents and run records,
+and commit the figures that the run wrote (runs/signoff.csv). Release 1.1
+was the database of run make-signoff-8.
 
 Verdict
 -------
 
-The sign-off command gave SIGNOFF PASS (27 checks passed, none failed), with nothing left in
-signoff/pending. The project's own checks (the routed clock report, the scan
-shift simulation through all eight chains, the four-state check and the
-check of the hand-off views) pass.
+The sign-off command gave SIGNOFF PASS (27 checks passed, none failed), with
+nothing in signoff/pending. The project's own checks (the routed clock
+report, the scan shift simulation through all eight chains, the four-state
+check and the check of the hand-off views) pass. The command marked the lock
+check not applicable, because the clone stood where the locked limits are
+not found. ``signoff run --only lock`` from a checkout of 02e7b31 beside
+them passed.
 
 Hand-off files
 --------------
@@ -50,31 +55,64 @@ the content of each.
    * - ``sra_aligner_scan_order.txt``
      - scan chains as stitched
 
+What changed since release 1.1
+------------------------------
+
+- Hold buffers are planned on the parasitics of a trial detailed routing,
+  with each sign-off mode timed at FF in a session of its own, and placed
+  before the full routing. Every endpoint under 13 ps gets RVT buffers as
+  its setup allows (450 buffers in front of 445 endpoints in this run).
+- The drivers of the skew schedule start the routing at RVT, and a driver
+  whose loads all stay more than 10 ps early gets a delay buffer behind it.
+  This took the loop-operand group's worst member from 19.0 to 8.8 ps.
+- Outputs are buffered with BUFx4f at their pins, which takes the views'
+  clock-to-output gap from 3.4 to 1.0 ps.
+- The routed ECO lifts SS setup to 30 ps by SLVT twins, keeping the 12 ps
+  hold margin on every swap.
+
 Main figures
 ------------
+
+All figures are from run make-signoff-8 (release 1.1) and run
+make-signoff-11 (release 1.2). Setup, hold, IR drop and power are the
+sign-off command's, the clock figures and shares the routed clock report's.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - release 1.1
+     - release 1.2
    * - setup at SS, 1.0 GHz
-     - +51.0 ps in mode ``func``, +552.2 ps in mode ``shift``
+     - +51.0 ps in ``func``, +563.8 ps in ``shift``
+     - +37.6 ps in ``func``, +550.7 ps in ``shift``
    * - hold at FF
      - +5.1 ps in ``func``, +5.2 ps in ``shift``
+     - +12.1 ps in ``func`` and in ``shift``
    * - clock insertion, skew beyond the offsets
      - 342.1 ps, 67.6 ps
-   * - realized offsets
-     - macros -60.3 ps, loop operands -39.6 ps (worst members 2.9 and
-       19.0 ps from the table)
+     - 339.7 ps, 72.1 ps
+   * - realized offsets (worst member from the table)
+     - macros -60.3 ps (2.9 ps), loop operands -39.6 ps (19.0 ps)
+     - macros -57.8 ps (5.1 ps), loop operands -40.6 ps (8.8 ps)
+   * - clock slew at TT, register clock pins
+     - 52.4 ps
+     - 41.3 ps
+   * - Liberty clock-to-output against the netlist on its SPEF
+     - 3.4 ps low (``canc_valid``)
+     - 1.0 ps low at worst
    * - IR drop VDD, VSS
      - 1.83%, 2.79%
+     - 1.85%, 2.78%
    * - cells, utilization
      - 87,496 routed, 61.1%
+     - 90,757 routed, 61.8%
    * - SLVT share, hold-buffer share
      - 6.48%, 4.13%
+     - 6.24%, 5.90%
    * - power at TT, workload run
      - 77.9 mW
+     - 77.7 mW
 
 Known limits
 ------------
@@ -86,19 +124,16 @@ Known limits
      - figure
      - what to do
    * - Liberty clock-to-output
-     - ``canc_valid`` 3.4 ps below the netlist on its SPEF at SS and
-       11.52 fF (limit 5 ps)
-     - The model leaves out about 1.5 fF of wire and pin behind each output
-       buffer. Add the margin that the integration notes give, or time the
-       block flat with its netlist and SPEF.
-   * - hold margin at FF
-     - +5.1 ps
-     - Flat timing at the top can read a few ps worse, so the chip team
-       should time the block flat.
-   * - loop-operand offset
-     - worst member 19.0 ps from the table (limit 20 ps)
-     - None at the block. A change to the operand clock buffers needs the
-       routed clock report again.
+     - up to 1.0 ps below the netlist on its SPEF at SS and 11.52 fF
+       (limit 5 ps)
+     - The model leaves out the wire and pin behind each output buffer.
+       Add the margin that the integration notes give, or time the block
+       flat with its netlist and SPEF.
    * - SRAM timing
      - every path through a macro
      - An estimate, from the macro's single typical view.
+   * - SS setup in mode ``func``
+     - +37.6 ps, 13.4 ps less than release 1.1
+     - None needed at the block, where the ECO keeps at least 30 ps. The
+       loss was not traced path by path. The worst path now ends at a
+       rotation operand register, one of the scheduled loads.

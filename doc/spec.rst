@@ -694,23 +694,23 @@ each run.
 Routed block
 ~~~~~~~~~~~~
 
-Run make-signoff-8 (release 1.1) gives the sizes of the routed block. It has
-87,496 cells (taps and filler not counted) in 12,952.2 um2 of standard
-cells, 21% more than the 10,686.1 um2 of its synthesized netlist (79,288
-cells). Scan flops, the clock tree, the electrical repair and 7,341 hold
+Run make-signoff-11 (release 1.2) gives the sizes of the routed block. It
+has 90,757 cells (taps and filler not counted) in 13,180.2 um2 of standard
+cells, 23% more than the 10,686.1 um2 of its synthesized netlist (79,288
+cells). Scan flops, the clock tree, the electrical repair and 10,667 hold
 buffers account for the growth. With the macros the cells take
-(12,952.2 + 5,617.9) / 30,409.4 = 61.1% of the core, up from 54% at the
-floorplan. Sign-off counts the tap cells too and gives 61.4%. Hold buffers
-take 4.13% of the standard-cell area against the budget of 8%, and 6.48% of
+(13,180.2 + 5,617.9) / 30,409.4 = 61.8% of the core, up from 54% at the
+floorplan. Sign-off counts the tap cells too and gives 62.2%. Hold buffers
+take 5.90% of the standard-cell area against the budget of 8%, and 6.24% of
 the cells are SLVT against the limit of 28%.
 
-The worst stage at SS has 51.0 ps to spare after derates and uncertainty,
-so it uses about 764 of the 815 ps that the timing budget leaves for logic
-and wire. It runs from the weight engine's own copy of ``loop_delay`` into
-a correlation operand register (``u_weight_engine.local_loop_delay[6]`` to
-``u_weight_engine.correlation_operand_i[7]``). The routed tree realizes the
-skew schedule as below, with insertion at most 342.1 ps (limit 350 ps) and
-67.6 ps of skew beyond the offsets (limit 80 ps).
+The worst stage at SS has 37.6 ps to spare after derates and uncertainty,
+so it uses about 777 of the 815 ps that the timing budget leaves for logic
+and wire. It runs from a rate-shift pipeline register of the weight engine
+into a rotation operand register (``u_weight_engine.rate_shift_delay[6]``
+to ``u_weight_engine.rotation_operand_rate[18]``). The routed tree realizes
+the skew schedule as below, with insertion at most 339.7 ps (limit 350 ps)
+and 72.1 ps of skew beyond the offsets (limit 80 ps).
 
 .. list-table::
    :header-rows: 1
@@ -721,12 +721,12 @@ skew schedule as below, with insertion at most 342.1 ps (limit 350 ps) and
      - worst member from the table
    * - ring macros
      - -60 ps
-     - -60.3 ps
-     - 2.9 ps
+     - -57.8 ps
+     - 5.1 ps
    * - loop operands
      - -40 ps
-     - -39.6 ps
-     - 19.0 ps
+     - -40.6 ps
+     - 8.8 ps
 
 Clock tree and skew schedule
 ----------------------------

@@ -445,10 +445,10 @@ skipped link, a tied scan input, order files one flop short, with a chain on
 the wrong clock, with two flops swapped, without a chain, with an unreadable
 line or missing, and a missing netlist.
 
-The figures below are from the final netlist of run make-signoff-8, with the
-order file of its stitching. The trace found the 14,711 scan flops of the
-netlist in the order of the file, and all 14,827 SE pins of flops and clock
-gates driven by ``scan_en``. Every chain passed in all four runs with no
+The figures below are from the final netlist of run make-signoff-11, with
+the order file of its stitching, and run make-signoff-8 gave the same. The
+trace found the 14,711 scan flops of the netlist in the order of the file,
+and all 14,827 SE pins of flops and clock gates driven by ``scan_en``. Every chain passed in all four runs with no
 mismatch and no unknown bit. Three runs ended at 47,530 ns of simulated
 time, and the one that gave chains 6 and 7 their random pattern at
 46,880 ns.

@@ -289,6 +289,17 @@ at FF. Overflow and DRC count stay empty until routing.
      -
      -
 
+   * - make-signoff-11_
+     - 1cc0506 on the build directory of make-signoff-10 (stages to global routing kept); ECO onward at 02e7b31
+     - SIGNOFF PASS, all four own checks pass (release 1.2)
+     - +37.6
+     - 0
+     - +12.1
+     -
+     - 0 (20,390 after the first router pass)
+     - 13,180
+     - 90,757
+
 .. _trial-taps4: trial-taps4.rst
 .. _trial-taps3: trial-taps3.rst
 .. _place-taps3: place-taps3.rst
@@ -312,3 +323,4 @@ at FF. Overflow and DRC count stay empty until routing.
 .. _margin-probes: margin-probes.rst
 .. _make-signoff-9: make-signoff-9.rst
 .. _make-signoff-10: make-signoff-10.rst
+.. _make-signoff-11: make-signoff-11.rst

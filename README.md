@@ -9,26 +9,18 @@ flat block on ASAP7 at 1.0 GHz, with eight `fakeram_256x64` macros.
 
 ![Routed layout](doc/images/routed.png)
 
-Routed layout (run make-signoff-8; wires and filler not drawn): logic west
+Routed layout (run make-signoff-11; wires and filler not drawn): logic west
 of centre, the eight ring macros in two rows at the east end, the weight
 engine between them.
 
-**Status: release 1.1 is signed off, main is not.** Run make-signoff-8 (`make signoff` from a fresh
-clone of 18617f7 with an empty build directory, its sign-off step at
-79af2be, which only removed the last row of signoff/pending) gave
-SIGNOFF PASS, and all four of the project's own checks passed. Its
-database is that of release 1.1 (doc/release.rst).
-
-Main has moved on since release 1.1 for margins that chip integration
-needs (BUFx4f output buffers, 15 ps of hold margin at global routing, ECO
-hold passes in both sign-off modes, fresh arrivals for the schedule trim),
-and main is not signed off. Its full run make-signoff-9 ended with FF hold
-at -10.3 ps on `scan_in[2]` in the sign-off command's timing (`--only
-slack`; the machine was shut down before the whole sign-off ended). That
-miss and the TT hold of the same path stand in signoff/pending. A
-hold-buffer ECO stage that planned 65 buffers for it stopped in its
-detailed routing in run make-signoff-10 and was taken out of the flow
-(runs/make-signoff-10.rst). The figures below are those of release 1.1.
+**Status: signed off, release 1.2.** Run make-signoff-11 (`make signoff`
+in a fresh clone of 02e7b31 on 8 threads) gave SIGNOFF PASS with nothing in
+signoff/pending, and all four of the project's own checks passed. Its build
+directory came from run make-signoff-10, and the content stamps kept the
+stages up to global routing, whose inputs were the same. The trial routing,
+hold buffers and detailed routing ran at 1cc0506, whose inputs to them
+02e7b31 leaves unchanged (runs/make-signoff-11.rst). Its database is that
+of release 1.2 (doc/release.rst). Release 1.1 was run make-signoff-8.
 
 ## RTL freeze
 
@@ -44,31 +36,31 @@ reason from a report, a review or a failing test.
 
 ## Targets
 
-| target | limit | make-signoff-8 (release 1.1) | reported by |
+| target | limit | make-signoff-11 (release 1.2) | reported by |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C | 1.000 ns | +51.0 ps in func, +563.8 ps in shift (10 ns) | sign-off |
-| hold at FF | no violation | +5.1 ps in func and in shift | sign-off |
+| core_clk at SS, 0.63 V, 100 C | 1.000 ns | +37.6 ps in func, +550.7 ps in shift (10 ns) | sign-off |
+| hold at FF | no violation, +10 ps kept in the block | +12.1 ps in func and in shift | sign-off |
 | throughput | 2 cycles per input and per output sample | 2 and 2 | sign-off (bench figures) |
-| size | planned 79,296 cells at TAPS 3, 100,000 in the sign-off limits (ceiling 150,000) | 74,304 logic cells (buffers and ties aside), 79,288 synthesized, 87,496 routed (taps and filler not counted) | sign-off |
-| starting utilization | 54% | 54.0% at the floorplan, and routed 61.4% with the tap cells or 61.1% without | floorplan stage of the flow, sign-off (with taps), routed clock report (without) |
+| size | planned 79,296 cells at TAPS 3, 100,000 in the sign-off limits (ceiling 150,000) | 74,304 logic cells (buffers and ties aside), 79,288 synthesized, 90,757 routed (taps and filler not counted) | sign-off |
+| starting utilization | 54% | 54.0% at the floorplan, and routed 62.2% with the tap cells or 61.8% without | floorplan stage of the flow, sign-off (with taps), routed clock report (without) |
 | outline aspect | at most 1.3:1 | 198.3 x 153.4 um core, 1.29 | sign-off |
-| SLVT share | at most 28% of cells | 6.48% routed | routed clock report |
-| insertion delay | at most 350 ps, offsets included | 342.1 ps worst sink | routed clock report |
-| skew beyond the offsets | at most 80 ps | 67.6 ps | routed clock report |
-| offset realization | within 20 ps | macros -60.3 ps (table -60, worst member 2.9 ps off), loop operands -39.6 ps (table -40, worst member 19.0 ps off) | routed clock report |
-| clock slew at TT | at most 60 ps | 52.4 ps at the register clock pins, 35.4 ps at the macro clock pins | sign-off (registers), routed clock report (macros) |
-| hold buffers | under 8% of std-cell area | 4.13% routed | routed clock report |
-| static IR drop | at most 3% per rail | VDD 1.83%, VSS 2.79% | sign-off |
+| SLVT share | at most 28% of cells | 6.24% routed | routed clock report |
+| insertion delay | at most 350 ps, offsets included | 339.7 ps worst sink | routed clock report |
+| skew beyond the offsets | at most 80 ps | 72.1 ps | routed clock report |
+| offset realization | within 20 ps | macros -57.8 ps (table -60, worst member 5.1 ps off), loop operands -40.6 ps (table -40, worst member 8.8 ps off) | routed clock report |
+| clock slew at TT | at most 60 ps | 41.3 ps at the register clock pins, 35.4 ps at the macro clock pins | sign-off (registers), routed clock report (macros) |
+| hold buffers | under 8% of std-cell area | 5.90% routed | routed clock report |
+| static IR drop | at most 3% per rail | VDD 1.85%, VSS 2.78% | sign-off |
 | routing, DRC, LVS | no marker that a stock block lacks | 0 router markers, 0 DRC markers, LVS pass (metal and vias traced to the cell pins; the PDK has no LVS deck) | sign-off |
 | four-state check | no unknown output after the resets | 0 unknown samples in 1,391 valid cycles | the project's four-state check |
-| hand-off views | Liberty within 5 ps of the netlist on its SPEF | `canc_valid` 3.4 ps low, the worst of 11 port arcs | the project's views check |
+| hand-off views | Liberty within 5 ps of the netlist on its SPEF | 1.0 ps at worst over 11 port arcs | the project's views check |
 
-Every figure is from run make-signoff-8, recorded with the other runs in
+Every figure is from run make-signoff-11, recorded with the other runs in
 [runs/runs.rst](runs/runs.rst). "Sign-off" is the report of the `signoff`
 command, and the table gives its figure wherever it reports one. The routed
 clock report, the four-state check and the views check are the project's
-own. The flow's final report reads some figures differently (+552.2 ps for
-SS setup in mode shift) and is not used here. The SRAM macro has one
+own. The flow's final report reads some figures differently (+548.5 ps for
+SS setup in mode shift, +12.5 ps of FF hold there) and is not used here. The SRAM macro has one
 typical timing view, so every figure on a path through a macro is an
 estimate.
 
@@ -78,44 +70,40 @@ Closed:
 - Specification, interface, design review and integration notes (doc/).
 - Bit-accurate model, RTL of every unit at full size, unit tests, and a
   top-level testbench of 12 runs that passes bit for bit against the model.
-- Mutants (sign-off of make-signoff-8): 30 of 30 over all modules and 19
-  of 20 in control logic caught. The survivor (ring 5's address gate
-  enabled in every cycle) is proved equivalent in functional operation by
-  `make ring-address-gate`, which runs in CI. Coverage: 854 of 854 lines
-  and 258 of 259 branches (RTL of d47523b).
-- Run make-signoff-8: every check of `signoff` in both modes at SS, TT
+- Mutants (sign-off of make-signoff-11): 30 of 30 over all modules and 20
+  of 20 in control logic caught, with one more in each proved equivalent by
+  the command and one control mutant set aside by its rule. The earlier
+  survivor (ring 5's address gate enabled in every cycle) is proved
+  equivalent in functional operation by `make ring-address-gate`, which
+  runs in CI. Coverage: 854 of 854 lines and 258 of 259 branches.
+- Run make-signoff-11: every check of `signoff` in both modes at SS, TT
   and FF (setup, hold, port skew, clocks, electrical, routing,
   DRC, LVS, grid, IR drop, crossings, equivalence, gate-level runs, size,
   goals and the rest), the routed clock report, the scan shift simulation
   through all eight chains, the four-state check and the views check.
+- Release 1.2 margins: FF hold +12.1 ps in both modes (at least 10 ps kept
+  for flat timing at the top), loop-operand worst member 8.8 ps from its
+  offset, views within 1.0 ps, SS setup +37.6 ps in mode func.
 
 Open:
-- Main misses FF hold: -10.3 ps in both modes and -2.4 ps at TT on
-  `scan_in[2]` into the first flop of chain 2 (run make-signoff-9, listed in
-  signoff/pending). The sign-off modes time the input ports from another
-  reference register than the flow constraints and the ECO's two-corner
-  view, which read the path at +3.0 ps, and its only cell is the port
-  buffer, already at RVT. Hold buffers by ECO on the routed database
-  stopped on the router's DRT-1231 in run make-signoff-10. They are to go
-  in at the end of global routing, timed per mode at FF as sign-off does.
-- Margins that are thin in release 1.1: FF hold +5.1 ps, loop-operand worst
-  member 19.0 ps from its offset (limit 20), views check 1.6 ps inside its
-  5 ps limit on `canc_valid`. Run make-signoff-9 gave a worst operand member
-  of 19.4 ps, the single load of `operand_clock_buffer_12`, which no
-  threshold of that buffer moves. The output buffers brought the views gap
-  to 1.9 ps at most at global routing in a probe, not yet read on a full
-  run. The integration notes give the margin to add.
-- Detailed routing takes 1.5 to 3.5 hours (3 h 06 min and 1 h 44 min on
-  the same database in runs make-signoff-9 and make-signoff-10, on
-  different machines). Its 21,125 first-pass markers
-  follow the local cell density and sit mostly on M2 (runs/margin-probes.rst).
-  Cell padding or a lower target density has not been tried.
+- Detailed routing takes 1.5 to 3.5 hours, and the trial routing that plans
+  the hold buffers adds 52 min (runs make-signoff-9 to make-signoff-11).
+  The trial runs two router iterations where one might serve. The first
+  pass's 21,125 markers follow the local cell density and sit mostly on M2
+  (runs/margin-probes.rst). Cell padding or a lower target density has not
+  been tried.
+- A second detailed routing over a routed block starts with about 1,700
+  spacing markers of its own, so no cell can be added after routing. The
+  routed ECO swaps same-footprint twins only.
 - The operand-line read of the weight engine (tap selects, 32:1 tap
   multiplexers, subband select and loop-phase rotation in one stage) is the
   worst setup path before repair at global routing. The repair meets its
   30 ps margin there, but the stage itself has not been split.
 - Every path through a ring macro rests on the macro's single typical
   timing view, so its figures are estimates.
+- Release 1.2 came from a build directory whose stages up to global routing
+  were those of run make-signoff-10, kept by their content stamps. A run
+  from an empty build directory at 02e7b31 has not been made.
 
 The block is one flat level, so there is no timing across a hierarchy to run.
 
@@ -156,5 +144,5 @@ reruns only when the content of its inputs changes.
 - doc/design_review.rst: the review table.
 - doc/verification.rst: the testbench runs, coverage, mutants and the own
   gate-level checks.
-- doc/release.rst: release 1.1, its verdict, hand-off files and open items.
+- doc/release.rst: release 1.2, its verdict, hand-off files, changes since release 1.1 and known limits.
 - runs/: the table of runs and a record of each.
