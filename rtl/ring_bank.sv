@@ -164,10 +164,24 @@ module ring_bank (
       end
     end
 
+    // The macro takes a clock edge only when it is accessed, since its
+    // Liberty charges every edge whatever ce_in is. The gate latches
+    // chip_enable while the clock is low, so it passes exactly the edge at
+    // which the macro samples ce_in high.
+    logic macro_clk;
+
+    clock_gate u_macro_gate (
+      .clk       (clk),
+      .enable    (chip_enable),
+      .rst       (rst),
+      .scan_en   (scan_en),
+      .gated_clk (macro_clk)
+    );
+
     logic [63:0] read_data;
 
     ring_sram u_ring_sram (
-      .clk  (clk),
+      .clk  (macro_clk),
       .ce   (chip_enable),
       .we   (write_enable),
       .addr (address),
