@@ -24,15 +24,29 @@ set operand_pins [skew_schedule_pins [lindex $skew_schedule 1 1]]
 set macro_offset [lindex $skew_schedule 0 2]
 set operand_offset [lindex $skew_schedule 1 2]
 
+# Each macro is clocked through a clock gate of its own, so the gate's clock
+# pin comes off the tree instead and the gate keeps its net to the macro. The
+# gate drives 25 fF of macro pin, into which ICGx1 gives about 240 ps of slew
+# at TT, so it is set to an ICGx8DC here. Repair and the ECO never size a clock
+# gate, since every ICG is on the don't-use list and the ECO skips them.
+set macro_gate_master ICGx8DC_ASAP7_75t_L
 set macros {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $macro_master} {
-    set clock_pin [$inst findITerm clk]
+    set gate [[[$inst findITerm clk] getNet] getFirstOutput]
+    if {$gate eq "NULL" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} {
+      error "cts: [$inst getName] is not clocked through a clock gate"
+    }
+    set gate [$gate getInst]
+    set clock_pin [$gate findITerm CLK]
     if {[[$clock_pin getNet] getName] ne "core_clk"} {
-      error "cts: [$inst getName] is clocked by [[$clock_pin getNet] getName], not core_clk"
+      error "cts: [$gate getName] is clocked by [[$clock_pin getNet] getName], not core_clk"
     }
     $clock_pin disconnect
+    $gate swapMaster [$db findMaster $macro_gate_master]
     lappend macros $inst
+    dict set macro_gates [$inst getName] $gate
   }
 }
 
@@ -138,8 +152,16 @@ foreach y [lsort -integer [dict keys $rows]] {
     set net [odb::dbNet_create $block macro_clock_pair_$pair_index]
     $net setSigType CLOCK
     [$driver findITerm Y] connect $net
-    [$left findITerm clk] connect $net
-    [$right findITerm clk] connect $net
+
+    # gates beside the clock pins, one on each side of the channel
+    set left_gate [dict get $macro_gates [$left getName]]
+    set right_gate [dict get $macro_gates [$right getName]]
+    $left_gate setLocation [[$left getBBox] xMax] $driver_y
+    $right_gate setLocation [expr {[[$right getBBox] xMin] - [[$right_gate getMaster] getWidth]}] $driver_y
+    foreach gate [list $left_gate $right_gate] {
+      $gate setPlacementStatus PLACED
+      [$gate findITerm CLK] connect $net
+    }
     lappend drivers [list $channel_x $driver_y]
     lappend pairs $driver
     incr pair_index
@@ -154,7 +176,8 @@ $leaves setSigType CLOCK
 foreach driver $pairs {
   [$driver findITerm A] connect $leaves
 }
-lappend hung [list $feed $macro_pins $macro_offset 80.0]
+# The stage from the feed to the macro pins counts the gates too.
+lappend hung [list $feed $macro_pins $macro_offset 130.0]
 
 # loop operands
 # The operand registers sit on dozens of leaf nets, a few on each, so they are

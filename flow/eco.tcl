@@ -215,8 +215,7 @@ proc worst_load_slew {loads} {
 
 set driver_loads {}
 dict for {pin offset} $scheduled {
-  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-  set driver [[$net getFirstOutput] getInst]
+  set driver [skew_schedule_driver $pin]
   dict set driver_loads [$driver getName] $pin [expr {$mean + $offset}]
 }
 

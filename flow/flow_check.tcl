@@ -70,14 +70,15 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells 
 }
 
 # In mode shift OpenSTA passes no edge through a clock gate whose SE is held
-# at 1 and does not check the D pins of scan flops. The registers behind the
-# gates, what they alone drive and those D pins are excused here, and sign-off
-# times the registers.
+# at 1 and does not check the D pins of scan flops. The registers and ring
+# macros behind the gates, what they alone drive and those D pins are excused
+# here, and sign-off times them. The clock pin is found by its Liberty clock
+# role, because the macro's is named clk and a register's CLK.
 proc stopped_register {inst} {
   set name [get_full_name $inst]
   if {![info exists ::stopped($name)]} {
     set ::stopped($name) 0
-    set pin [original_get_pins -quiet -of_objects $inst -filter "name == CLK"]
+    set pin [original_get_pins -quiet -of_objects $inst -filter "is_clock == 1"]
     while {[llength $pin] == 1} {
       set net [original_get_nets -quiet -of_objects $pin]
       set driver [original_get_pins -quiet -of_objects $net -filter "direction == output"]

@@ -63,7 +63,7 @@ set count [llength $lines]
 set loads {}
 foreach row $skew_schedule {
   foreach pin [skew_schedule_pins [lindex $row 1]] {
-    set driver [[[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput] getInst]
+    set driver [skew_schedule_driver $pin]
     dict lappend loads [$driver getName] [get_cells -of_objects $pin]
   }
 }

@@ -38,7 +38,7 @@ set errors {}
 set driver_pins {}
 dict for {name entry} $scheduled {
   lassign $entry pin offset
-  set driver [[[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput] getInst]
+  set driver [skew_schedule_driver $pin]
   dict lappend errors [$driver getName] [expr {[dict get $arrivals $name] - $mean - $offset}]
   dict lappend driver_pins [$driver getName] $pin
 }

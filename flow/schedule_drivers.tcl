@@ -10,7 +10,7 @@ proc schedule_drivers_to_rvt {} {
   set drivers {}
   foreach row $skew_schedule {
     foreach pin [skew_schedule_pins [lindex $row 1]] {
-      set driver [[[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput] getInst]
+      set driver [skew_schedule_driver $pin]
       dict set drivers [$driver getName] $driver
     }
   }

@@ -44,3 +44,16 @@ proc skew_schedule_pins {sinks} {
   }
   return $pins
 }
+
+# Driver of a schedule pin in the clock tree, as a database instance
+# A ring macro is clocked through its own clock gate, which is not a driver of
+# the schedule. The pair buffer in front of the gate is, so the lookup steps
+# back through the gate to the net on its clock pin.
+proc skew_schedule_driver {pin} {
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  set driver [[$net getFirstOutput] getInst]
+  if {[string match ICG* [[$driver getMaster] getName]]} {
+    set driver [[[[$driver findITerm CLK] getNet] getFirstOutput] getInst]
+  }
+  return $driver
+}

@@ -118,7 +118,7 @@ foreach row $skew_schedule {
     [expr {$worst <= $offset_tolerance}]
 
   # worst member and the clock driver behind it
-  set driver [[[sta::sta_to_db_net [get_nets -of_objects [get_pins $worst_name]]] getFirstOutput] getInst]
+  set driver [skew_schedule_driver [get_pins $worst_name]]
   set line [format "%s worst member %s, %+.1f ps from the table, behind %s (%s)" $group $worst_name \
     $worst_error [$driver getName] [[$driver getMaster] getName]]
   puts $line
