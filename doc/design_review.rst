@@ -7,7 +7,8 @@ changes, and against the budgets. Every finding comes with the case that shows
 it. A second reading of the plan and the requirements added R17 to R21. The
 amendments after the first full pass were read the same way (A1 to A4), and
 the closing work on that pass added R22 to R27. The work towards release 1.2
-added R34 to R43. Bench runs are named as in the
+added R34 to R43, and the power recovery of release 1.3 (ring macro clock
+gates) was read against the landed release 1.2 design (P1 to P5). Bench runs are named as in the
 verification plan (Subband reference aligner: verification).
 
 .. list-table::
@@ -457,3 +458,53 @@ verification plan (Subband reference aligner: verification).
        counts its port paths 6 ps worse, the gap it showed to the sign-off
        command's reference register (1cc0506).
      - run make-signoff-11 (sign-off hold in mode ``shift``)
+   * - P1
+     - With a gate driving each macro pin alone, a script that takes a
+       schedule pin's driver as the first output on its net finds the gate.
+       The pair buffers would then stay SLVT and the macros come out about
+       20 ps early, and the delay-buffer rule would put a BUFx2 behind the
+       gate: about 120 ps at SS into 25 fF, 121 ps of slew at TT and skew
+       about 135 ps beyond the offsets.
+     - serious
+     - The pair drivers and the feed stay the schedule drivers of the macro
+       group. One lookup, ``skew_schedule_driver``, steps back through a
+       clock gate, and the RVT setting, the hold-buffer plan, the ECO's trim
+       and the clock report all use it, so a delay buffer can only go at a
+       pair driver's output, never between a gate and its macro.
+     - routed clock report of run make-signoff-12 (macro group, slew at the
+       macro pins), FF hold of that run
+   * - P2
+     - In mode ``shift`` OpenSTA passes no clock through a gate held enabled
+       by SE, so the macros behind the new gates have no clock there. The
+       flow check excused only registers whose clock pin is named ``CLK``,
+       and the macro's is ``clk``, so 16 macro pins read as unconstrained
+       endpoints.
+     - serious
+     - The flow check finds the clock pin by its Liberty clock role. The
+       sessions that time the macro inputs in ``shift`` are the hold-buffer
+       plan, which leaves ``scan_en`` free, and sign-off.
+     - flow check on the gated placement, seen to fail on the macro pins
+       with the name rule (runs/make-signoff-12.rst)
+   * - P3
+     - The ``clock_gate`` wrapper instantiates ICGx1, which gives about
+       240 ps of slew at TT into one macro pin and about 196 ps of delay at
+       SS. ICGx5 meets TT but gives 85 ps at SS.
+     - minor
+     - The tree stage sets the macro gates to ICGx8DC, and no later stage
+       sizes a clock gate.
+     - routed clock report of run make-signoff-12 (macro pin slew at TT)
+   * - P4
+     - The gate's clock pin stands about 110 to 135 ps before the mean at SS,
+       not 60 ps, and its enable also carries the core reset net from the
+       west edge.
+     - minor
+     - Plan and specification give the figures. Setup at the enable keeps
+       about 700 ps and hold eases with the earlier clock.
+     - SS setup and FF hold at the gate enables in run make-signoff-12
+   * - P5
+     - The tree stage stops with "clocked by ..., not core_clk" once a macro
+       pin sits behind a gate.
+     - minor
+     - The tree stage takes the gates' clock pins off the tree and hangs them
+       on the pair nets.
+     - place and tree stages of run make-signoff-12

@@ -188,6 +188,22 @@ in that range returns the right sample. Samples that are not in the SRAM yet
 count of samples written since the core reset marks older words as unwritten,
 and ``X_{f-D}`` reads as zero when ``f - D`` lies before the reset.
 
+Each macro's clock passes through a clock gate of its own, enabled by the
+ring's registered chip enable, the same flop that drives the macro's
+``ce_in``. A ring is accessed in 3 of every 16 cycles (one read set up in each
+frame and one write in every second frame), and the macro's Liberty charges
+1.345 pJ on every clock edge whatever ``ce_in`` is, so a free-running macro
+clock would cost 2.7 mW per ring at 1 GHz. The gate's latch is open while the
+clock is low, so the chip enable, launched one cycle before the access,
+passes exactly the edge at which the macro samples ``ce_in`` high. Between
+accesses the macro sees no edge and keeps its read data, as it would with
+``ce_in`` low, so the function is the same as with a free-running clock.
+While the core reset is asserted the gate is on, as every gate is. An access
+set up in the cycle before the reset still takes its edge, and every later
+edge in reset finds ``ce_in`` low. The unit test of the ring bank checks every
+macro edge of the eight rings against this rule, across a core reset in
+mid-traffic and the first cycle after it.
+
 
 Weighting and cancellation
 --------------------------
@@ -580,7 +596,9 @@ Clock gating and scan
 Every register bank with an enable is gated by a ``clock_gate`` around an
 ASAP7 ``ICGx*`` cell, with the domain's synchronized reset ORed into the
 enable and ``scan_en`` on the gate's SE pin. The eight per-subband banks of
-the weight engine each run at one eighth of the clock.
+the weight engine each run at one eighth of the clock, and each ring macro
+has a gate of its own (see Delay rings). In mode ``shift`` every gate is on,
+so every flop and every macro sees every shift edge.
 
 Full scan: every flop becomes an ``SDFH`` scan flop after synthesis. Chains do
 not mix clocks, so there are no lockup latches. The ``core_clk`` flops form
@@ -772,7 +790,23 @@ channel beside the two clock pins at the outer edge, fed from a balanced
 four-leaf net. A driver at the channel mouth would leave about 45 um of pair
 net, and the north clock pins saw 100 to 110 ps of slew at TT in run
 make-signoff-1. Macro clock pins are held to the same 60 ps at TT as register
-clock pins, by the clock report. No offset goes on a register
+clock pins, by the clock report.
+
+Each pair driver feeds the clock pins of the two macro gates of its channel,
+and each gate stands beside its macro's clock pin and drives that pin alone.
+The tree stage takes the gates' clock pins, not the macro pins, off the tree
+and hangs them on the pair nets. The gates are ``ICGx8DC`` cells, set by the
+tree stage and never sized afterwards, because an ``ICGx1`` gives about 240 ps
+of slew at TT into the 25 fF macro pin. The gate's delay (about 50 ps at SS)
+is part of the -60 ps offset, so the gate's own clock pin arrives about 110 to
+135 ps before the mean register arrival at SS. Its enable comes from an
+ordinary register and from the core reset net, with about 700 ps of setup
+slack, and hold at the enable eases with the earlier clock. The pair drivers
+and the feed stay the drivers of the macro group in the schedule: every
+script that looks up a schedule pin's driver steps back through the gate, and
+no delay buffer goes between a gate and its macro.
+
+No offset goes on a register
 that faces a port. An offset made of buffer delay shrinks at FF to about 0.6 of
 its SS value, and the hold budget allows for that.
 
@@ -822,3 +856,15 @@ supply pins. For IR analysis the block is fed at the hub's bumps: each rail's
 bumps are 50 um apart, VDD and VSS staggered by 25 um, and the sources are the
 M9 strap points under them. Each macro draws 1.5 mW at full load. The static
 drop stays at most 3% on VDD and on VSS.
+
+The block draws at most 62 mW at TT in mode ``func`` on the workload run of
+the top-level testbench, as the sign-off command computes it from the routed
+netlist, its parasitics and the run's activity, with 1.5 mW added for each
+macro. Release 1.2 (run make-signoff-11) drew 77.7 mW, of which the ring
+macros took 34.6 mW (22.6 mW from the macro Liberty, almost all of it clock
+edges). Gating each macro's clock to its accesses takes 13/16 of the
+21.5 mW of clock-edge power off, about 17.5 mW by the Liberty's typical view,
+so the figure rests on that estimate. The register banks that hold their
+value for cycles at a time were already gated in release 1.2, and the
+free-running banks that remain take new data in every cycle (run power-1.2
+gives the table).

@@ -410,6 +410,29 @@ addresses differ at step 11. With ``ring4-gate`` (the survivor's change on ring
 failure.
 
 
+Ring macro clocks
+-----------------
+
+The top-level bench cannot see whether a macro took a clock edge that it did
+not need, because the macro keeps its read data either way. The unit test of
+the ring bank (``tests/unit/ring_bank_tb.sv``, run by ``make unit``) therefore
+watches the clock pin of every macro behind its gate. Outside reset the
+macro clock must rise at a core edge exactly when ``ce_in`` was 1 before that
+edge, once and never between edges. In reset it may rise at every edge, but
+only the first edge of a reset may find ``ce_in`` at 1, since the chip
+enable still holds the access set up in the cycle before. Counted in the
+frame pair of the cycle that sets it up, every ring has exactly 3 accesses
+in every 16 cycles. The vectors hold a 3-cycle core reset after 1,250 frames
+of traffic, and an access set up in the first cycle after its release.
+
+On the RTL of release 1.3 the test checked 124,848 macro edges, 15,599 out of
+reset and 7 in reset per ring, and 974 frame-pair windows per ring, all with
+3 accesses. Four altered copies of the ring bank failed it: the gate of ring
+3 always enabled (12,675 edge errors, which the data checks alone do not
+see), the gates held open one cycle after the reset, the gate enabled one
+cycle early, and the chip enable not cleared in reset.
+
+
 Gate-level checks of our own
 ----------------------------
 

@@ -61,6 +61,11 @@ figure = "die_height_um"
 min = 157.67
 max = 157.69
 
+# power at TT in mode func on the workload run, with the macro addition
+[[goal]]
+figure = "power_mw"
+max = 62
+
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
