@@ -145,7 +145,8 @@ $(SRA_LAYOUT_DIR)/clock_report.txt: $(SRA_REPO_DIR)/scripts/clock_report.tcl $(S
 	  CLOCK_REPORT_TABLE=$@.new openroad -no_init -exit $< > $(SRA_LAYOUT_DIR)/logs/clock_report.log 2>&1; \
 	  status=$$?; cat $@.new; mv $@.new $@; exit $$status
 
-.PHONY: scan-stitch cts global-route trial-route hold-buffers route eco final final-report clock-report routed-clock-report
+.PHONY: scan-stitch cts global-route trial-route hold-buffers route eco final final-report clock-report routed-clock-report \
+  macro-gates
 
 scan-stitch: $(SRA_LAYOUT_DIR)/3_4_scan_stitched.odb $(SRA_LAYOUT_DIR)/scan_order.txt
 
@@ -169,6 +170,11 @@ clock-report: $(SRA_LAYOUT_DIR)/4_1_cts.odb
 	$(SRA_LAYOUT_ENV) CLOCK_REPORT_ODB=$< openroad -no_init -exit $(SRA_REPO_DIR)/scripts/clock_report.tcl
 
 routed-clock-report: $(SRA_LAYOUT_DIR)/clock_report.txt
+
+# arrivals, enable slack and slew of the ring macro clock gates on the final database
+macro-gates: $(SRA_LAYOUT_DIR)/6_final.odb
+	$(SRA_LAYOUT_ENV) MACRO_GATES_ODB=$< MACRO_GATES_SPEF=$(SRA_LAYOUT_DIR)/6_final.spef \
+	  openroad -no_init -exit $(SRA_REPO_DIR)/scripts/macro_gates.tcl
 
 # hand-off views
 # SRA_VIEWS_PARASITICS=placement or global_routing tries the views on an
