@@ -471,8 +471,10 @@ verification plan (Subband reference aligner: verification).
        clock gate, and the RVT setting, the hold-buffer plan, the ECO's trim
        and the clock report all use it, so a delay buffer can only go at a
        pair driver's output, never between a gate and its macro.
-     - routed clock report of run make-signoff-12 (macro group, slew at the
-       macro pins), FF hold of that run
+     - run make-signoff-12: 19 schedule drivers set to RVT by the hold plan,
+       the pair drivers among them, no delay buffer; routed clock report
+       macros -63.5 ps, worst member 5.8 ps, macro pin slew 22.5 ps at TT;
+       sign-off FF hold +12.1 ps in both modes
    * - P2
      - In mode ``shift`` OpenSTA passes no clock through a gate held enabled
        by SE, so the macros behind the new gates have no clock there. The
@@ -483,8 +485,11 @@ verification plan (Subband reference aligner: verification).
      - The flow check finds the clock pin by its Liberty clock role. The
        sessions that time the macro inputs in ``shift`` are the hold-buffer
        plan, which leaves ``scan_en`` free, and sign-off.
-     - flow check on the gated placement, seen to fail on the macro pins
-       with the name rule (runs/make-signoff-12.rst)
+     - flow check on the gated placement (runs/make-signoff-12.rst). The
+       failing case did not appear with OpenSTA 26Q2, which lists only the
+       macro address and data pins, already excused through their gated
+       registers. With one macro pin left open, the check fails in modes
+       flow and ``func``, and in ``shift`` only with the name rule.
    * - P3
      - The ``clock_gate`` wrapper instantiates ICGx1, which gives about
        240 ps of slew at TT into one macro pin and about 196 ps of delay at
@@ -492,7 +497,8 @@ verification plan (Subband reference aligner: verification).
      - minor
      - The tree stage sets the macro gates to ICGx8DC, and no later stage
        sizes a clock gate.
-     - routed clock report of run make-signoff-12 (macro pin slew at TT)
+     - routed clock report of run make-signoff-12 (macro pin slew 22.5 ps
+       at TT, limit 60 ps)
    * - P4
      - The gate's clock pin stands about 110 to 135 ps before the mean at SS,
        not 60 ps, and its enable also carries the core reset net from the
@@ -500,11 +506,15 @@ verification plan (Subband reference aligner: verification).
      - minor
      - Plan and specification give the figures. Setup at the enable keeps
        about 700 ps and hold eases with the earlier clock.
-     - SS setup and FF hold at the gate enables in run make-signoff-12
+     - ``make macro-gates`` on the database of run make-signoff-12: gate
+       clock pins 98 to 102 ps before the mean, enable setup 255 to 334 ps
+       at SS (the reset net from the west edge binds it, not 700 ps), enable
+       hold 95 to 128 ps at FF
    * - P5
      - The tree stage stops with "clocked by ..., not core_clk" once a macro
        pin sits behind a gate.
      - minor
      - The tree stage takes the gates' clock pins off the tree and hangs them
        on the pair nets.
-     - place and tree stages of run make-signoff-12
+     - tree stage of run make-signoff-12 (macros -62.8 ps from the mean
+       after the tree)

@@ -97,12 +97,13 @@ added about 25 ps to every clock-to-output. The models carry no derate and no
 clock uncertainty, which the chip applies itself. The ring macro has a single
 timing view, which is used at every corner.
 
-The SS models read a little low on the output ports. In release 1.2 (run
-make-signoff-11) every output is driven by a BUFx4f at its pin, and at
+The SS models read a little low on the output ports. Every output is
+driven by a BUFx4f at its pin, and in release 1.3 (run make-signoff-12) at
 11.52 fF the Liberty clock-to-output is below the netlist timed on its SPEF
-by 1.0 ps for ``cfg_ack``, ``cfg_rdata[0]`` and ``canc_valid`` and 0.9 ps
-for ``canc_data[0]`` and ``canc_data[23]``. Release 1.1, with BUFx2 output
-buffers, read up to 3.4 ps low on ``canc_valid``. The model leaves out the
+by 0.9 ps for ``cfg_ack``, ``cfg_rdata[0]``, ``canc_valid``,
+``canc_data[0]`` and ``canc_data[23]`` (1.0 ps at most in release 1.2).
+Release 1.1, with BUFx2 output buffers, read up to 3.4 ps low on
+``canc_valid``. The model leaves out the
 wire and pin between each output buffer and its pin. Input setup arcs agree
 within 0.1 ps. These outputs have been compared at 11.52 fF only. When the
 output buffers still stood away from their pins, the gap grew with the load
@@ -121,7 +122,7 @@ Every port stands on one edge and its layers as below. The order counts
 along the edge from south to north on the west and east edges and from west
 to east on the south edge, with bus bits in ascending order. The area pins
 are the supply stripes over the die. The positions are those of the views
-of run make-signoff-11, the same as in release 1.1.
+of run make-signoff-12, the same as in releases 1.1 and 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +213,7 @@ Clocks
 
 The three clocks are asynchronous to each other and need no balancing
 against one another at the top. The table gives the routed tree of run
-make-signoff-11 from the clock pin to the register clock pins, on the
+make-signoff-12 from the clock pin to the register clock pins, on the
 extracted parasitics. The mean register arrival is that of sign-off, taken
 midway between the early and late arrival over every register of the clock,
 at SS, TT and FF. The latest sink and the skew beyond the offsets are those
@@ -228,44 +229,55 @@ pins on ``core_clk``.
      - latest sink
      - skew beyond the offsets
    * - ``core_clk``
-     - 13,840
-     - 285.8 / 219.7 / 185.5 ps
-     - 339.7 ps
-     - 72.1 ps
+     - 13,838
+     - 284.0 / 219.0 / 185.3 ps
+     - 330.6 ps
+     - 56.9 ps
    * - ``ref_clk``
      - 798
-     - 180.9 / 134.5 / 111.0 ps
-     - 201.2 ps
-     - 7.6 ps
+     - 181.8 / 135.2 / 111.6 ps
+     - 202.4 ps
+     - 8.3 ps
    * - ``cfg_clk``
      - 81
-     - 142.7 / 106.0 / 87.6 ps
-     - 156.4 ps
-     - 4.5 ps
+     - 142.2 / 105.6 / 87.2 ps
+     - 155.6 ps
+     - 3.9 ps
 
 The port budgets are counted from the mean register arrival of each clock,
 so the chip's tree must bring its own launching and capturing registers of
 these buses to the same point. For ``core_clk`` that means the chip's
-registers at the ``res_`` and ``canc_`` buses must be clocked about 286 ps
+registers at the ``res_`` and ``canc_`` buses must be clocked about 284 ps
 after the block's ``core_clk`` pin at SS, or the difference must come out of
 the 450 ps and 400 ps budgets. The 65 ``core_clk`` registers at the ports
-arrive within 17.5 ps of that mean at SS (sign-off limit 50 ps). The routed
-clock report's own mean for ``core_clk`` (307.9 ps) takes the late arrival
+arrive within 22.7 ps of that mean at SS (sign-off limit 50 ps). The routed
+clock report's own mean for ``core_clk`` (306.1 ps) takes the late arrival
 alone and leaves out the registers with an offset. It is the reference of
 the skew schedule's offsets, not of the port budgets.
 
-The ring macros (-57.8 ps realized, worst member 5.1 ps off the table's
--60 ps) and the loop operand registers (-40.6 ps realized, worst member
-8.8 ps off -40 ps) are clocked earlier on purpose (the skew schedule in the
+The ring macros (-63.5 ps realized at their clock pins, worst member
+5.8 ps off the table's -60 ps) and the loop operand registers (-40.1 ps
+realized, worst member 8.6 ps off -40 ps) are clocked earlier on purpose (the skew schedule in the
 specification). No register facing a port carries an offset.
 
-Sign-off of run make-signoff-11 gives a hold margin at FF of +12.1 ps inside
-the block in both modes (+19.8 ps at TT). The path is a scan hop inside the
-weight engine, from ``u_weight_engine.g_bank[0].rate[9]`` into the scan
-input of ``u_weight_engine.rotation_i[20]``. Flat timing of a block inside
+Sign-off of run make-signoff-12 gives a hold margin at FF of +12.1 ps inside
+the block in both modes (+19.4 ps at TT). The path runs inside the weight
+engine, from ``u_weight_engine.rotation_operand_correlation_q[9]`` into
+the data input of ``u_weight_engine.rotation_carry_q[23]``. Flat timing of a block inside
 a top has been seen to read hold 4 to 6 ps worse than the block alone, and
 the block keeps at least 10 ps for that. The chip team can still time the
 block flat with its netlist and SPEF before tape-out.
+
+Each ring macro is clocked through a clock gate of its own (an
+``ICGx8DC`` beside the macro's clock pin), which passes only the edges at
+which the macro is accessed, 3 in every 16 cycles. The gate is enabled by
+the ring's chip-enable register and, like every gate in the block, is held
+on by the core reset and by ``scan_en``. The four pair drivers of the macro
+branch feed the gates, and the -60 ps offset of the macros is measured at
+the macro pins, behind the gates. A timing tool that holds ``scan_en`` at 1
+by case analysis passes no clock through these gates (OpenSTA among them),
+so the macro inputs are untimed in such a session of mode ``shift``.
+Sign-off times them with the gates on.
 
 In mode ``shift`` every clock pin runs at 10 ns and ``scan_en`` is held at 1.
 
@@ -399,7 +411,7 @@ flops, their order or their clocks.
 Power
 -----
 
-Sign-off of run make-signoff-11 gives the power below at TT in mode ``func``,
+Sign-off of run make-signoff-12 gives the power below at TT in mode ``func``,
 on the workload run of the testbench (test=workload). The activity comes from
 a simulation without cell delays, so glitch power is left out.
 
@@ -409,21 +421,24 @@ a simulation without cell delays, so glitch power is left out.
    * - group
      - power at TT
    * - clock network
-     - 11.75 mW
+     - 11.85 mW
    * - sequential cells
-     - 13.62 mW
+     - 13.64 mW
    * - combinational cells
-     - 17.70 mW
+     - 17.52 mW
    * - ring macros (estimate)
-     - 34.62 mW
+     - 17.28 mW
    * - total
-     - 77.68 mW
+     - 60.29 mW
    * - leakage, included in the groups above
      - 1.29 mW
 
 The macro figure is an estimate. The SRAM has a typical view only, and the
-figure is what that Liberty gives for the eight macros (22.6 mW) plus the
-1.5 mW that the sign-off configuration adds to each of them (12.0 mW).
+figure is what that Liberty gives for the eight macros (5.3 mW, nearly all
+of it the clock edges that the gates pass) plus the 1.5 mW that the
+sign-off configuration adds to each of them (12.0 mW). Release 1.2, whose
+macros took a clock edge in every cycle, drew 77.68 mW with 34.62 mW in
+the macros.
 
 The block takes ``VDD`` and ``VSS`` from the hub's bumps through its M9
 straps. The static IR analysis assumes each rail's bumps on a 50 um grid,
@@ -470,7 +485,7 @@ scripts/ir_sources.tcl stops with an error when a bump over the die lands
 on no M9 strap of its rail, so a bump can't silently drop out of the
 analysis. Both the power-grid stage and that script read the bump plan
 from flow/bump_plan.tcl, so a hub with another plan changes that file
-alone. The analysis draws the power given above. In run make-signoff-11
-sign-off gives a static drop of 1.85% on ``VDD`` and 2.78% on ``VSS``. The
+alone. The analysis draws the power given above. In run make-signoff-12
+sign-off gives a static drop of 1.39% on ``VDD`` and 2.05% on ``VSS``. The
 chip's own drop from the bumps to the block's straps adds to the block's
 figure, so the limit of 3% per rail has to be shared between the levels.

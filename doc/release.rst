@@ -1,27 +1,29 @@
-Subband reference aligner: release 1.2
+Subband reference aligner: release 1.3
 ======================================
 
-Release 1.2 hands ``sra_aligner`` to chip integration, signed off. Its
-database is that of run make-signoff-11: ``make signoff`` in a fresh clone of
-commit 02e7b31, on 8 threads. The build directory came from run
-make-signoff-10, whose stages up to global routing had the same inputs, so
-their content stamps kept those databases. The trial routing, the hold
-buffers and the detailed routing ran at 1cc0506, whose inputs to those
-stages 02e7b31 leaves unchanged. The ECO, the final database, the views and
-the sign-off ran at 02e7b31. Later commits change documents and run records,
-and commit the figures that the run wrote (runs/signoff.csv). Release 1.1
-was the database of run make-signoff-8.
+Release 1.3 hands ``sra_aligner`` to chip integration, signed off, at 60.3 mW
+instead of the 77.7 mW of release 1.2, with the same function, outline,
+pins, skew schedule and margins. Its database is that of run make-signoff-12,
+``make signoff`` in a fresh clone beside the locked files, on 8 threads, from
+an empty build directory. Every stage from synthesis to the hand-off views
+ran at commit c02dc02. The sign-off command then found the power goal met on
+that database, so its pending row was removed (a173984) and ``make signoff``
+ran again from a checkout of a173984 on the same build directory. No input
+of any stage differs between the two commits, so the content stamps kept
+every database, and the own checks and the sign-off command ran at a173984.
+Later commits change documents and run records, and commit the figures that
+the run wrote (runs/signoff.csv). Release 1.2 was the database of run
+make-signoff-11.
 
 Verdict
 -------
 
-The sign-off command gave SIGNOFF PASS (27 checks passed, none failed), with
-nothing in signoff/pending. The project's own checks (the routed clock
-report, the scan shift simulation through all eight chains, the four-state
-check and the check of the hand-off views) pass. The command marked the lock
-check not applicable, because the clone stood where the locked limits are
-not found. ``signoff run --only lock`` from a checkout of 02e7b31 beside
-them passed.
+The sign-off command gave SIGNOFF PASS (28 checks passed, none failed),
+with nothing in signoff/pending and the lock compared (3 of 3 items). The
+project's own checks (the routed clock report, the scan shift simulation
+through all eight chains, the four-state check and the check of the
+hand-off views) pass. Power at TT on the workload run is 60.29 mW against
+the goal of 62 mW.
 
 Hand-off files
 --------------
@@ -55,64 +57,67 @@ the content of each.
    * - ``sra_aligner_scan_order.txt``
      - scan chains as stitched
 
-What changed since release 1.1
+What changed since release 1.2
 ------------------------------
 
-- Hold buffers are planned on the parasitics of a trial detailed routing,
-  with each sign-off mode timed at FF in a session of its own, and placed
-  before the full routing. Every endpoint under 13 ps gets RVT buffers as
-  its setup allows (450 buffers in front of 445 endpoints in this run).
-- The drivers of the skew schedule start the routing at RVT, and a driver
-  whose loads all stay more than 10 ps early gets a delay buffer behind it.
-  This took the loop-operand group's worst member from 19.0 to 8.8 ps.
-- Outputs are buffered with BUFx4f at their pins, which takes the views'
-  clock-to-output gap from 3.4 to 1.0 ps.
-- The routed ECO lifts SS setup to 30 ps by SLVT twins, keeping the 12 ps
-  hold margin on every swap.
+- Each ring macro is clocked through a clock gate of its own, enabled by the
+  ring's chip-enable register, so it sees a clock edge only in the 3 of 16
+  cycles in which it is accessed. The macro Liberty charges every edge, and
+  the macros drew 21.6 mW of clock-edge power in release 1.2 (run
+  power-1.2). The function is unchanged.
+- The gates are ICGx8DC cells beside the macro clock pins, hung on the pair
+  nets of the macro branch by the tree stage. The pair drivers stay the
+  schedule drivers of the macro group, and the flow check finds clock pins
+  by their Liberty role (review rows P1 to P5).
+- The register banks and the clock tree are otherwise as in release 1.2.
+  Every bank that holds its value between loads was already gated, and the
+  free-running banks take new data in most cycles (run power-1.2).
+- The hand-off netlist, SPEF and Liberty carry the eight new gates. The
+  ports, pins and outline are those of release 1.2.
 
 Main figures
 ------------
 
-All figures are from run make-signoff-8 (release 1.1) and run
-make-signoff-11 (release 1.2). Setup, hold, IR drop and power are the
+All figures are from run make-signoff-11 (release 1.2) and run
+make-signoff-12 (release 1.3). Setup, hold, IR drop and power are the
 sign-off command's, the clock figures and shares the routed clock report's.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.1
      - release 1.2
+     - release 1.3
+   * - power at TT, workload run (goal 62 mW)
+     - 77.68 mW, 34.62 mW of it in the macros
+     - 60.29 mW, 17.28 mW of it in the macros
    * - setup at SS, 1.0 GHz
-     - +51.0 ps in ``func``, +563.8 ps in ``shift``
      - +37.6 ps in ``func``, +550.7 ps in ``shift``
+     - +32.7 ps in ``func``, +564.4 ps in ``shift``
    * - hold at FF
-     - +5.1 ps in ``func``, +5.2 ps in ``shift``
+     - +12.1 ps in ``func`` and in ``shift``
      - +12.1 ps in ``func`` and in ``shift``
    * - clock insertion, skew beyond the offsets
-     - 342.1 ps, 67.6 ps
      - 339.7 ps, 72.1 ps
+     - 330.6 ps, 56.9 ps
    * - realized offsets (worst member from the table)
-     - macros -60.3 ps (2.9 ps), loop operands -39.6 ps (19.0 ps)
      - macros -57.8 ps (5.1 ps), loop operands -40.6 ps (8.8 ps)
-   * - clock slew at TT, register clock pins
-     - 52.4 ps
-     - 41.3 ps
+     - macros -63.5 ps (5.8 ps), loop operands -40.1 ps (8.6 ps)
+   * - clock slew at TT, register / macro clock pins
+     - 41.3 / 35.4 ps
+     - 47.5 / 22.5 ps
    * - Liberty clock-to-output against the netlist on its SPEF
-     - 3.4 ps low (``canc_valid``)
      - 1.0 ps low at worst
+     - 0.9 ps low at worst
    * - IR drop VDD, VSS
-     - 1.83%, 2.79%
      - 1.85%, 2.78%
+     - 1.39%, 2.05%
    * - cells, utilization
-     - 87,496 routed, 61.1%
      - 90,757 routed, 61.8%
+     - 91,480 routed, 62.0%
    * - SLVT share, hold-buffer share
-     - 6.48%, 4.13%
      - 6.24%, 5.90%
-   * - power at TT, workload run
-     - 77.9 mW
-     - 77.7 mW
+     - 5.64%, 6.15%
 
 Known limits
 ------------
@@ -123,17 +128,26 @@ Known limits
    * - item
      - figure
      - what to do
+   * - power and every path through a macro
+     - the macro's share of the power (17.3 mW, of which 12.0 mW is the
+       figure that the sign-off configuration adds) and every ring read and
+       macro hold
+     - Estimates, from the macro's single typical view. Time and measure
+       them again once the SRAM has corner views and a power model.
    * - Liberty clock-to-output
-     - up to 1.0 ps below the netlist on its SPEF at SS and 11.52 fF
+     - up to 0.9 ps below the netlist on its SPEF at SS and 11.52 fF
        (limit 5 ps)
      - The model leaves out the wire and pin behind each output buffer.
        Add the margin that the integration notes give, or time the block
        flat with its netlist and SPEF.
-   * - SRAM timing
-     - every path through a macro
-     - An estimate, from the macro's single typical view.
+   * - timing tools with ``scan_en`` held at 1
+     - the macro inputs and every gated register untimed in mode ``shift``
+     - OpenSTA passes no clock through a gate whose test enable is held, so
+       such a session does not time them. Time mode ``shift`` with
+       ``scan_en`` free, as the flow does, or with a tool that passes the
+       clock.
    * - SS setup in mode ``func``
-     - +37.6 ps, 13.4 ps less than release 1.1
+     - +32.7 ps, 4.9 ps less than release 1.2
      - None needed at the block, where the ECO keeps at least 30 ps. The
-       loss was not traced path by path. The worst path now ends at a
-       rotation operand register, one of the scheduled loads.
+       worst path is the operand-line read of the weight engine, and the
+       loss was not traced path by path.

@@ -712,23 +712,25 @@ each run.
 Routed block
 ~~~~~~~~~~~~
 
-Run make-signoff-11 (release 1.2) gives the sizes of the routed block. It
-has 90,757 cells (taps and filler not counted) in 13,180.2 um2 of standard
-cells, 23% more than the 10,686.1 um2 of its synthesized netlist (79,288
-cells). Scan flops, the clock tree, the electrical repair and 10,667 hold
+Run make-signoff-12 (release 1.3) gives the sizes of the routed block. It
+has 91,480 cells (taps and filler not counted) in 13,245.5 um2 of standard
+cells, 24% more than the 10,701.8 um2 of its synthesized netlist (79,436
+cells). Scan flops, the clock tree, the electrical repair and 11,176 hold
 buffers account for the growth. With the macros the cells take
-(13,180.2 + 5,617.9) / 30,409.4 = 61.8% of the core, up from 54% at the
-floorplan. Sign-off counts the tap cells too and gives 62.2%. Hold buffers
-take 5.90% of the standard-cell area against the budget of 8%, and 6.24% of
+(13,245.5 + 5,617.9) / 30,409.4 = 62.0% of the core, up from 54% at the
+floorplan. Sign-off counts the tap cells too and gives 62.4%. Hold buffers
+take 6.15% of the standard-cell area against the budget of 8%, and 5.64% of
 the cells are SLVT against the limit of 28%.
 
-The worst stage at SS has 37.6 ps to spare after derates and uncertainty,
-so it uses about 777 of the 815 ps that the timing budget leaves for logic
-and wire. It runs from a rate-shift pipeline register of the weight engine
-into a rotation operand register (``u_weight_engine.rate_shift_delay[6]``
-to ``u_weight_engine.rotation_operand_rate[18]``). The routed tree realizes
-the skew schedule as below, with insertion at most 339.7 ps (limit 350 ps)
-and 72.1 ps of skew beyond the offsets (limit 80 ps).
+The worst stage at SS has 32.7 ps to spare after derates and uncertainty,
+so it uses about 782 of the 815 ps that the timing budget leaves for logic
+and wire. It is the operand-line read of the weight engine, from a local
+copy of a loop delay into a correlation operand register
+(``u_weight_engine.local_loop_delay[30]`` to
+``u_weight_engine.correlation_operand_q[7]``). The routed tree realizes
+the skew schedule as below, with insertion at most 330.6 ps (limit 350 ps)
+and 56.9 ps of skew beyond the offsets (limit 80 ps). The macro offset is
+measured at the macro clock pins, behind their gates.
 
 .. list-table::
    :header-rows: 1
@@ -739,12 +741,12 @@ and 72.1 ps of skew beyond the offsets (limit 80 ps).
      - worst member from the table
    * - ring macros
      - -60 ps
-     - -57.8 ps
-     - 5.1 ps
+     - -63.5 ps
+     - 5.8 ps
    * - loop operands
      - -40 ps
-     - -40.6 ps
-     - 8.8 ps
+     - -40.1 ps
+     - 8.6 ps
 
 Clock tree and skew schedule
 ----------------------------
@@ -863,8 +865,9 @@ netlist, its parasitics and the run's activity, with 1.5 mW added for each
 macro. Release 1.2 (run make-signoff-11) drew 77.7 mW, of which the ring
 macros took 34.6 mW (22.6 mW from the macro Liberty, almost all of it clock
 edges). Gating each macro's clock to its accesses takes 13/16 of the
-21.5 mW of clock-edge power off, about 17.5 mW by the Liberty's typical view,
-so the figure rests on that estimate. The register banks that hold their
-value for cycles at a time were already gated in release 1.2, and the
-free-running banks that remain take new data in every cycle (run power-1.2
-gives the table).
+21.5 mW of clock-edge power off, and run make-signoff-12 (release 1.3)
+draws 60.3 mW, with 17.3 mW in the macros. Both macro figures rest on the
+macro's typical Liberty view. The register banks that hold their value for
+cycles at a time were already gated in release 1.2, and the free-running
+banks that remain take new data in most cycles (run power-1.2 gives the
+table).

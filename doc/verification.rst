@@ -330,7 +330,7 @@ twelve runs together::
 The pass mark is 90% for both. A branch counts both arms of every ``if`` and
 ``?:`` and each case item. Points in constant functions and in code that constants
 switch off (26 of them) are not counted. With the runs listed above, on the
-RTL of d47523b, the figures are:
+RTL of d47523b and again on that of release 1.3 (ab72adf), the figures are:
 
 .. list-table::
    :header-rows: 1
@@ -377,6 +377,12 @@ and 2 at both frame parities, changes while the ring is still unwritten, and
 core resets at every phase were tried against it, and none shows a difference
 at the ports. The same draw gives the same figures and the same survivor with
 the loop_phase run that uses every loop phase.
+
+On the RTL of release 1.3 (ab72adf, with the macro clock gates) the same
+draw caught 30 of 30 mutants over all modules and 20 of 20 in control
+logic, with one more in each set proved equivalent by the command. The
+command now sets the ring 5 survivor aside by its rule for a RAM's idle
+pins (mutant 93) and draws another in its place.
 
 The survivor is equivalent in functional operation, and ``make
 ring-address-gate`` proves it. The extra loads change the macro address only in
@@ -468,13 +474,13 @@ skipped link, a tied scan input, order files one flop short, with a chain on
 the wrong clock, with two flops swapped, without a chain, with an unreadable
 line or missing, and a missing netlist.
 
-The figures below are from the final netlist of run make-signoff-11, with
-the order file of its stitching, and run make-signoff-8 gave the same. The
-trace found the 14,711 scan flops of the netlist in the order of the file,
-and all 14,827 SE pins of flops and clock gates driven by ``scan_en``. Every chain passed in all four runs with no
-mismatch and no unknown bit. Three runs ended at 47,530 ns of simulated
-time, and the one that gave chains 6 and 7 their random pattern at
-46,880 ns.
+The figures below are from the final netlist of run make-signoff-12, with
+the order file of its stitching. The trace found the 14,709 scan flops of
+the netlist in the order of the file, and all 14,833 SE pins of flops and
+clock gates (the eight macro gates among them) driven by ``scan_en``. Every
+chain passed in all four runs with no mismatch and no unknown bit. Three
+runs ended at 47,510 ns of simulated time, and the one that gave chains 6
+and 7 their random pattern at 46,860 ns.
 
 .. list-table::
    :header-rows: 1
@@ -498,21 +504,21 @@ time, and the one that gave chains 6 and 7 their random pattern at
      - ref
      - cfg
    * - flops
-     - 2306
-     - 2306
-     - 2306
-     - 2306
-     - 2306
-     - 2302
+     - 2305
+     - 2305
+     - 2305
+     - 2305
+     - 2305
+     - 2305
      - 798
      - 81
    * - bits compared
-     - 9288
-     - 9288
-     - 9288
-     - 9288
-     - 9288
-     - 9272
+     - 9284
+     - 9284
+     - 9284
+     - 9284
+     - 9284
+     - 9284
      - 3256
      - 388
 

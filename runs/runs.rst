@@ -300,6 +300,39 @@ at FF. Overflow and DRC count stay empty until routing.
      - 13,180
      - 90,757
 
+   * - power-1.2_
+     - the database of make-signoff-11 (5abdc38)
+     - power by group, module and register bank; no layout run
+     - +37.6
+     - 0
+     - +12.1
+     -
+     - 0
+     - 13,180
+     - 90,757
+
+   * - trial-iterations_
+     - the global-routed database of make-signoff-11, trial at one router iteration
+     - hold-buffer plan (384 buffers in front of 379 endpoints, against 450 in front of 445)
+     -
+     -
+     - -13.4 (trial, FF)
+     -
+     - 20,172 after the single pass
+     -
+     -
+
+   * - make-signoff-12_
+     - c02dc02 from an empty build directory; own checks and sign-off at a173984 on the same build directory
+     - SIGNOFF PASS with the lock compared, all four own checks pass, 60.29 mW at TT (release 1.3)
+     - +32.7
+     - 0
+     - +12.1
+     -
+     - 0 (20,997 after the first router pass)
+     - 13,246
+     - 91,480
+
 .. _trial-taps4: trial-taps4.rst
 .. _trial-taps3: trial-taps3.rst
 .. _place-taps3: place-taps3.rst
@@ -324,3 +357,6 @@ at FF. Overflow and DRC count stay empty until routing.
 .. _make-signoff-9: make-signoff-9.rst
 .. _make-signoff-10: make-signoff-10.rst
 .. _make-signoff-11: make-signoff-11.rst
+.. _power-1.2: power-1.2.rst
+.. _trial-iterations: trial-iterations.rst
+.. _make-signoff-12: make-signoff-12.rst

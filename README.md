@@ -9,18 +9,21 @@ flat block on ASAP7 at 1.0 GHz, with eight `fakeram_256x64` macros.
 
 ![Routed layout](doc/images/routed.png)
 
-Routed layout (run make-signoff-11; wires and filler not drawn): logic west
+Routed layout (run make-signoff-12; wires and filler not drawn): logic west
 of centre, the eight ring macros in two rows at the east end, the weight
 engine between them.
 
-**Status: signed off, release 1.2.** Run make-signoff-11 (`make signoff`
-in a fresh clone of 02e7b31 on 8 threads) gave SIGNOFF PASS with nothing in
-signoff/pending, and all four of the project's own checks passed. Its build
-directory came from run make-signoff-10, and the content stamps kept the
-stages up to global routing, whose inputs were the same. The trial routing,
-hold buffers and detailed routing ran at 1cc0506, whose inputs to them
-02e7b31 leaves unchanged (runs/make-signoff-11.rst). Its database is that
-of release 1.2 (doc/release.rst). Release 1.1 was run make-signoff-8.
+**Status: signed off, release 1.3.** Run make-signoff-12 (`make signoff`
+in a fresh clone beside the locked files, on 8 threads, from an empty build
+directory) gave SIGNOFF PASS with the lock compared and nothing in
+signoff/pending, and all four of the project's own checks passed. Every
+stage ran at c02dc02. Its power goal was then found met, so the pending
+row was removed and the own checks and the sign-off command ran again from
+a173984 on the same build directory, where the content stamps kept every
+database (runs/make-signoff-12.rst). Release 1.3 draws 60.3 mW at TT
+against 77.7 mW in release 1.2, because each ring macro now takes a clock
+edge only when it is accessed (doc/release.rst). Release 1.2 was run
+make-signoff-11.
 
 ## RTL freeze
 
@@ -29,40 +32,44 @@ setup path of make-signoff-1 the weight engine keeps its own copies of the
 per-subband settings (commit f1eb160), with writes still taking effect in
 the frame after they are served. For the four-state miss of make-signoff-3
 and make-signoff-4 the core reset clears the inverse FFT's butterfly lines
-(commit d47523b), which changes no output. The outline is 202.608 x 157.680 um (die
+(commit d47523b), which changes no output. For the macro clock power that
+run power-1.2 found, each ring macro is clocked through a clock gate
+enabled by its chip-enable register (commit ab72adf), which changes no
+output either. The outline is 202.608 x 157.680 um (die
 area 31,947.2 um2), with a core of 198.288 x 153.360 um (30,409.4 um2), and
 the limits hold it as a goal on the die area. Later RTL changes need a
 reason from a report, a review or a failing test.
 
 ## Targets
 
-| target | limit | make-signoff-11 (release 1.2) | reported by |
+| target | limit | make-signoff-12 (release 1.3) | reported by |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C | 1.000 ns | +37.6 ps in func, +550.7 ps in shift (10 ns) | sign-off |
+| core_clk at SS, 0.63 V, 100 C | 1.000 ns | +32.7 ps in func, +564.4 ps in shift (10 ns) | sign-off |
 | hold at FF | no violation, +10 ps kept in the block | +12.1 ps in func and in shift | sign-off |
+| power at TT, mode func, workload run | at most 62 mW (goal of release 1.3) | 60.29 mW, 17.28 mW of it in the macros (estimate) | sign-off |
 | throughput | 2 cycles per input and per output sample | 2 and 2 | sign-off (bench figures) |
-| size | planned 79,296 cells at TAPS 3, 100,000 in the sign-off limits (ceiling 150,000) | 74,304 logic cells (buffers and ties aside), 79,288 synthesized, 90,757 routed (taps and filler not counted) | sign-off |
-| starting utilization | 54% | 54.0% at the floorplan, and routed 62.2% with the tap cells or 61.8% without | floorplan stage of the flow, sign-off (with taps), routed clock report (without) |
+| size | planned 79,296 cells at TAPS 3, 100,000 in the sign-off limits (ceiling 150,000) | 74,407 logic cells (buffers and ties aside), 79,436 synthesized, 91,480 routed (taps and filler not counted) | sign-off |
+| starting utilization | 54% | 54.0% at the floorplan, and routed 62.4% with the tap cells or 62.0% without | floorplan stage of the flow, sign-off (with taps), routed clock report (without) |
 | outline aspect | at most 1.3:1 | 198.3 x 153.4 um core, 1.29 | sign-off |
-| SLVT share | at most 28% of cells | 6.24% routed | routed clock report |
-| insertion delay | at most 350 ps, offsets included | 339.7 ps worst sink | routed clock report |
-| skew beyond the offsets | at most 80 ps | 72.1 ps | routed clock report |
-| offset realization | within 20 ps | macros -57.8 ps (table -60, worst member 5.1 ps off), loop operands -40.6 ps (table -40, worst member 8.8 ps off) | routed clock report |
-| clock slew at TT | at most 60 ps | 41.3 ps at the register clock pins, 35.4 ps at the macro clock pins | sign-off (registers), routed clock report (macros) |
-| hold buffers | under 8% of std-cell area | 5.90% routed | routed clock report |
-| static IR drop | at most 3% per rail | VDD 1.85%, VSS 2.78% | sign-off |
+| SLVT share | at most 28% of cells | 5.64% routed | routed clock report |
+| insertion delay | at most 350 ps, offsets included | 330.6 ps worst sink | routed clock report |
+| skew beyond the offsets | at most 80 ps | 56.9 ps | routed clock report |
+| offset realization | within 20 ps (15 ps kept) | macros -63.5 ps (table -60, worst member 5.8 ps off), loop operands -40.1 ps (table -40, worst member 8.6 ps off) | routed clock report |
+| clock slew at TT | at most 60 ps | 47.5 ps at the register clock pins, 22.5 ps at the macro clock pins | sign-off (registers), routed clock report (macros) |
+| hold buffers | under 8% of std-cell area | 6.15% routed | routed clock report |
+| static IR drop | at most 3% per rail | VDD 1.39%, VSS 2.05% | sign-off |
 | routing, DRC, LVS | no marker that a stock block lacks | 0 router markers, 0 DRC markers, LVS pass (metal and vias traced to the cell pins; the PDK has no LVS deck) | sign-off |
 | four-state check | no unknown output after the resets | 0 unknown samples in 1,391 valid cycles | the project's four-state check |
-| hand-off views | Liberty within 5 ps of the netlist on its SPEF | 1.0 ps at worst over 11 port arcs | the project's views check |
+| hand-off views | Liberty within 5 ps of the netlist on its SPEF | 0.9 ps at worst over 11 port arcs | the project's views check |
 
-Every figure is from run make-signoff-11, recorded with the other runs in
+Every figure is from run make-signoff-12, recorded with the other runs in
 [runs/runs.rst](runs/runs.rst). "Sign-off" is the report of the `signoff`
 command, and the table gives its figure wherever it reports one. The routed
 clock report, the four-state check and the views check are the project's
-own. The flow's final report reads some figures differently (+548.5 ps for
-SS setup in mode shift, +12.5 ps of FF hold there) and is not used here. The SRAM macro has one
-typical timing view, so every figure on a path through a macro is an
-estimate.
+own. The flow's final report reads some figures differently (+556.1 ps for
+SS setup in mode shift, +10.3 ps of FF hold in mode func) and is not used
+here. The SRAM macro has one typical timing view, so every figure on a path
+through a macro, and the macros' power, is an estimate.
 
 ## What is closed and what is open
 
@@ -70,40 +77,49 @@ Closed:
 - Specification, interface, design review and integration notes (doc/).
 - Bit-accurate model, RTL of every unit at full size, unit tests, and a
   top-level testbench of 12 runs that passes bit for bit against the model.
-- Mutants (sign-off of make-signoff-11): 30 of 30 over all modules and 20
+  The testbench, its models and its case files are those of the locked
+  release, and the lock check passes.
+- Mutants (sign-off of make-signoff-12): 30 of 30 over all modules and 20
   of 20 in control logic caught, with one more in each proved equivalent by
   the command and one control mutant set aside by its rule. The earlier
   survivor (ring 5's address gate enabled in every cycle) is proved
   equivalent in functional operation by `make ring-address-gate`, which
   runs in CI. Coverage: 854 of 854 lines and 258 of 259 branches.
-- Run make-signoff-11: every check of `signoff` in both modes at SS, TT
+- Run make-signoff-12: every check of `signoff` in both modes at SS, TT
   and FF (setup, hold, port skew, clocks, electrical, routing,
-  DRC, LVS, grid, IR drop, crossings, equivalence, gate-level runs, size,
-  goals and the rest), the routed clock report, the scan shift simulation
-  through all eight chains, the four-state check and the views check.
-- Release 1.2 margins: FF hold +12.1 ps in both modes (at least 10 ps kept
-  for flat timing at the top), loop-operand worst member 8.8 ps from its
-  offset, views within 1.0 ps, SS setup +37.6 ps in mode func.
+  DRC, LVS, grid, IR drop, power, crossings, equivalence, gate-level runs,
+  size, goals, lock and the rest), the routed clock report, the scan shift
+  simulation through all eight chains, the four-state check and the views
+  check.
+- Power recovery of release 1.3: 60.29 mW at TT against the goal of 62 mW,
+  with the release 1.2 margins kept (FF hold +12.1 ps in both modes, SS
+  setup +32.7 ps in mode func, every offset member within 15 ps, views
+  within 0.9 ps). The unit test of the ring bank checks every macro clock
+  edge against the accesses.
+- The ring macro gates, by `make macro-gates`: gate clock pins 98 to 102 ps
+  before the mean at SS, enable setup at least 255 ps.
 
 Open:
-- Detailed routing takes 1.5 to 3.5 hours, and the trial routing that plans
-  the hold buffers adds 52 min (runs make-signoff-9 to make-signoff-11).
-  The trial runs two router iterations where one might serve. The first
-  pass's 21,125 markers follow the local cell density and sit mostly on M2
-  (runs/margin-probes.rst). Cell padding or a lower target density has not
-  been tried.
+- Detailed routing takes 1.3 to 3.5 hours, and the trial routing that plans
+  the hold buffers adds about 52 min (runs make-signoff-9 to
+  make-signoff-12). A trial of one router iteration plans a different set of
+  hold buffers (116 of about 450 endpoints differ), so the trial keeps two
+  (runs/trial-iterations.rst). The first pass's 21,125 markers follow the
+  local cell density and sit mostly on M2 (runs/margin-probes.rst). Cell
+  padding or a lower target density has not been tried.
 - A second detailed routing over a routed block starts with about 1,700
   spacing markers of its own, so no cell can be added after routing. The
   routed ECO swaps same-footprint twins only.
 - The operand-line read of the weight engine (tap selects, 32:1 tap
   multiplexers, subband select and loop-phase rotation in one stage) is the
-  worst setup path before repair at global routing. The repair meets its
-  30 ps margin there, but the stage itself has not been split.
-- Every path through a ring macro rests on the macro's single typical
-  timing view, so its figures are estimates.
-- Release 1.2 came from a build directory whose stages up to global routing
-  were those of run make-signoff-10, kept by their content stamps. A run
-  from an empty build directory at 02e7b31 has not been made.
+  worst setup path at sign-off (+32.7 ps). The repair meets its 30 ps
+  margin there, but the stage itself has not been split.
+- Every path through a ring macro, and the macros' power, rests on the
+  macro's single typical view, so those figures are estimates.
+- The own checks and the sign-off command of release 1.3 ran at a173984,
+  the stages at c02dc02, on one build directory. The two commits differ in
+  no input of any stage, only in the pending row of the power goal, a make
+  target, a report script and a run record.
 
 The block is one flat level, so there is no timing across a hierarchy to run.
 
@@ -126,8 +142,9 @@ with NumPy.
 | `make flow-check`, `make floorplan-check` | the checks on the placed database |
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `make global-route`, `make trial-route`, `make hold-buffers`, `make route`, `make eco`, `make final` | scan stitching and the clock tree with the skew schedule, global routing with every repair that adds or moves cells, one trial pass of the detailed router with its parasitics, hold and clock delay buffers planned on them per sign-off mode, detailed routing, the routed ECO of same-footprint threshold swaps, filler and the final database |
-| `make final-report`, `make routed-clock-report` | timing per mode on extracted parasitics, and the clock targets on the routed tree |
+| `make final-report`, `make routed-clock-report`, `make macro-gates` | timing per mode on extracted parasitics, the clock targets on the routed tree, and the arrivals, enable slack and slew of the ring macro gates |
 | `make gds`, `make views`, `make views-check` | the GDS, the hand-off views (LEF, Liberty and SPEF for SS, TT and FF, netlists, SDC for func and shift, scan order, pin order) in build/views/, and the check that they agree with each other and the database |
+| `python3 scripts/power_table.py build/signoff/sra_aligner` | power of a complete sign-off run by group, by module and by register bank, with each bank's clock edges and output transitions per cycle |
 | `make ring-address-gate` | the formal proof that the surviving mutant is equivalent |
 | `make scan-shift`, `make fourstate` | the own gate-level checks (each with a `-selftest` target that must fail on bad inputs) |
 
@@ -144,5 +161,5 @@ reruns only when the content of its inputs changes.
 - doc/design_review.rst: the review table.
 - doc/verification.rst: the testbench runs, coverage, mutants and the own
   gate-level checks.
-- doc/release.rst: release 1.2, its verdict, hand-off files, changes since release 1.1 and known limits.
+- doc/release.rst: release 1.3, its verdict, hand-off files, changes since release 1.2 and known limits.
 - runs/: the table of runs and a record of each.
