@@ -6,11 +6,13 @@ instead of the 77.7 mW of release 1.2, with the same function, outline,
 pins, skew schedule and margins. Its database is that of run make-signoff-12,
 ``make signoff`` in a fresh clone beside the locked files, on 8 threads, from
 an empty build directory. Every stage from synthesis to the hand-off views
-ran at commit c02dc02. The sign-off command then found the power goal met on
-that database, so its pending row was removed (a173984) and ``make signoff``
-ran again from a checkout of a173984 on the same build directory. No input
-of any stage differs between the two commits, so the content stamps kept
-every database, and the own checks and the sign-off command ran at a173984.
+ran at commit c02dc02. ``signoff run --only power`` then found the power
+goal met on that database, so the run was stopped in its first own check,
+the goal's pending row was removed (a173984), and ``make signoff`` was
+started again from a checkout of a173984 on the same build directory. No
+input of any stage differs between the two commits, so make and the content
+stamps kept every database and view, and the own checks and the sign-off
+command ran at a173984.
 Later commits change documents and run records, and commit the figures that
 the run wrote (runs/signoff.csv). Release 1.2 was the database of run
 make-signoff-11.

@@ -17,17 +17,18 @@ engine between them.
 in a fresh clone beside the locked files, on 8 threads, from an empty build
 directory) gave SIGNOFF PASS with the lock compared and nothing in
 signoff/pending, and all four of the project's own checks passed. Every
-stage ran at c02dc02. Its power goal was then found met, so the pending
-row was removed and the own checks and the sign-off command ran again from
-a173984 on the same build directory, where the content stamps kept every
-database (runs/make-signoff-12.rst). Release 1.3 draws 60.3 mW at TT
+stage ran at c02dc02. A sign-off of the power alone then found the goal
+met, so the run was stopped in its first own check, the pending row was
+removed, and the own checks and the sign-off command ran from a173984 on
+the same build directory, where the content stamps kept every database
+(runs/make-signoff-12.rst). Release 1.3 draws 60.3 mW at TT
 against 77.7 mW in release 1.2, because each ring macro now takes a clock
 edge only when it is accessed (doc/release.rst). Release 1.2 was run
 make-signoff-11.
 
 ## RTL freeze
 
-The RTL was frozen at commit 6adcc7d. Two changes followed. For the worst
+The RTL was frozen at commit 6adcc7d. Three changes followed. For the worst
 setup path of make-signoff-1 the weight engine keeps its own copies of the
 per-subband settings (commit f1eb160), with writes still taking effect in
 the frame after they are served. For the four-state miss of make-signoff-3
