@@ -14,10 +14,11 @@ clock pin by its Liberty clock role (P2).
 Synthesis to the hold buffers
 -----------------------------
 
-Synthesis gave 79,444 cells (79,288 in make-signoff-11). The tree stage
-realized the schedule with the gates in the macro branch. The feed of the
-macro branch took the root net, one level earlier than in make-signoff-11,
-since the gates add about 37 ps at SS::
+Synthesis gave 79,436 cells by the sign-off count (79,288 in
+make-signoff-11). The tree stage realized the schedule with the gates in
+the macro branch. The feed of the macro branch took the root net of the
+tree, where in make-signoff-11 it took a delay net further down, since the
+gates add about 37 ps at SS::
 
     cts: pass 4, macro_clock_feed on clknet_0_core_clk, loads at 256.9 ps for a target of 257.9
     cts: mean register arrival 320.1 ps, macros -62.8 ps, loop operands -40.6 ps from it

@@ -189,7 +189,8 @@ What follows
 - The ring macros get a clock gate each, enabled by the ring's registered
   chip enable. Estimated saving 13/16 of 21.5 mW, about 17.5 mW, which
   brings the block to about 60.2 mW against the goal of 62 mW. The figure
-  rests on the macro's typical Liberty view.
+  rests on the macro's typical Liberty view. Run make-signoff-12 measured
+  60.29 mW.
 - No register bank is gated further. Every bank that takes new data in
   fewer than all cycles is already gated on its load enable, and what is left
   clocked in every cycle either takes new data in most cycles or has no
