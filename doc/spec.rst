@@ -598,7 +598,13 @@ ASAP7 ``ICGx*`` cell, with the domain's synchronized reset ORed into the
 enable and ``scan_en`` on the gate's SE pin. The eight per-subband banks of
 the weight engine each run at one eighth of the clock, and each ring macro
 has a gate of its own (see Delay rings). In mode ``shift`` every gate is on,
-so every flop and every macro sees every shift edge.
+so every flop and every macro sees every shift edge. OpenSTA passes no
+clock through a gate whose SE pin is held at 1 by case analysis, so a
+session that reads the ``shift`` constraints leaves the gated registers and
+the macro inputs untimed. The hold-buffer plan, which times mode ``shift``
+with ``scan_en`` free, and the sign-off command are the sessions that time
+them, and the flow check excuses them by finding each clock pin's gate
+through its Liberty clock role.
 
 Full scan: every flop becomes an ``SDFH`` scan flop after synthesis. Chains do
 not mix clocks, so there are no lockup latches. The ``core_clk`` flops form
