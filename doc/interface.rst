@@ -256,6 +256,13 @@ zero.
      - 0
      - count of residual overruns, saturating at 65535 and cleared by any
        write
+   * - 0x04
+     - ``SATURATION``
+     - R, W1C
+     - 7:0, bit ``k`` for subband ``k``
+     - 0
+     - sticky saturation events of each subband, a bit is cleared by
+       writing 1 to it (release 1.4)
 
 .. list-table:: STATUS bits
    :header-rows: 1
@@ -284,11 +291,19 @@ zero.
    * - 4
      - ``weight_saturated``
      - sticky
-     - an update saturates a weight or a phase rate
+     - an update of any subband saturates its weight or its phase rate
    * - 8
      - ``primed``
      - live
      - the FIFO read side is delivering words
+
+``SATURATION`` is added in release 1.4. Bit ``k`` is set by the same event
+that sets ``weight_saturated``, when that event comes from an update of
+subband ``k``, so ``weight_saturated`` is set whenever a ``SATURATION`` bit
+is, and each register keeps its bits until they are cleared in that
+register. A host that sees ``weight_saturated`` reads ``SATURATION`` once to
+find the subbands, in place of eight weight reads. In release 1.3, address
+0x04 is unused and reads zero.
 
 The registers of subband ``k`` (0 to 7) lie at ``0x20 + 8k`` plus the offset
 below, so ``WEIGHT`` of subband 3 is at 0x3B.
@@ -382,8 +397,12 @@ When requests meet
        finished the handshake
      - the core may perform the access once more after the reset. Writes
        leave the same value, and reads have no side effects
-   * - write-1-to-clear of a status bit in the frame in which its event recurs
+   * - write-1-to-clear of a ``STATUS`` or ``SATURATION`` bit in the frame
+       in which its event recurs
      - the bit stays set
+   * - read of ``SATURATION`` while updates saturate
+     - the bits as they stand at the end of slot 7 of the serving frame,
+       as for ``STATUS``
    * - ``ref_valid`` low for some cycles after the stream has started
      - zero samples are written in place of the missing words at unchanged
        latency, and ``ref_gap`` is set when they are read
@@ -396,6 +415,9 @@ Resets
 ``core_rst_n`` and ``cfg_rst_n`` must be held low for at least 40 ns, and
 ``ref_rst_n`` for at least 20 ns. The specification (section Resets) lists
 what each reset clears on its own.
+
+The core reset clears ``STATUS``, ``OVERRUNS`` and ``SATURATION``, and the
+cfg reset alone leaves them.
 
 ``canc_valid`` is low from the core reset until the first block with FIFO
 data, which needs the FIFO to prime again. After a ref reset alone, the block
