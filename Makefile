@@ -8,6 +8,7 @@ SIGNOFF_JOBS ?= 8
 include flow/flow.mk
 include scripts/fourstate/fourstate.mk
 include scripts/scan_shift/scan_shift.mk
+include eco/eco.mk
 
 PLACED_ODB := build/flow/3_3_place_dp.odb
 
@@ -56,23 +57,27 @@ ci:
 	$(MAKE) cases-check
 	$(MAKE) ring-address-gate
 	$(MAKE) function
+	$(MAKE) eco-saturation-unit
+	$(MAKE) eco-saturation-function
 	$(MAKE) place SRA_THREADS=8
 	$(MAKE) flow-check
 	$(MAKE) floorplan-check
 	$(MAKE) early
 
 # whole sign-off
-# The checks in OWN_CHECKS each run to the end. A failing check must be listed
-# in signoff/pending under its target name, and signoff gives the verdict.
+# Release 1.3 is built first. Its sign-off then runs beside the saturation ECO
+# of release 1.4, which starts from its final database, and the ECO is signed
+# off last with its own configuration. The checks in OWN_CHECKS and
+# ECO_OWN_CHECKS each run to the end. A failing check must be listed in
+# signoff/pending under its target name, and signoff gives the verdict.
 OWN_CHECKS := routed-clock-report scan-shift fourstate views-check
+ECO_OWN_CHECKS := eco-saturation-routed-clock-report eco-saturation-scan-shift eco-saturation-fourstate \
+  eco-saturation-views-check
 
 ir-sources: $(SRA_LAYOUT_DIR)/6_final.odb
 	IR_SOURCES_ODB=$< IR_SOURCES_TOML=signoff/power_sources.toml openroad -no_init -exit scripts/ir_sources.tcl
 
-signoff:
-	$(MAKE) final-report gds views ir-sources SRA_THREADS=8
-	@status=0; \
-	for check in $(OWN_CHECKS); do \
+own_checks = for check in $(1); do \
 	  if $(MAKE) $$check; then \
 	    echo "own check $$check: pass"; \
 	  elif grep -q "^$$check " signoff/pending 2>/dev/null; then \
@@ -80,6 +85,23 @@ signoff:
 	  else \
 	    echo "own check $$check: FAIL"; status=1; \
 	  fi; \
-	done; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	done
+
+signoff:
+	@echo "make signoff: release 1.3 stages from $$(date -u +%H:%M:%S)"
+	$(MAKE) final-report gds views ir-sources SRA_THREADS=8
+	@status=0; mkdir -p build/signoff; \
+	echo "make signoff: release 1.3 sign-off and the ECO from $$(date -u +%H:%M:%S)"; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record > build/signoff/sra_aligner.log 2>&1 & \
+	release_pid=$$!; \
+	$(MAKE) eco-saturation eco-saturation-final-report ECO_THREADS=6 || status=1; \
+	echo "make signoff: own checks of release 1.3 from $$(date -u +%H:%M:%S)"; \
+	$(call own_checks,$(OWN_CHECKS)); \
+	echo "make signoff: own checks of the ECO from $$(date -u +%H:%M:%S)"; \
+	$(call own_checks,$(ECO_OWN_CHECKS)); \
+	wait $$release_pid || status=1; \
+	cat build/signoff/sra_aligner.log; \
+	echo "make signoff: ECO sign-off from $$(date -u +%H:%M:%S)"; \
+	signoff run $(ECO_SATURATION_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	echo "make signoff: done at $$(date -u +%H:%M:%S)"; \
 	exit $$status
