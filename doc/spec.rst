@@ -523,7 +523,8 @@ enable.
      - minimum length
    * - ``core_rst_n``
      - every core register: configuration, weights, phase rates, ring
-       counts, operand lines, residual buffer, status, frame counter. Not the
+       counts, operand lines, residual buffer, status (``SATURATION`` too
+       in release 1.4), frame counter. Not the
        held read data of the register port.
      - both FIFO sides reset, the write side waits for ``ref_valid`` again;
        ``cfg_ack`` cannot rise, and requests wait until the reset ends
@@ -588,6 +589,19 @@ them, registered one cycle after the register file, and reads them one cycle
 after each visit, so every setting still takes effect in the frame given
 above. Only the one-bit ``enable``, ``freeze`` and delay-change flags still
 come straight from the register file.
+
+Release 1.4 adds ``SATURATION`` at 0x04, which tells the host which subband's
+loop saturated. The weight engine already registers ``saturated_event`` at
+the edge that writes the saturating update into the bank. Beside it, it now
+registers ``saturated_subband``, the index of the bank written at that edge,
+which it encodes from the one-hot bank write select. ``cfg_regs`` decodes the
+pair into one event per subband and keeps eight sticky bits. Their clear is
+taken at the serve edge from the held request, exactly as the ``STATUS``
+clear, and an event in that cycle keeps its bit. Reads go through the same
+read value and held read data as every register, and the core reset clears
+the bits. ``STATUS.weight_saturated`` is unchanged, so it is set whenever a
+``SATURATION`` bit is. The change is made on the routed block of release 1.3
+as a functional ECO (see Functional ECO of release 1.4).
 
 
 Clock gating and scan
@@ -753,6 +767,73 @@ measured at the macro clock pins, behind their gates.
      - -40 ps
      - -40.1 ps
      - 8.6 ps
+
+Functional ECO of release 1.4
+-----------------------------
+
+Release 1.4 is release 1.3's final database with the ``SATURATION`` register
+added by ``eco/saturation.tcl``. The RTL, scripts and databases of release
+1.3 stay as they are, so ``make`` still rebuilds release 1.3 exactly, and the
+ECO starts from its final database. Flat synthesis names gates by a counter,
+so the patched netlist cannot be matched gate by gate, and the fan-in cone of
+the read-data registers is the whole read multiplexer. The ECO therefore
+makes the change from an explicit list of 69 cells and finds every net and
+pin that it joins by query.
+
+.. list-table:: Cells of the ECO
+   :header-rows: 1
+
+   * - part
+     - cells
+     - function
+   * - subband of the bank write
+     - 3 ``AND4x1``, 3 ``INVx1``, 3 ``SDFHx1``
+     - ``saturated_subband``, the OR encode of the write select, from the
+       ``QN`` outputs of ``write_select``
+   * - event per subband
+     - 4 ``INVx1``, 8 ``AND4x1``
+     - ``saturated_event`` decoded by ``saturated_subband``
+   * - clear at the serve edge
+     - ``AND4x1``, ``AND3x1``, ``NOR2x1``, ``AND4x1``
+     - a write to 0x04 from the held request, gated by the enable of the
+       access clock gate (serve or reset)
+   * - sticky bits
+     - 8 ``AOI21x1``, 8 ``OA21x2``, 8 ``SDFHx1``
+     - ``saturation``: kept unless cleared, set by an event, cleared by the
+       core reset
+   * - read of 0x04
+     - 2 ``AND4x1``, ``INVx1``, ``NAND3x1``, 8 ``NOR2x1``, 8 ``OR2x2``
+     - the address decode and one OR term in front of the D pin of each
+       read-data flop of bits 7:0
+
+Address 0x04 reads zero in release 1.3, so the new D of a read-data flop is
+its old D OR the read of its ``SATURATION`` bit. The access gate's enable is
+serve OR the core reset, and it can stand for serve because the sticky bits
+are cleared in reset anyway. Every flop of the start is an ``SDFH`` with only
+a ``QN`` output, so the list takes the inverted values and the gates are
+chosen for that. The new flops are ``SDFHx1`` at LVT, as their neighbours, and
+carry the RTL's register names. The sticky bits sit on the ``core_clk`` leaf
+of ``STATUS`` and the subband on the leaf of ``saturated_event``, both leaves
+of the free tree with no offset. Each group is stitched into the core chain of
+the nearest chained flop, after a flop whose successor is not in the same
+offset group. The cells go into free sites beside their loads in place of
+filler, with every start cell locked. The equivalence check of sign-off
+proves the result against the synthesized patched RTL.
+
+The detailed router reworks the whole die when it runs on a routed block, so
+the ECO routes only the new and changed nets. ``eco/held_route.tcl`` reads
+the ECO database's DEF into a scratch session, turns the wire of every other
+net into special wires with the same shapes, routes the listed nets, and
+writes their routing. Where a routed net meets a held wire at a pin that the
+held wire passes, the router cannot resolve the marker, so that held net is
+routed too on the next attempt. ``eco/splice_routes.tcl`` then writes the
+routing into the ECO database, and the count of router patches must come out
+exactly. The new paths are then timed on extracted parasitics, and each new
+endpoint under 12 ps of FF hold gets a delay buffer, whose nets are routed
+the same way. The session that extracts never writes the database, because
+extraction drops the router's patches from the wires in its session. Filler,
+extraction, reports, GDS and views then follow as in the main flow.
+
 
 Clock tree and skew schedule
 ----------------------------
