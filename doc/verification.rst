@@ -282,6 +282,89 @@ Runs
        shows
 
 
+Release 1.4: the SATURATION register
+------------------------------------
+
+The committed RTL, model, testbench and case files are those of release 1.3,
+and the bench above runs on them unchanged. The change of release 1.4 is the
+patch ``eco/saturation.patch``, which ``make eco-saturation-copy`` applies to
+a copy in ``build/eco_saturation/``. It changes ``weight_engine``,
+``cfg_regs`` and the top, the model, the scenario generator, the bench, the
+unit tests, and adds two case segments. The copy's ``design.json`` names the
+copy's files and passes ``+cases=build/eco_saturation/tests/cases`` to every
+run, since the bench runs from the repository root. Without that plusarg the
+bench reads ``tests/cases``.
+
+The model sets bit ``k`` of ``SATURATION`` at the same point as
+``weight_saturated``, for updates of subband ``k``, and the generator checks
+that each planned saturation lands in the planned frame and gives the planned
+read. To saturate one subband at a time, a subband's weight is preset at a
+limit with ``step_shift`` 0 and its residual is aimed along its own operand,
+and one subband instead has its phase rate pushed until it clips. The
+generator refuses a ``SATURATION`` read within two frames of an event and a
+clear within two frames after an event of its bits, a window that the crossing
+of the register port leaves open. The new steps go into two existing runs, so
+the bench keeps twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - run
+     - drives (after the steps of release 1.3)
+     - checks
+   * - ``registers``
+     - a read of ``SATURATION`` after the saturating update of the first
+       segment, then a core reset and segment ``s1``: each subband saturated
+       alone (subband 6 through its phase rate), all eight in one frame, a
+       partial clear with junk in bits 31:8, a ``STATUS`` clear, and a clear
+       of every bit in the frame in which subbands 0, 3 and 7 saturate again
+     - each bit alone (0x01 to 0x80), 0xFF with ``weight_saturated`` set,
+       unused addresses 0x05, 0x06, 0x0C, 0x14 and 0x84 at zero while
+       ``SATURATION`` is 0xFF, 0xB9 after the partial clear and after the
+       ``STATUS`` clear, 0x89 after the clear in the event frame, and
+       ``STATUS`` bit 4 against the events at every read of both
+   * - ``resets_alone``
+     - segment ``s2``: saturations, a cfg reset with a ``SATURATION`` read in
+       flight, more saturations, then a core reset in mid-traffic with
+       saturating residuals up to the release and a ``SATURATION`` request
+       raised in the first core cycle after it
+     - 0x26 kept through the cfg reset, 0xA7 before the core reset, zero
+       after it, although the port's held read data still show 0xA7
+
+Every read is compared bit for bit with the model under a full mask, so bits
+31:8 must read zero. On the RTL of release 1.3 the patched bench failed 2 of
+its 12 runs with 16 errors, every one a ``SATURATION`` read that returned
+zero (13 in ``registers``, 3 in ``resets_alone``). The reads after the core
+reset expect zero and pass on that RTL too. With the core reset taken out of
+a scratch copy of the bench, they failed with ``SATURATION`` at 0xFF. On
+the patched RTL all 12 runs pass, in about 3 s together.
+
+The unit tests of the copy (``make eco-saturation-unit``, which CI runs)
+check the two changed units. The weight engine's test compares
+``saturated_subband`` with its reference model in every cycle in which
+``saturated_event`` is due, in two new tests where only the weight or only
+the phase rate saturates in every subband (410 and 169 checks of the
+subband), and in the older tests with saturating updates. The test of the
+register file drives ``saturated_event`` and ``saturated_subband`` from its
+script and checks each bit alone, all bits, the other addresses, partial
+clears, a clear in the cycle of a recurring event for every subband, and
+five core resets in the middle of events, with events during the reset (lost),
+an event in the first cycle after it (kept) and an access to 0x04 issued
+during it, which must be served exactly 8 cycles after the reset. A request
+cannot be served in the first cycle after the core reset, because the
+request synchronizer is reset with the core. ``run_weight.sh --mutate`` and
+``run_front.sh --mutate`` run the tests against wrong reference models: the
+two new weight tests and 13 wrong register models each fail, each in its own
+section.
+
+The bench, gate-level runs, coverage and mutants of the patched RTL are run by
+the sign-off command with the ECO's configuration
+(``signoff/sra_aligner_saturation.toml``). CI runs its lock, design and bench
+checks. Coverage, mutants and the gate-level runs on the ECO netlist are
+part of ``make signoff``.
+
+
 Readings of the specification
 -----------------------------
 
