@@ -534,6 +534,17 @@ three resets have acted (findings R5 and R7). It also checks ``canc_data``
 in every cycle in which ``canc_valid`` is high. ``make fourstate-selftest``
 must fail on three bad netlists.
 
+``make eco-saturation-fourstate`` runs the same check on the final netlist
+of the ECO, with ``FOURSTATE_STITCHED=1``. In a netlist with stitched chains
+each ``scan_out`` is the ``QN`` of the last flop of its chain, a data flop
+that no reset clears, so that mode leaves ``scan_out`` out of the judged
+outputs (the synthesized netlist ties it low). On the final netlist of
+release 1.3, the check without that mode failed on ``scan_out[5]`` alone, for
+its first 10 cycles after 40 ns, and the ECO's netlist gave the same. In that
+mode the ECO's netlist passes with no unknown sample in 1,391 valid cycles,
+and without the core reset pin (``+no_core_reset``) it fails with 6,643
+unknown samples.
+
 The check failed in runs make-signoff-3 and make-signoff-4. From 219 ns
 ``canc_data`` was unknown in 456 of 1,391 valid cycles, because the gate
 mapping closed the sign bits of the second ``ifft8`` butterfly stage, which

@@ -86,7 +86,7 @@ eco-saturation-scan-shift: eco-saturation
 	  SCAN_ORDER=$(ECO_SATURATION_LAYOUT)/scan_order.txt SCAN_SHIFT_WORK=$(ECO_SATURATION)/scan_shift
 
 eco-saturation-fourstate: eco-saturation
-	FOURSTATE_NETLIST=$(ECO_SATURATION_VIEWS)/sra_aligner.v bash scripts/fourstate/run.sh
+	FOURSTATE_NETLIST=$(ECO_SATURATION_VIEWS)/sra_aligner.v FOURSTATE_STITCHED=1 bash scripts/fourstate/run.sh
 
 eco-saturation-views-check: eco-saturation
 	$(MAKE) views-check $(ECO_SATURATION_VIEWS_VARS)

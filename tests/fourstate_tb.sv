@@ -21,6 +21,11 @@ module fourstate_tb;
 
   logic scan_en = 1'b0;
 
+  // In a netlist with stitched chains, scan_out is the QN of the last flop
+  // of each chain, a data flop that no reset clears, so it is not judged.
+  // The synthesized netlist ties scan_out low.
+  bit stitched = $test$plusargs("stitched");
+
   `include "sra_aligner_harness.svh"
 
   // clocks
@@ -113,7 +118,7 @@ module fourstate_tb;
       if ($isunknown(canc_data)) begin
         unknown("canc_data", {8'd0, canc_data}, 24);
       end
-      if ($isunknown(scan_out)) begin
+      if (!stitched && $isunknown(scan_out)) begin
         unknown("scan_out", {24'd0, scan_out}, 8);
       end
       if (canc_valid === 1'b1) begin

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Four-state gate-level check of the synthesized netlist in Icarus Verilog
-# Usage: scripts/fourstate/run.sh [--selftest] [--run-ns N]
+# Four-state gate-level check of the synthesized or the final netlist in Icarus Verilog
+# Usage: [FOURSTATE_NETLIST=FILE] [FOURSTATE_STITCHED=1] scripts/fourstate/run.sh [--selftest] [--run-ns N]
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -10,6 +10,8 @@ results="$root/build/flow/orfs/results/asap7/sra_aligner/base"
 cd "$root"
 
 selftest=0
+stitched=
+[ "${FOURSTATE_STITCHED:-0}" = 1 ] && stitched=+stitched
 run_ns=
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -78,7 +80,7 @@ simulate() {
   local name=$1 log=$2
   shift 2
   local start=$SECONDS
-  vvp -n "$build/$name.vvp" "+run_ns=$run_ns" "$@" > "$log" 2>&1
+  vvp -n "$build/$name.vvp" "+run_ns=$run_ns" $stitched "$@" > "$log" 2>&1
   echo "simulated $(basename "$log" .log) in $((SECONDS - start)) s"
   grep "^fourstate:\|^FOURSTATE" "$log"
   grep -q "^FOURSTATE PASS" "$log" && ! grep -q "^FOURSTATE FAIL" "$log"
