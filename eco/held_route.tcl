@@ -77,7 +77,43 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-puts "held_route: $held nets held with $held_shapes shapes, [dict size $routed_nets] nets to route"
+
+# The path iterator leaves out the router's patches, so they are read from
+# the DEF and added to the held nets as boxes.
+set patches 0
+set input [open $::env(ECO_DEF)]
+set in_nets 0
+set name ""
+while {[gets $input line] >= 0} {
+  if {!$in_nets} {
+    set in_nets [string match "NETS *" $line]
+    continue
+  }
+  if {[string match "END NETS*" $line]} {
+    break
+  }
+  if {[regexp {^\s*- (\S+)} $line -> name]} {
+    continue
+  }
+  if {[regexp {(?:NEW|ROUTED) (\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line \
+      -> layer_name x y dx1 dy1 dx2 dy2]} {
+    if {[dict exists $routed_nets $name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    set special_wire [lindex [$net getSWires] 0]
+    if {$special_wire eq ""} {
+      error "held_route: net $name has a patch and no held wire"
+    }
+    odb::dbSBox_create $special_wire [[ord::get_db_tech] findLayer $layer_name] [expr {$x + $dx1}] [expr {$y + $dy1}] \
+      [expr {$x + $dx2}] [expr {$y + $dy2}] NONE
+    incr patches
+  } elseif {[string match "*RECT*" $line]} {
+    error "held_route: patch not read: $line"
+  }
+}
+close $input
+puts "held_route: $held nets held with $held_shapes shapes and $patches patches, [dict size $routed_nets] nets to route"
 
 # routing of the listed nets
 foreach {layer adjustment} {M2 0.6 M3 0.45 M4 0.3 M5 0.15 M6 0.15 M7 0.15} {

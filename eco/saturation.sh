@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Saturation ECO from release 1.3's final database to the ECO database
 # Usage: eco/saturation.sh START_ODB START_SCAN_ORDER OUT_DIR
-# The cells go in first, then each round routes its nets with every other net
-# held and checks the new paths on extracted parasitics.
+# The cells go in first. Each round then routes its nets with every other net
+# held, splices the routing in, checks it against the start, and times the
+# new paths on extracted parasitics.
 set -euo pipefail
 
 eco_dir=$(cd "$(dirname "$0")" && pwd)
@@ -12,64 +13,82 @@ mkdir -p "$3/logs"
 export ECO_DIR=$(realpath "$3")
 export SRA_BUILD_DIR=$ECO_DIR
 max_rounds=3
+max_attempts=3
 
-rm -f "$ECO_DIR"/5_3_eco.odb "$ECO_DIR"/7_*
+rm -f "$ECO_DIR"/5_3_eco.odb "$ECO_DIR"/7_* "$ECO_DIR"/route_* "$ECO_DIR"/check_*
+
+# run NAME SCRIPT [VARIABLE=VALUE ...]
 run() {
-  local name=$1
-  shift
+  local name=$1 script=$2
+  shift 2
   echo "eco: $name, log in $ECO_DIR/logs/$name.log"
-  if ! env "$@" openroad -no_init -exit "${script}" > "$ECO_DIR/logs/$name.log" 2>&1; then
-    tail -20 "$ECO_DIR/logs/$name.log"
+  if ! env "$@" openroad -no_init -exit "$script" > "$ECO_DIR/logs/$name.log" 2>&1; then
+    grep -h "^held_route:\|^Error" "$ECO_DIR/logs/$name.log" || tail -20 "$ECO_DIR/logs/$name.log"
     echo "eco: $name failed"
-    exit 1
+    return 1
   fi
-  grep -h "^eco \|^held_route:" "$ECO_DIR/logs/$name.log" | grep -v "setup .* ps, hold" || true
+  grep -h "^eco \|^held_route:\|^route_check:" "$ECO_DIR/logs/$name.log" | grep -v "setup .* ps, hold" || true
 }
 
-script=$eco_dir/saturation.tcl
-run cells
+run cells "$eco_dir/saturation.tcl"
 
 input=$ECO_DIR/7_1_eco_cells
 for round in $(seq 1 $max_rounds); do
-  # Held nets that the routed ones meet at a pin are routed too, in up to
-  # three attempts.
-  cp "$input.nets" "$ECO_DIR/route_$round.nets"
-  script=$eco_dir/held_route.tcl
-  for attempt in 1 2 3; do
-    name=route_${round}_$attempt
-    if env ECO_DEF=$input.def ECO_NETS=$ECO_DIR/route_$round.nets ECO_DRC_REPORT=$ECO_DIR/$name.drc \
-        ECO_ROUTED_NETS=$ECO_DIR/route_$round.def openroad -no_init -exit "$script" > "$ECO_DIR/logs/$name.log" 2>&1; then
-      grep -h "^held_route:" "$ECO_DIR/logs/$name.log" || true
-      break
+  nets=$ECO_DIR/route_$round.nets
+  cp "$input.nets" "$nets"
+  routed=$ECO_DIR/7_3_eco_round_${round}_routed
+
+  # Held nets that meet the routed ones, in the router's markers or in the
+  # check against the start, are routed too on the next attempt.
+  clean=0
+  for attempt in $(seq 1 $max_attempts); do
+    name=${round}_$attempt
+    held=$ECO_DIR/route_$name.held
+    if run route_$name "$eco_dir/held_route.tcl" ECO_DEF=$input.def ECO_NETS=$nets \
+        ECO_DRC_REPORT=$ECO_DIR/route_$name.drc ECO_ROUTED_NETS=$ECO_DIR/route_$round.def; then
+      if ! grep -q "ANT-0002\] Found 0 net violations" "$ECO_DIR/logs/route_$name.log"; then
+        echo "eco: the routed nets break the antenna rule in round $round"
+        exit 1
+      fi
+      run splice_$name "$eco_dir/splice_round.tcl" ECO_ROUND_INPUT=$input.odb \
+        ECO_ROUTED_NETS=$ECO_DIR/route_$round.def ECO_ROUND=$round ECO_ROUND_OUTPUT=$routed.odb
+      run check_$name "$eco_dir/route_check.tcl" ECO_CHECK_ODB=$routed.odb ECO_NETS=$nets \
+        ECO_CHECK_BOX_OUT=$ECO_DIR/check_$name.box ECO_CHECK_REPORT=$ECO_DIR/check_$name.rpt
+      run check_${name}_start "$eco_dir/route_check.tcl" ECO_CHECK_ODB=$ECO_START_ODB \
+        ECO_CHECK_BOX_IN=$ECO_DIR/check_$name.box ECO_CHECK_REPORT=$ECO_DIR/check_${name}_start.rpt
+      if python3 "$eco_dir/new_markers.py" "$ECO_DIR/check_${name}_start.rpt" "$ECO_DIR/check_$name.rpt" \
+          "$nets" "$held" > "$ECO_DIR/logs/markers_$name.log"; then
+        tail -1 "$ECO_DIR/logs/markers_$name.log"
+        clean=1
+        break
+      fi
+      tail -1 "$ECO_DIR/logs/markers_$name.log"
+    else
+      cp "$ECO_DIR/route_$name.drc.held" "$held"
     fi
-    grep -h "^held_route:\|Error" "$ECO_DIR/logs/$name.log" || true
-    if [ $attempt -eq 3 ] || [ ! -s "$ECO_DIR/$name.drc.held" ]; then
-      echo "eco: routing of round $round failed, log in $ECO_DIR/logs/$name.log"
+    if [ ! -s "$held" ]; then
+      echo "eco: markers of round $round attempt $attempt involve no held net"
       exit 1
     fi
-    echo "eco: attempt $attempt of round $round meets held nets: $(tr '\n' ' ' < "$ECO_DIR/$name.drc.held")"
-    cat "$ECO_DIR/$name.drc.held" >> "$ECO_DIR/route_$round.nets"
-    echo >> "$ECO_DIR/route_$round.nets"
+    echo "eco: attempt $attempt of round $round meets held nets: $(tr '\n' ' ' < "$held")"
+    cat "$held" >> "$nets"
+    echo >> "$nets"
   done
-  if ! grep -q "ANT-0002\] Found 0 net violations" "$ECO_DIR/logs/$name.log"; then
-    echo "eco: the routed nets break the antenna rule in round $round"
+  if [ $clean -eq 0 ]; then
+    echo "eco: routing of round $round not clean after $max_attempts attempts"
     exit 1
   fi
-  routed=$ECO_DIR/7_3_eco_round_${round}_routed
-  script=$eco_dir/splice_round.tcl
-  run splice_$round ECO_ROUND_INPUT=$input.odb ECO_ROUTED_NETS=$ECO_DIR/route_$round.def ECO_ROUND=$round \
-    ECO_ROUND_OUTPUT=$routed.odb
-  script=$eco_dir/timing_round.tcl
-  run timing_$round ECO_ROUND_INPUT=$routed.odb ECO_ROUND=$round ECO_SHORT_ENDPOINTS=$routed.short
+
+  run timing_$round "$eco_dir/timing_round.tcl" ECO_ROUND_INPUT=$routed.odb ECO_ROUND=$round \
+    ECO_SHORT_ENDPOINTS=$routed.short
   if [ ! -s "$routed.short" ]; then
     cp "$routed.odb" "$ECO_DIR/5_3_eco.odb"
     echo "eco: ECO database after $round rounds"
     exit 0
   fi
   input=$ECO_DIR/7_2_eco_round_$round
-  script=$eco_dir/hold_round.tcl
-  run hold_$round ECO_ROUND_INPUT=$routed.odb ECO_ROUND=$round ECO_SHORT_ENDPOINTS=$routed.short \
-    ECO_ROUND_OUTPUT=$input
+  run hold_$round "$eco_dir/hold_round.tcl" ECO_ROUND_INPUT=$routed.odb ECO_ROUND=$round \
+    ECO_SHORT_ENDPOINTS=$routed.short ECO_ROUND_OUTPUT=$input
 done
 echo "eco: new paths still short of the hold target after $max_rounds rounds"
 exit 1

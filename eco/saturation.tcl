@@ -449,6 +449,56 @@ foreach inst $cells {
     }
   }
 }
+# Held wires over the new flops. SDFH has M2 and V1 inside, which the
+# router sees as fixed, as it sees the held wires, so it would not report a
+# held M2 wire across a new flop. Such nets are routed again.
+set flop_boxes {}
+set margin 40
+foreach inst [concat $subband_flops $sticky_flops] {
+  set box [$inst getBBox]
+  lappend flop_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set crossing {}
+foreach net [$block getNets] {
+  if {[dict exists $routed [$net getName]] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set iterator [odb::dbWirePathItr]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+      }
+      if {"M1" ni $layers && "M2" ni $layers} {
+        continue
+      }
+      foreach box $flop_boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
+          dict set crossing [$net getName] 1
+        }
+      }
+    }
+  }
+}
+puts "eco saturation: [dict size $crossing] held nets cross the new flops on M1 or M2"
+set routed [dict merge $routed $crossing]
+
 set list_file [open $out_dir/eco_nets.txt w]
 puts $list_file [join [lsort [dict keys $routed]] \n]
 close $list_file
