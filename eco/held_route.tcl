@@ -95,7 +95,7 @@ while {[gets $input line] >= 0} {
   if {[regexp {^\s*- (\S+)} $line -> name]} {
     continue
   }
-  if {[regexp {(?:NEW|ROUTED) (\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line \
+  if {[regexp {(?:NEW|ROUTED) (\S+)(?: TAPER)? \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line \
       -> layer_name x y dx1 dy1 dx2 dy2]} {
     if {[dict exists $routed_nets $name]} {
       continue
