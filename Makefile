@@ -94,7 +94,7 @@ signoff:
 	echo "make signoff: release 1.3 sign-off and the ECO from $$(date -u +%H:%M:%S)"; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record > build/signoff/sra_aligner.log 2>&1 & \
 	release_pid=$$!; \
-	$(MAKE) eco-saturation eco-saturation-final-report ECO_THREADS=6 || status=1; \
+	$(MAKE) eco-saturation eco-saturation-final-report ECO_THREADS=8 || status=1; \
 	echo "make signoff: own checks of release 1.3 from $$(date -u +%H:%M:%S)"; \
 	$(call own_checks,$(OWN_CHECKS)); \
 	echo "make signoff: own checks of the ECO from $$(date -u +%H:%M:%S)"; \

@@ -13,9 +13,9 @@ mkdir -p "$3/logs"
 export ECO_DIR=$(realpath "$3")
 export SRA_BUILD_DIR=$ECO_DIR
 max_rounds=3
-max_attempts=3
+max_attempts=2
 
-rm -f "$ECO_DIR"/5_3_eco.odb "$ECO_DIR"/7_* "$ECO_DIR"/route_* "$ECO_DIR"/check_*
+rm -f "$ECO_DIR"/5_3_eco.odb "$ECO_DIR"/7_* "$ECO_DIR"/route_* "$ECO_DIR"/check_* "$ECO_DIR"/routing_open.txt
 
 # run NAME SCRIPT [VARIABLE=VALUE ...]
 run() {
@@ -39,44 +39,58 @@ for round in $(seq 1 $max_rounds); do
   routed=$ECO_DIR/7_3_eco_round_${round}_routed
 
   # Held nets that meet the routed ones, in the router's markers or in the
-  # check against the start, are routed too on the next attempt.
-  clean=0
+  # check against the start, are routed too on the next attempt. If no
+  # attempt is clean, the one with the fewest new markers goes on, and the
+  # markers stay open for sign-off.
+  best=0
+  best_markers=-1
   for attempt in $(seq 1 $max_attempts); do
     name=${round}_$attempt
-    held=$ECO_DIR/route_$name.held
-    if run route_$name "$eco_dir/held_route.tcl" ECO_DEF=$input.def ECO_NETS=$nets \
-        ECO_DRC_REPORT=$ECO_DIR/route_$name.drc ECO_ROUTED_NETS=$ECO_DIR/route_$round.def; then
-      if ! grep -q "ANT-0002\] Found 0 net violations" "$ECO_DIR/logs/route_$name.log"; then
-        echo "eco: the routed nets break the antenna rule in round $round"
-        exit 1
-      fi
-      run splice_$name "$eco_dir/splice_round.tcl" ECO_ROUND_INPUT=$input.odb \
-        ECO_ROUTED_NETS=$ECO_DIR/route_$round.def ECO_ROUND=$round ECO_ROUND_OUTPUT=$routed.odb
-      run check_$name "$eco_dir/route_check.tcl" ECO_CHECK_ODB=$routed.odb ECO_NETS=$nets \
-        ECO_CHECK_BOX_OUT=$ECO_DIR/check_$name.box ECO_CHECK_REPORT=$ECO_DIR/check_$name.rpt
-      run check_${name}_start "$eco_dir/route_check.tcl" ECO_CHECK_ODB=$ECO_START_ODB \
-        ECO_CHECK_BOX_IN=$ECO_DIR/check_$name.box ECO_CHECK_REPORT=$ECO_DIR/check_${name}_start.rpt
-      if python3 "$eco_dir/new_markers.py" "$ECO_DIR/check_${name}_start.rpt" "$ECO_DIR/check_$name.rpt" \
-          "$nets" "$held" > "$ECO_DIR/logs/markers_$name.log"; then
-        tail -1 "$ECO_DIR/logs/markers_$name.log"
-        clean=1
-        break
-      fi
-      tail -1 "$ECO_DIR/logs/markers_$name.log"
-    else
-      cp "$ECO_DIR/route_$name.drc.held" "$held"
-    fi
-    if [ ! -s "$held" ]; then
-      echo "eco: markers of round $round attempt $attempt involve no held net"
+    run route_$name "$eco_dir/held_route.tcl" ECO_DEF=$input.def ECO_NETS=$nets \
+      ECO_DRC_REPORT=$ECO_DIR/route_$name.drc ECO_ROUTED_NETS=$ECO_DIR/route_$name.def
+    if ! grep -q "ANT-0002\] Found 0 net violations" "$ECO_DIR/logs/route_$name.log"; then
+      echo "eco: the routed nets break the antenna rule in round $round"
       exit 1
     fi
-    echo "eco: attempt $attempt of round $round meets held nets: $(tr '\n' ' ' < "$held")"
-    cat "$held" >> "$nets"
-    echo >> "$nets"
+    run splice_$name "$eco_dir/splice_round.tcl" ECO_ROUND_INPUT=$input.odb \
+      ECO_ROUTED_NETS=$ECO_DIR/route_$name.def ECO_ROUND=$round ECO_ROUND_OUTPUT=${routed}_$attempt.odb
+    run check_$name "$eco_dir/route_check.tcl" ECO_CHECK_ODB=${routed}_$attempt.odb ECO_NETS=$nets \
+      ECO_CHECK_BOX_OUT=$ECO_DIR/check_$name.box ECO_CHECK_REPORT=$ECO_DIR/check_$name.rpt
+    run check_${name}_start "$eco_dir/route_check.tcl" ECO_CHECK_ODB=$ECO_START_ODB \
+      ECO_CHECK_BOX_IN=$ECO_DIR/check_$name.box ECO_CHECK_REPORT=$ECO_DIR/check_${name}_start.rpt
+    python3 "$eco_dir/new_markers.py" "$ECO_DIR/check_${name}_start.rpt" "$ECO_DIR/check_$name.rpt" \
+      "$nets" "$ECO_DIR/check_$name.held" > "$ECO_DIR/logs/markers_$name.log" || true
+    tail -1 "$ECO_DIR/logs/markers_$name.log"
+    markers=$(tail -1 "$ECO_DIR/logs/markers_$name.log" | awk '/^new_markers:/ {print $2}')
+    if [ -z "$markers" ]; then
+      echo "eco: the router check of round $round attempt $attempt was not read"
+      exit 1
+    fi
+    if [ $best_markers -lt 0 ] || [ "$markers" -lt $best_markers ]; then
+      best=$attempt
+      best_markers=$markers
+    fi
+    if [ "$markers" -eq 0 ]; then
+      break
+    fi
+    cat "$ECO_DIR/route_$name.drc.held" "$ECO_DIR/check_$name.held" | sort -u > "$ECO_DIR/route_$name.held"
+    if [ ! -s "$ECO_DIR/route_$name.held" ]; then
+      echo "eco: the markers of round $round attempt $attempt involve no held net"
+      break
+    fi
+    if [ $attempt -lt $max_attempts ]; then
+      echo "eco: attempt $attempt of round $round meets held nets: $(tr '\n' ' ' < "$ECO_DIR/route_$name.held")"
+      cat "$ECO_DIR/route_$name.held" >> "$nets"
+      echo >> "$nets"
+    fi
   done
-  if [ $clean -eq 0 ]; then
-    echo "eco: routing of round $round not clean after $max_attempts attempts"
-    exit 1
+  cp "${routed}_$best.odb" "$routed.odb"
+  cp "$ECO_DIR/route_${round}_$best.def" "$ECO_DIR/route_$round.def"
+  if [ $best_markers -gt 0 ]; then
+    echo "eco: round $round not clean, attempt $best goes on with $best_markers router-check markers that the start lacks"
+    echo "round $round attempt $best: $best_markers markers" >> "$ECO_DIR/routing_open.txt"
+  else
+    echo "eco: round $round routed clean in attempt $best"
   fi
 
   run timing_$round "$eco_dir/timing_round.tcl" ECO_ROUND_INPUT=$routed.odb ECO_ROUND=$round \

@@ -52,6 +52,12 @@ proc splice_routes {block routes_file} {
           incr index
           break
         }
+        # The scratch session's spacing rule keeps the default width, so a
+        # tapered path is drawn alike.
+        if {$token eq "TAPER"} {
+          incr index
+          continue
+        }
         if {$token eq "("} {
           set close [lsearch -exact -start $index $tokens ")"]
           set values [lrange $tokens $index+1 $close-1]
