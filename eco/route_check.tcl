@@ -4,6 +4,12 @@ read_db $::env(ECO_CHECK_ODB)
 set_thread_count $::env(SRA_THREADS)
 set block [ord::get_db_block]
 
+# The routing guides of the whole block are not needed for the check, and
+# with them the check took 33 GB.
+foreach net [$block getNets] {
+  $net clearGuides
+}
+
 if {[info exists ::env(ECO_CHECK_BOX_IN)]} {
   set box_file [open $::env(ECO_CHECK_BOX_IN)]
   set box [string trim [read $box_file]]
