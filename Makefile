@@ -66,8 +66,8 @@ ci:
 
 # whole sign-off
 # Release 1.3 is built first. Its sign-off then runs beside the saturation ECO
-# of release 1.4, which starts from its final database, and the ECO is signed
-# off last with its own configuration. The checks in OWN_CHECKS and
+# of release 1.4, which starts from its final database, and the ECO's own
+# sign-off runs beside the own checks of both. The checks in OWN_CHECKS and
 # ECO_OWN_CHECKS each run to the end. A failing check must be listed in
 # signoff/pending under its target name, and signoff gives the verdict.
 OWN_CHECKS := routed-clock-report scan-shift fourstate views-check
@@ -95,13 +95,13 @@ signoff:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record > build/signoff/sra_aligner.log 2>&1 & \
 	release_pid=$$!; \
 	$(MAKE) eco-saturation eco-saturation-final-report ECO_THREADS=8 || status=1; \
-	echo "make signoff: own checks of release 1.3 from $$(date -u +%H:%M:%S)"; \
-	$(call own_checks,$(OWN_CHECKS)); \
-	echo "make signoff: own checks of the ECO from $$(date -u +%H:%M:%S)"; \
-	$(call own_checks,$(ECO_OWN_CHECKS)); \
 	wait $$release_pid || status=1; \
-	cat build/signoff/sra_aligner.log; \
-	echo "make signoff: ECO sign-off from $$(date -u +%H:%M:%S)"; \
-	signoff run $(ECO_SATURATION_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	echo "make signoff: ECO sign-off beside the own checks from $$(date -u +%H:%M:%S)"; \
+	signoff run $(ECO_SATURATION_CONFIG) -j $(SIGNOFF_JOBS) --record > build/signoff/sra_aligner_saturation.log 2>&1 & \
+	eco_pid=$$!; \
+	$(call own_checks,$(OWN_CHECKS)); \
+	$(call own_checks,$(ECO_OWN_CHECKS)); \
+	wait $$eco_pid || status=1; \
+	cat build/signoff/sra_aligner.log build/signoff/sra_aligner_saturation.log; \
 	echo "make signoff: done at $$(date -u +%H:%M:%S)"; \
 	exit $$status

@@ -17,7 +17,7 @@ def markers(path):
             match = re.match(r"bbox = \((\S+), (\S+)\) - \((\S+), (\S+)\) on Layer (\S+)", line)
             if not match or kind is None or sources is None:
                 sys.exit(f"new_markers: line not read in {path}: {line}")
-            found.append((kind, match.group(5), tuple(match.group(i) for i in range(1, 5)), sources))
+            found.append((kind, match.group(5), tuple(match.group(i) for i in range(1, 5)), tuple(sources)))
             kind = sources = None
     return found
 
@@ -26,7 +26,10 @@ def main():
     start_report, eco_report, routed_file, held_file = sys.argv[1:5]
     start = {(kind, layer, box) for kind, layer, box, _ in markers(start_report)}
     routed = {name.strip() for name in open(routed_file) if name.strip()}
-    new = [marker for marker in markers(eco_report) if marker[:3] not in start]
+    new = []
+    for marker in markers(eco_report):
+        if marker[:3] not in start and marker not in new:
+            new.append(marker)
     held = set()
     for kind, layer, box, sources in new:
         print(f"new marker: {kind} on {layer} at {box}: {' '.join(sources)}")

@@ -48,5 +48,20 @@ if {[info exists ::env(ECO_CHECK_BOX_IN)]} {
   puts $box_file $box
   close $box_file
 }
-drt::check_drc -box $box -output_file $::env(ECO_CHECK_REPORT)
+# The check of the whole box took 28 GB, so it runs in four overlapping
+# tiles, which took 9 GB. A marker in an overlap is listed twice.
+lassign $box x0 y0 x1 y1
+set overlap 1000
+set report [open $::env(ECO_CHECK_REPORT) w]
+foreach {column row} {0 0 1 0 0 1 1 1} {
+  set tile [list [expr {$x0 + $column * ($x1 - $x0) / 2 - $overlap}] [expr {$y0 + $row * ($y1 - $y0) / 2 - $overlap}] \
+    [expr {$x0 + ($column + 1) * ($x1 - $x0) / 2 + $overlap}] [expr {$y0 + ($row + 1) * ($y1 - $y0) / 2 + $overlap}]]
+  set tile_report $::env(ECO_CHECK_REPORT).$column$row
+  drt::check_drc -box $tile -output_file $tile_report
+  set input [open $tile_report]
+  puts -nonewline $report [read $input]
+  close $input
+  file delete $tile_report
+}
+close $report
 puts "route_check: [file tail $::env(ECO_CHECK_ODB)] checked in ($box)"
