@@ -8,7 +8,9 @@ it. A second reading of the plan and the requirements added R17 to R21. The
 amendments after the first full pass were read the same way (A1 to A4), and
 the closing work on that pass added R22 to R27. The work towards release 1.2
 added R34 to R43, and the power recovery of release 1.3 (ring macro clock
-gates) was read against the landed release 1.2 design (P1 to P5). Bench runs are named as in the
+gates) was read against the landed release 1.2 design (P1 to P5), and the
+functional ECO of release 1.4 (the ``SATURATION`` register) against the
+landed release 1.3 design (E1 to E3). Bench runs are named as in the
 verification plan (Subband reference aligner: verification).
 
 .. list-table::
@@ -518,3 +520,51 @@ verification plan (Subband reference aligner: verification).
        on the pair nets.
      - tree stage of run make-signoff-12 (macros -62.8 ps from the mean
        after the tree)
+   * - E1
+     - The routed block cannot take a small change through a second detailed
+       routing without losing its timing. In run make-signoff-10 an
+       incremental routing of 65 hold buffers ran over the whole die, left
+       1,815 and then 1,738 markers and stopped on DRT-1231 at a flop that
+       the ECO had not touched. A full reroute moves the worst SS path
+       (+32.7 ps against the 30 ps floor) and FF hold (+12.1 ps against
+       10 ps).
+     - serious
+     - Only the new and changed nets are routed, in a scratch session from
+       the DEF with every other net held as special wires, and their routing
+       is spliced into the ECO database. A full reroute of the ECO database
+       would be a separate, recorded run.
+     - open. On the first attempt's database (runs/eco-saturation-probes.rst)
+       ``[frozen]`` counted 122 rerouted nets and the SS and FF slack stayed
+       at +32.7 ps and +11.9 ps, but 57 router markers and 13 shorts against
+       held wires remained. The second attempt (held patches, held wires
+       across the new flops routed again, a router check against the start)
+       left 49 corner-spacing markers, and a rule of double spacing did not
+       converge. The full reroute has not been run
+   * - E2
+     - ``make signoff`` would not fit one session: 3 h 31 min to release
+       1.3's final database, about 30 min of its sign-off, about 55 min of an
+       incremental routing that stops, 1.5 h of full routing, 25 min of final
+       stages and another 30 min of sign-off, about 7.5 hours.
+     - serious
+     - The held-nets routing takes minutes, and the sign-off of release 1.3
+       runs beside the ECO stage.
+     - open: no ``make signoff`` run has reached the ECO's sign-off. The
+       held-nets routing took 5 to 15 minutes a try, the ECO stage about 25
+       minutes on the working build, and the router check had to be split
+       into tiles to run beside the release 1.3 sign-off
+       (runs/eco-saturation-probes.rst)
+   * - E3
+     - Adding cells as the patched netlist needs them cannot find the change.
+       Flat synthesis names gates by a counter, so only registers match, and
+       the fan-in cone of the read-data flops is the whole read multiplexer
+       (about 250 cells), which breaks a cell target of twice the planned 51
+       to 71 cells, and sweeping the old cone removes start cells.
+     - serious
+     - ``eco/saturation.tcl`` makes the change from an explicit list of 69
+       cells and sweeps nothing. The equivalence check proves the list
+       against the synthesized patched RTL, and the cell target (138) comes
+       from the list.
+     - sign-off equivalence and ``[frozen]`` of the ECO configuration on the
+       first attempt's database (``--only``, runs/eco-saturation-probes.rst):
+       equivalence pass, 70 cells added, none removed or moved. Not yet in a
+       release run

@@ -9,6 +9,29 @@ floorplan, clocks and skew schedule. This note covers what the chip team needs
 to place, connect and time the block.
 
 
+Release 1.4
+-----------
+
+Release 1.4 is not signed off, and release 1.3 stays the hand-off. The
+routing of its ECO still leaves markers against the held wires (README and
+runs/eco-saturation-probes.rst). This section says what will change.
+
+Release 1.4 is release 1.3 with one more register, ``SATURATION`` at
+address 0x04 (interface document, section Register map), added to the routed
+block by a functional ECO. The ports, pins, outline, power grid and clock tree
+are those of release 1.3. The ECO adds 11 flops on two existing ``core_clk``
+leaves, 58 gates and a delay buffer in free sites at the west end, and routes
+only the nets that it changed. Its views are built into
+build/eco_saturation/views/ by ``make eco-saturation``, with the same names
+and content as the views of release 1.3 in build/views/, which
+``make views`` still builds. The figures below are those of the views of
+release 1.4 wherever the two differ.
+
+The 11 new flops are stitched into chain 0, which grows from 2,305 to 2,316
+flops, and the scan order view gives the new order. Every other chain is
+unchanged. Release 1.3 reads zero at 0x04.
+
+
 Outline and pins
 ----------------
 
@@ -398,9 +421,9 @@ and last the scan-out port. The start of chain 0 reads:
 
 .. code-block:: text
 
-   chain 0 core_clk 2306
+   chain 0 core_clk 2316
    scan_in scan_in[0]
-   flop u_analysis_filter.window[432]$_SDFF_PP0_ core_clk
+   flop u_analysis_filter.window[603]$_SDFF_PP0_ core_clk
 
 The scan shift simulation (``make scan-shift``) traces every chain of the
 final netlist and shifts patterns through it. It fails when the order file is

@@ -1,6 +1,19 @@
 Subband reference aligner: release 1.3
 ======================================
 
+Release 1.4, which adds the ``SATURATION`` register by a functional ECO on
+this release's routed database, is not released. Its patch, tests, ECO script
+and sign-off configuration are in the repository (``make eco-saturation``,
+``signoff/sra_aligner_saturation.toml``). The one ECO database signed off so
+far, with ``--only`` on a working build, meets equivalence, ``[frozen]``
+(70 cells added, none removed or moved), timing (SS setup +32.7 ps in
+``func``, FF hold +11.9 ps) and the clock targets, but its routing leaves 57
+router markers, 13 shorts and 3 DRC markers against the wires that it held.
+Those items stand in signoff/pending, and no ``make signoff`` run has reached
+the ECO's sign-off (runs/eco-saturation-probes.rst). Release 1.3 below stays
+the hand-off until a release 1.4 run signs off.
+
+
 Release 1.3 hands ``sra_aligner`` to chip integration, signed off, at 60.3 mW
 instead of the 77.7 mW of release 1.2, with the same function, outline,
 pins, skew schedule and margins. Its database is that of run make-signoff-12,

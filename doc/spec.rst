@@ -824,11 +824,18 @@ The detailed router reworks the whole die when it runs on a routed block, so
 the ECO routes only the new and changed nets. ``eco/held_route.tcl`` reads
 the ECO database's DEF into a scratch session, turns the wire of every other
 net into special wires with the same shapes, routes the listed nets, and
-writes their routing. Where a routed net meets a held wire at a pin that the
-held wire passes, the router cannot resolve the marker, so that held net is
-routed too on the next attempt. ``eco/splice_routes.tcl`` then writes the
-routing into the ECO database, and the count of router patches must come out
-exactly. The new paths are then timed on extracted parasitics, and each new
+writes their routing. The held nets keep their router patches, read from
+the DEF, and every held net with M1 or M2 across a new flop is routed too,
+because the flop has M2 inside and the router does not judge two fixed
+shapes against each other. ``eco/splice_routes.tcl`` then writes the routing
+into the ECO database, and the count of router patches must come out
+exactly. The router does not judge corner spacing against held wires
+either, so the spliced database is checked by the router's own check, in
+tiles, against the same box of the start, and the held nets of every new
+marker are routed too on the next try. After two tries the one with the
+fewest new markers goes on and its markers are recorded as open. No try has
+yet come out clean (runs/eco-saturation-probes.rst), so release 1.4 is not
+signed off. The new paths are then timed on extracted parasitics, and each new
 endpoint under 12 ps of FF hold gets a delay buffer, whose nets are routed
 the same way. The session that extracts never writes the database, because
 extraction drops the router's patches from the wires in its session. Filler,

@@ -362,7 +362,15 @@ The bench, gate-level runs, coverage and mutants of the patched RTL are run by
 the sign-off command with the ECO's configuration
 (``signoff/sra_aligner_saturation.toml``). CI runs its lock, design and bench
 checks. Coverage, mutants and the gate-level runs on the ECO netlist are
-part of ``make signoff``.
+part of ``make signoff``. ``signoff run --only coverage,mutants`` of that
+configuration on the copy gave 870 of 870 lines and 265 of 266 branches
+(the uncovered one is the same ``else`` of ``weight_engine`` as in release
+1.3), 30 of 30 mutants over all modules and 19 of 20 in control logic
+caught, with one more in each proved equivalent. The survivor is the ring 5
+address gate of release 1.3, whose equivalence ``make ring-address-gate``
+proves. No mutant of this draw falls on the new lines. The gate-level runs
+of the patched bench on the ECO netlist have not been run yet, since no
+``make signoff`` run has reached the ECO's sign-off.
 
 
 Readings of the specification

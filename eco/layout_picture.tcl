@@ -1,5 +1,5 @@
-# Layout pictures of the ECO database, the added cells highlighted
-# LAYOUT_ODB=... LAYOUT_PNG=... LAYOUT_ZOOM_PNG=... QT_QPA_PLATFORM=offscreen openroad -no_init -exit eco/layout_picture.tcl
+# Layout picture of the ECO database, the added cells highlighted
+# LAYOUT_ODB=... LAYOUT_PNG=... QT_QPA_PLATFORM=offscreen openroad -no_init -exit eco/layout_picture.tcl
 read_db $::env(LAYOUT_ODB)
 
 set draw {
@@ -22,9 +22,5 @@ set draw {
   select -type Inst -name "u_cfg_regs.saturation*" -highlight 1
   select -type Inst -name "u_weight_engine.saturated_subband*" -highlight 1
   save_image -resolution 0.5 $::env(LAYOUT_PNG)
-
-  # the west end, where the change lies
-  gui::zoom_to 0 60 70 125
-  save_image -resolution 0.05 $::env(LAYOUT_ZOOM_PNG)
 }
 gui::show $draw false

@@ -332,6 +332,16 @@ at FF. Overflow and DRC count stay empty until routing.
      - 0 (20,997 after the first router pass)
      - 13,246
      - 91,480
+   * - eco-saturation-probes_
+     - ECO scripts of 0d2dfd3 on the databases of make-signoff-12 (working build); later attempts at e2c7a80 to 63f6301
+     - ECO database of the first held-nets attempt, sign-off with ``--only``: 57 router markers, 13 shorts, 3 DRC markers open; no ``make signoff`` reached the ECO's sign-off (release 1.4 not signed off)
+     - +32.7
+     - 0
+     - +11.9
+     -
+     - 57 router markers that release 1.3 lacks
+     -
+     - 91,550
 
 .. _trial-taps4: trial-taps4.rst
 .. _trial-taps3: trial-taps3.rst
@@ -360,3 +370,4 @@ at FF. Overflow and DRC count stay empty until routing.
 .. _power-1.2: power-1.2.rst
 .. _trial-iterations: trial-iterations.rst
 .. _make-signoff-12: make-signoff-12.rst
+.. _eco-saturation-probes: eco-saturation-probes.rst

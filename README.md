@@ -13,7 +13,18 @@ Routed layout (run make-signoff-12; wires and filler not drawn): logic west
 of centre, the eight ring macros in two rows at the east end, the weight
 engine between them.
 
-**Status: signed off, release 1.3.** Run make-signoff-12 (`make signoff`
+**Status: release 1.3 signed off; release 1.4 not signed off.** Release 1.4
+adds the `SATURATION` register (one sticky saturation bit per subband) as a
+functional ECO on the routed database of release 1.3. Its patch, tests, ECO
+script and sign-off configuration have landed, and the ECO database meets
+equivalence, `[frozen]`, timing and the clock targets, but the routing of
+the changed nets with every other net held still leaves router markers
+(57 with 13 shorts in the one ECO database signed off so far, corner spacing
+alone in the second attempt), which signoff/pending lists. No `make signoff`
+run has reached the ECO's sign-off yet, and release 1.3 stays the hand-off
+(see Release 1.4 below and runs/eco-saturation-probes.rst).
+
+Release 1.3: Run make-signoff-12 (`make signoff`
 in a fresh clone beside the locked files, on 8 threads, from an empty build
 directory) gave SIGNOFF PASS with the lock compared and nothing in
 signoff/pending, and all four of the project's own checks passed. Every
@@ -25,6 +36,47 @@ the same build directory, where the content stamps kept every database
 against 77.7 mW in release 1.2, because each ring macro now takes a clock
 edge only when it is accessed (doc/release.rst). Release 1.2 was run
 make-signoff-11.
+
+## Release 1.4
+
+The change is specified in the interface document (register `SATURATION` at
+0x04) and the specification (Register port, Functional ECO of release 1.4).
+The committed RTL, model, testbench and case files stay those of release
+1.3, so `make` still rebuilds release 1.3 exactly and `signoff lock` passes
+on them. `eco/saturation.patch` holds the change of the RTL, model,
+testbench, case files and unit tests, and `make eco-saturation` applies it
+to a copy in build/eco_saturation/, synthesizes the copy for the
+equivalence check, and runs `eco/saturation.tcl` on release 1.3's final
+database. `signoff/sra_aligner_saturation.toml` signs it off with the same
+locked limits, a `[frozen]` table and its own goals (at most 138 cells
+added, none removed or moved, 62 mW).
+
+| item | result | run |
+|---|---|---|
+| patched bench, 12 runs | pass on the patched RTL; on the RTL of release 1.3, 16 errors in `registers` and `resets_alone`, each a `SATURATION` read | `make eco-saturation-function` (lock, design, bench), and the patched bench on release 1.3's RTL |
+| unit tests of the copy | pass; the new checks fail against wrong reference models | `make eco-saturation-unit` |
+| coverage, mutants of the patched RTL | 870 of 870 lines, 265 of 266 branches; 30 of 30 and 19 of 20 control mutants caught (the survivor is the ring 5 address gate of release 1.3) | `signoff --only coverage,mutants` on the copy |
+| ECO cells | 69 listed cells and one delay buffer; `[frozen]`: 70 added, 0 removed, 0 resized, 0 moved, 122 nets rerouted | first attempt, working build |
+| equivalence, `rtl`, crossings, structure | pass | first attempt, working build |
+| setup at SS, hold at FF | +32.7 ps in `func`, +564.6 ps in `shift`; +11.9 ps in both modes | first attempt, working build |
+| clock targets, power, IR drop | insertion 330.6 ps, skew 56.9 ps, offsets within 8.5 ps; 60.32 mW; 2.05% | first attempt, working build |
+| own checks | routed clock report, scan shift (chain 0 at 2,316 flops), four-state (stitched mode), views check: pass | first attempt, working build |
+| routing, LVS, DRC | 57 router markers, 13 shorts, 3 markers of M3.S.6: open | first attempt, working build; second attempt left 49 corner-spacing markers in its router check |
+
+The first attempt's figures come from `signoff run --only` on a working
+build and are not a release run. The held-nets routing has had three
+attempts (runs/eco-saturation-probes.rst): the held wires alone, then the
+held patches with the wires across the new flops and a router check against
+the start, then a rule of double spacing on the routed nets. The router does
+not judge corner spacing against the held special wires, and each attempt
+left markers. The plan's fallback, a full detailed routing of the ECO
+database followed by the routed ECO's passes, has not been run.
+
+![ECO layout](doc/images/eco_saturation.png)
+
+ECO database of the first attempt (wires and filler not drawn): the added
+gates and the delay buffer in one colour and the 11 new flops in another, at
+the west end beside the register file.
 
 ## RTL freeze
 
@@ -101,6 +153,15 @@ Closed:
   before the mean at SS, enable setup at least 255 ps.
 
 Open:
+- Release 1.4 is not signed off. The routing of the ECO's changed nets with
+  every other net held leaves router markers against the held wires, so the
+  ECO configuration's routing, LVS and DRC stand in signoff/pending with
+  the figures of the first attempt. The next steps are a held-nets routing
+  that the router can judge against the held wires, or the full detailed
+  routing of the ECO database as a recorded run of its own.
+- `make signoff` now runs both configurations (release 1.3 and the ECO) and
+  the own checks of both, but no run of it has reached the end since the
+  ECO was added.
 - Detailed routing takes 1.3 to 3.5 hours, and the trial routing that plans
   the hold buffers adds about 52 min (runs make-signoff-9 to
   make-signoff-12). A trial of one router iteration plans a different set of
@@ -134,8 +195,8 @@ with NumPy.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: unit tests, case-file check, the proof of the ring 5 address-gate mutant, `signoff` lock, design, bench, mutants and coverage, the flow through placement, flow and floorplan checks, and `signoff --early` on the placed database |
-| `make signoff` | the layout from synthesis to GDS, the hand-off views, the own checks and the complete `signoff` run, which records runs/signoff.csv |
+| `make ci` | the test command: unit tests, case-file check, the proof of the ring 5 address-gate mutant, `signoff` lock, design, bench, mutants and coverage, the unit tests of the patched copy and the ECO configuration's lock, design and bench, the flow through placement, flow and floorplan checks, and `signoff --early` on the placed database |
+| `make signoff` | release 1.3 from synthesis to GDS and its views, its `signoff` run beside the ECO of release 1.4, the own checks on both databases, and the `signoff` run of the ECO configuration; both runs record runs/signoff.csv |
 | `make bench` | the top-level testbench on the RTL |
 | `make unit` | the unit tests |
 | `make function` | `signoff run --only lock,design,bench,mutants,coverage` |
@@ -148,6 +209,9 @@ with NumPy.
 | `python3 scripts/power_table.py build/signoff/sra_aligner` | power of a complete sign-off run by group, by module and by register bank, with each bank's clock edges and output transitions per cycle |
 | `make ring-address-gate` | the formal proof that the surviving mutant is equivalent |
 | `make scan-shift`, `make fourstate` | the own gate-level checks (each with a `-selftest` target that must fail on bad inputs) |
+| `make eco-saturation` | release 1.4: applies `eco/saturation.patch` to a copy in build/eco_saturation/, synthesizes the copy for equivalence, runs the ECO on release 1.3's final database, and writes the final database, GDS and views of release 1.4 there |
+| `make eco-saturation-unit`, `make eco-saturation-function` | the unit tests of the patched copy, and `signoff run` of the ECO configuration with `--only lock,design,bench` |
+| `make eco-saturation-routed-clock-report`, `make eco-saturation-scan-shift`, `make eco-saturation-fourstate`, `make eco-saturation-views-check` | the own checks on the ECO database and its views |
 
 `build/` holds every result and can be a link to a cache folder. Each flow stage
 reruns only when the content of its inputs changes.
