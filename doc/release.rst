@@ -4,8 +4,9 @@ Subband reference aligner: release 1.3
 Release 1.4, which adds the ``SATURATION`` register by a functional ECO on
 this release's routed database, is not released. Its patch, tests, ECO script
 and sign-off configuration are in the repository (``make eco-saturation``,
-``signoff/sra_aligner_saturation.toml``). The one ECO database signed off so
-far, with ``--only`` on a working build, meets equivalence, ``[frozen]``
+``signoff/sra_aligner_saturation.toml``). The one ECO database that the
+sign-off command has checked so far, with ``--only`` on a working build,
+meets equivalence, ``[frozen]``
 (70 cells added, none removed or moved), timing (SS setup +32.7 ps in
 ``func``, FF hold +11.9 ps) and the clock targets, but its routing leaves 57
 router markers, 13 shorts and 3 DRC markers against the wires that it held.

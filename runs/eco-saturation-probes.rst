@@ -111,6 +111,12 @@ detailed routing of the ECO database that the plan gives as the fallback
 (about 1.5 hours more, with the routed ECO's trim, hold and setup passes
 over the whole block after it) was not run.
 
+A further probe left the held nets as regular nets with their wires and
+made them special only for global routing, so that the detailed router had
+no guides for them. It spent 8 minutes in pin access over every net and was
+stopped in its first iteration, before it showed whether the router keeps
+wires that have no guides.
+
 Results on the database of the first attempt
 --------------------------------------------
 

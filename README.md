@@ -19,8 +19,9 @@ functional ECO on the routed database of release 1.3. Its patch, tests, ECO
 script and sign-off configuration have landed, and the ECO database meets
 equivalence, `[frozen]`, timing and the clock targets, but the routing of
 the changed nets with every other net held still leaves router markers
-(57 with 13 shorts in the one ECO database signed off so far, corner spacing
-alone in the second attempt), which signoff/pending lists. No `make signoff`
+(57 with 13 shorts on the one ECO database that the sign-off command has
+checked, corner spacing alone in the second attempt's router check), which
+signoff/pending lists. No `make signoff`
 run has reached the ECO's sign-off yet, and release 1.3 stays the hand-off
 (see Release 1.4 below and runs/eco-saturation-probes.rst).
 
