@@ -35,7 +35,7 @@ ECO_SATURATION_STAGE := $(ECO_SATURATION_ENV) SRA_BUILD_DIR=$(abspath $(ECO_SATU
   $(SRA_FLOW_DIR)/run_stage.sh
 
 $(ECO_SATURATION_LAYOUT)/5_3_eco.odb: eco/saturation.sh eco/saturation.tcl eco/held_route.tcl \
-  eco/splice_round.tcl eco/timing_round.tcl eco/hold_round.tcl eco/splice_routes.tcl \
+  eco/guided_route.tcl eco/timing_round.tcl eco/hold_round.tcl \
   eco/route_check.tcl eco/new_markers.py $(SRA_LAYOUT_DIR)/6_final.odb $(SRA_LAYOUT_DIR)/scan_order.txt \
   $(SRA_FLOW_DIR)/extract.tcl $(SRA_SESSION)
 	@mkdir -p $(@D)

@@ -1,9 +1,9 @@
-# Routes the listed nets of a DEF with every other net held
-# The detailed router reworks the whole die when it runs on a routed block, so
-# this session reads the DEF into a scratch database, turns the wires of every
-# other signal and clock net into special wires, which the router keeps as
-# fixed shapes, and routes the listed nets alone. Their routing is written to a
-# DEF of its own, to be spliced into the ECO database.
+# Global routing of the listed nets of a DEF with every other net held
+# This session reads the DEF into a scratch database and turns the wires of
+# every other signal and clock net into special wires, so that the global
+# router routes the listed nets alone and counts the held wires as blockages.
+# The guides go to guided_route.tcl, which routes the nets in the ECO
+# database.
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 source $::env(SRA_FLOW_DIR)/settings.tcl
@@ -115,81 +115,12 @@ while {[gets $input line] >= 0} {
 close $input
 puts "held_route: $held nets held with $held_shapes shapes and $patches patches, [dict size $routed_nets] nets to route"
 
-# routing of the listed nets
+# global routing of the listed nets
 foreach {layer adjustment} {M2 0.6 M3 0.45 M4 0.3 M5 0.15 M6 0.15 M7 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 global_route -verbose
-# A handful of routed nets meet a held wire at a pin that the held wire
-# passes. The router cannot move the held wire, so the markers stay. The run
-# stops early and names the held nets, which the next attempt routes too.
-detailed_route -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter 10 -verbose 1
-check_antennas -report_file $::env(ECO_DRC_REPORT).antennas
 
-set report [open $::env(ECO_DRC_REPORT)]
-set markers 0
-set conflicts {}
-foreach line [split [read $report] \n] {
-  if {[string match "violation type:*" $line]} {
-    incr markers
-  } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-    foreach source [regexp -all -inline {net:\S+} $sources] {
-      set name [string range $source 4 end]
-      if {![dict exists $routed_nets $name]} {
-        dict set conflicts $name 1
-      }
-    }
-  }
-}
-close $report
-set conflict_file [open $::env(ECO_DRC_REPORT).held w]
-puts -nonewline $conflict_file [join [dict keys $conflicts] \n]
-close $conflict_file
-puts "held_route: $markers router markers, [dict size $conflicts] held nets among them"
-
-set unrouted {}
-dict for {name unused} $routed_nets {
-  set net [$block findNet $name]
-  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend unrouted $name
-  }
-}
-if {[llength $unrouted] > 0} {
-  error "held_route: [llength $unrouted] nets were left unrouted: [lrange $unrouted 0 9]"
-}
-
-# routing of the listed nets, cut from the DEF
-set def_file $::env(ECO_ROUTED_NETS).def
-write_def $def_file
-set input [open $def_file]
-set output [open $::env(ECO_ROUTED_NETS) w]
-set in_nets 0
-set copying 0
-set copied 0
-while {[gets $input line] >= 0} {
-  if {!$in_nets} {
-    set in_nets [string match "NETS *" $line]
-    continue
-  }
-  if {[string match "END NETS*" $line]} {
-    break
-  }
-  if {!$copying && [regexp {^\s*- (\S+)} $line -> name] && [dict exists $routed_nets $name]} {
-    set copying 1
-    incr copied
-  }
-  if {$copying} {
-    puts $output $line
-    if {[regexp {;\s*$} $line]} {
-      set copying 0
-    }
-  }
-}
-close $input
-close $output
-file delete $def_file
-if {$copied != [dict size $routed_nets]} {
-  error "held_route: $copied of [dict size $routed_nets] nets found in the routed DEF"
-}
-puts "held_route: routing of $copied nets written to $::env(ECO_ROUTED_NETS)"
+write_guides $::env(ECO_GUIDES)
+puts "held_route: guides of [dict size $routed_nets] nets written to $::env(ECO_GUIDES)"

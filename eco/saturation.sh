@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # Saturation ECO from release 1.3's final database to the ECO database
 # Usage: eco/saturation.sh START_ODB START_SCAN_ORDER OUT_DIR
-# The cells go in first. Each round then routes its nets with every other net
-# held, splices the routing in, checks it against the start, and times the
-# new paths on extracted parasitics.
+# The cells go in first. Each round then routes its nets in the ECO database
+# on guides from a scratch session in which every other net is held, checks
+# the routing against the start, and times the new paths on extracted
+# parasitics.
 set -euo pipefail
 
 eco_dir=$(cd "$(dirname "$0")" && pwd)
@@ -14,6 +15,7 @@ export ECO_DIR=$(realpath "$3")
 export SRA_BUILD_DIR=$ECO_DIR
 max_rounds=3
 max_attempts=2
+route_iterations=4
 
 rm -f "$ECO_DIR"/5_3_eco.odb "$ECO_DIR"/7_* "$ECO_DIR"/route_* "$ECO_DIR"/check_* "$ECO_DIR"/routing_open.txt
 
@@ -23,11 +25,11 @@ run() {
   shift 2
   echo "eco: $name, log in $ECO_DIR/logs/$name.log"
   if ! env "$@" openroad -no_init -exit "$script" > "$ECO_DIR/logs/$name.log" 2>&1; then
-    grep -h "^held_route:\|^Error" "$ECO_DIR/logs/$name.log" || tail -20 "$ECO_DIR/logs/$name.log"
+    grep -h "^held_route:\|^guided_route:\|^Error" "$ECO_DIR/logs/$name.log" || tail -20 "$ECO_DIR/logs/$name.log"
     echo "eco: $name failed"
     return 1
   fi
-  grep -h "^eco \|^held_route:\|^route_check:" "$ECO_DIR/logs/$name.log" | grep -v "setup .* ps, hold" || true
+  grep -h "^eco \|^held_route:\|^guided_route:\|^route_check:" "$ECO_DIR/logs/$name.log" | grep -v "setup .* ps, hold" || true
 }
 
 run cells "$eco_dir/saturation.tcl"
@@ -46,14 +48,15 @@ for round in $(seq 1 $max_rounds); do
   best_markers=-1
   for attempt in $(seq 1 $max_attempts); do
     name=${round}_$attempt
-    run route_$name "$eco_dir/held_route.tcl" ECO_DEF=$input.def ECO_NETS=$nets \
-      ECO_DRC_REPORT=$ECO_DIR/route_$name.drc ECO_ROUTED_NETS=$ECO_DIR/route_$name.def
+    run global_$name "$eco_dir/held_route.tcl" ECO_DEF=$input.def ECO_NETS=$nets \
+      ECO_GUIDES=$ECO_DIR/route_$name.guide
+    run route_$name "$eco_dir/guided_route.tcl" ECO_ROUND_INPUT=$input.odb ECO_NETS=$nets \
+      ECO_GUIDES=$ECO_DIR/route_$name.guide ECO_DRC_REPORT=$ECO_DIR/route_$name.drc \
+      ECO_ROUTE_ITERATIONS=$route_iterations ECO_ROUND=$round ECO_ROUND_OUTPUT=${routed}_$attempt.odb
     if ! grep -q "ANT-0002\] Found 0 net violations" "$ECO_DIR/logs/route_$name.log"; then
       echo "eco: the routed nets break the antenna rule in round $round"
       exit 1
     fi
-    run splice_$name "$eco_dir/splice_round.tcl" ECO_ROUND_INPUT=$input.odb \
-      ECO_ROUTED_NETS=$ECO_DIR/route_$name.def ECO_ROUND=$round ECO_ROUND_OUTPUT=${routed}_$attempt.odb
     run check_$name "$eco_dir/route_check.tcl" ECO_CHECK_ODB=${routed}_$attempt.odb ECO_NETS=$nets \
       ECO_CHECK_BOX_OUT=$ECO_DIR/check_$name.box ECO_CHECK_REPORT=$ECO_DIR/check_$name.rpt
     run check_${name}_start "$eco_dir/route_check.tcl" ECO_CHECK_ODB=$ECO_START_ODB \
@@ -73,7 +76,7 @@ for round in $(seq 1 $max_rounds); do
     if [ "$markers" -eq 0 ]; then
       break
     fi
-    cat "$ECO_DIR/route_$name.drc.held" "$ECO_DIR/check_$name.held" | sort -u > "$ECO_DIR/route_$name.held"
+    sort -u "$ECO_DIR/check_$name.held" > "$ECO_DIR/route_$name.held"
     if [ ! -s "$ECO_DIR/route_$name.held" ]; then
       echo "eco: the markers of round $round attempt $attempt involve no held net"
       break
@@ -85,7 +88,6 @@ for round in $(seq 1 $max_rounds); do
     fi
   done
   cp "${routed}_$best.odb" "$routed.odb"
-  cp "$ECO_DIR/route_${round}_$best.def" "$ECO_DIR/route_$round.def"
   if [ $best_markers -gt 0 ]; then
     echo "eco: round $round not clean, attempt $best goes on with $best_markers router-check markers that the start lacks"
     echo "round $round attempt $best: $best_markers markers" >> "$ECO_DIR/routing_open.txt"
