@@ -820,22 +820,28 @@ offset group. The cells go into free sites beside their loads in place of
 filler, with every start cell locked. The equivalence check of sign-off
 proves the result against the synthesized patched RTL.
 
-The detailed router reworks the whole die when it runs on a routed block, so
-the ECO routes only the new and changed nets. ``eco/held_route.tcl`` reads
-the ECO database's DEF into a scratch session, turns the wire of every other
-net into special wires with the same shapes, routes the listed nets, and
-writes their routing. The held nets keep their router patches, read from
-the DEF, and every held net with M1 or M2 across a new flop is routed too,
-because the flop has M2 inside and the router does not judge two fixed
-shapes against each other. ``eco/splice_routes.tcl`` then writes the routing
-into the ECO database, and the count of router patches must come out
-exactly. The router does not judge corner spacing against held wires
-either, so the spliced database is checked by the router's own check, in
-tiles, against the same box of the start, and the held nets of every new
-marker are routed too on the next try. After two tries the one with the
-fewest new markers goes on and its markers are recorded as open. No try has
-yet come out clean (runs/eco-saturation-probes.rst), so release 1.4 is not
-signed off. The new paths are then timed on extracted parasitics, and each new
+The detailed router reworks the whole die when every net has a routing
+guide, so the ECO routes only the new and changed nets. The router keeps the
+wire of a net that has no guide and routes only the nets that have one.
+``eco/held_route.tcl`` reads the ECO database's DEF into a scratch session,
+turns the wire of every other net into special wires with the same shapes
+and patches, and globally routes the listed nets, so that their guides avoid
+the held wires. ``eco/guided_route.tcl`` then clears every guide of the ECO
+database, gives the listed nets the scratch guides and runs the detailed
+router there. The held wires stay regular wires, so the router judges the
+new ones against them by the rules that sign-off applies, corner spacing
+and end-of-line keep-outs included. Against special wires it had laid 46
+corners that broke the corner-spacing rule without a marker of its own
+(runs/eco-saturation-probes.rst). Every held net with M1 or M2 across a new flop is routed too, because
+the flop has M2 inside. The router's report also holds markers of the start
+that it cannot clear on nets without guides, so the routed database is
+checked by the router's own check, in tiles, against the same box of the
+start, and the held nets of every new marker are routed too on a second try.
+If neither try is clean, the one with fewer new markers goes on and its
+markers are recorded as open. The count of router patches on the held nets
+must come out unchanged.
+
+The new paths are then timed on extracted parasitics, and each new
 endpoint under 12 ps of FF hold gets a delay buffer, whose nets are routed
 the same way. The session that extracts never writes the database, because
 extraction drops the router's patches from the wires in its session. Filler,

@@ -117,6 +117,28 @@ no guides for them. It spent 8 minutes in pin access over every net and was
 stopped in its first iteration, before it showed whether the router keeps
 wires that have no guides.
 
+Routing in the ECO database on scratch guides (fourth attempt)
+---------------------------------------------------------------
+
+The probe without guides raised the question whether the router keeps the
+wire of a net that has no guide. It was answered on the flow's example block
+(``gcd`` on the same platform, 441 nets, routed by the stock flow, 4
+threads): with every guide cleared but those of six nets whose wires had
+been destroyed, the router routed the six in five iterations and wrote back
+no other net's wire, apart from the two clock nets, whose vias lost their
+``TAPER`` flag with the same shapes. Its four markers, M1 spacing on a clock
+net, are also there when no net is destroyed. ``read_guides`` with a guide
+file cut down to the six nets served as well::
+
+    441 nets 6 changed
+    ['_137_', '_226_', 'clk', 'clknet_0_clk', 'dpath.a_lt_b$in1\\[0\\]', 'net84']
+
+The held nets then stay regular wires in the ECO database, which the router
+judges by every rule, and only the global routing of the listed nets runs in
+the scratch session, where the held wires are blockages. The scripts of
+5745be7 route each round so (spec, section Functional ECO of release 1.4),
+and run make-signoff-13 is the first to use them.
+
 Results on the database of the first attempt
 --------------------------------------------
 
