@@ -529,17 +529,20 @@ verification plan (Subband reference aligner: verification).
        (+32.7 ps against the 30 ps floor) and FF hold (+12.1 ps against
        10 ps).
      - serious
-     - Only the new and changed nets are routed, in a scratch session from
-       the DEF with every other net held as special wires, and their routing
-       is spliced into the ECO database. A full reroute of the ECO database
-       would be a separate, recorded run.
+     - Only the new and changed nets are routed, with every other net held.
+       Since the fourth attempt they are routed in the ECO database itself,
+       on guides that a scratch session with the held wires as special
+       wires gives them, and nets without guides keep their wires. A full
+       reroute of the ECO database would be a separate, recorded run.
      - open. On the first attempt's database (runs/eco-saturation-probes.rst)
        ``[frozen]`` counted 122 rerouted nets and the SS and FF slack stayed
        at +32.7 ps and +11.9 ps, but 57 router markers and 13 shorts against
        held wires remained. The second attempt (held patches, held wires
        across the new flops routed again, a router check against the start)
        left 49 corner-spacing markers, and a rule of double spacing did not
-       converge. The full reroute has not been run
+       converge. The fourth attempt was stopped in its first round in run
+       make-signoff-13, before its router check. The full reroute has not
+       been run
    * - E2
      - ``make signoff`` would not fit one session: 3 h 31 min to release
        1.3's final database, about 30 min of its sign-off, about 55 min of an
@@ -548,11 +551,13 @@ verification plan (Subband reference aligner: verification).
      - serious
      - The held-nets routing takes minutes, and the sign-off of release 1.3
        runs beside the ECO stage.
-     - open: no ``make signoff`` run has reached the ECO's sign-off. The
-       held-nets routing took 5 to 15 minutes a try, the ECO stage about 25
-       minutes on the working build, and the router check had to be split
-       into tiles to run beside the release 1.3 sign-off
-       (runs/eco-saturation-probes.rst)
+     - open: no ``make signoff`` run has reached the ECO's sign-off. In
+       run make-signoff-13 release 1.3 took 4 h 04 min to its final
+       database and its sign-off 27 min beside the ECO. Routing in the ECO
+       database takes the router over the whole die, 10 min of pin access
+       and 33 min for the first iteration at 28 GB, so the ECO stage would
+       take about 2.5 hours and the run about 7.5 hours from an empty build
+       directory (runs/make-signoff-13.rst)
    * - E3
      - Adding cells as the patched netlist needs them cannot find the change.
        Flat synthesis names gates by a counter, so only registers match, and

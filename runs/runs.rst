@@ -343,6 +343,17 @@ at FF. Overflow and DRC count stay empty until routing.
      -
      - 91,550
 
+   * - make-signoff-13_
+     - d5621af from an empty build directory, stopped in the ECO's first routing round
+     - release 1.3 again with the same figures, SIGNOFF PASS; ECO routing in the ECO database took the router over the whole die (first iteration 33 min, 28 GB, 2,236 markers with those of the start); no ECO database
+     - +32.7
+     - 0
+     - +12.1
+     -
+     - 0 for release 1.3
+     - 13,246
+     - 91,480
+
 .. _trial-taps4: trial-taps4.rst
 .. _trial-taps3: trial-taps3.rst
 .. _place-taps3: place-taps3.rst
@@ -371,3 +382,4 @@ at FF. Overflow and DRC count stay empty until routing.
 .. _trial-iterations: trial-iterations.rst
 .. _make-signoff-12: make-signoff-12.rst
 .. _eco-saturation-probes: eco-saturation-probes.rst
+.. _make-signoff-13: make-signoff-13.rst
