@@ -532,7 +532,8 @@ verification plan (Subband reference aligner: verification).
      - Only the new and changed nets are routed, with every other net held.
        Since the fourth attempt they are routed in the ECO database itself,
        on guides that a scratch session with the held wires as special
-       wires gives them, and nets without guides keep their wires. A full
+       wires gives them, and nets without guides keep their wires in the
+       router's first iteration. A full
        reroute of the ECO database would be a separate, recorded run.
      - open. On the first attempt's database (runs/eco-saturation-probes.rst)
        ``[frozen]`` counted 122 rerouted nets and the SS and FF slack stayed
@@ -540,9 +541,10 @@ verification plan (Subband reference aligner: verification).
        held wires remained. The second attempt (held patches, held wires
        across the new flops routed again, a router check against the start)
        left 49 corner-spacing markers, and a rule of double spacing did not
-       converge. The fourth attempt was stopped in its first round in run
-       make-signoff-13, before its router check. The full reroute has not
-       been run
+       converge. In run make-signoff-13 the fourth attempt's router
+       stopped in its second iteration with DRT-1231 on an untouched flop,
+       as in run make-signoff-10, before its router check. The full
+       reroute has not been run
    * - E2
      - ``make signoff`` would not fit one session: 3 h 31 min to release
        1.3's final database, about 30 min of its sign-off, about 55 min of an

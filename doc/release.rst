@@ -12,9 +12,10 @@ meets equivalence, ``[frozen]``
 router markers, 13 shorts and 3 DRC markers against the wires that it held.
 Those items stand in signoff/pending, and no ``make signoff`` run has reached
 the ECO's sign-off (runs/eco-saturation-probes.rst). Run make-signoff-13
-rebuilt release 1.3 with the same figures and SIGNOFF PASS, and was stopped
-in the first routing round of the ECO, whose nets are now routed in the ECO
-database itself (runs/make-signoff-13.rst). Release 1.3 below stays the
+rebuilt release 1.3 with the same figures and SIGNOFF PASS. The ECO, whose
+nets are now routed in the ECO database itself, stopped in its first
+routing round with DRT-1231 on a flop that it had not touched
+(runs/make-signoff-13.rst). Release 1.3 below stays the
 hand-off until a release 1.4 run signs off.
 
 

@@ -821,8 +821,11 @@ filler, with every start cell locked. The equivalence check of sign-off
 proves the result against the synthesized patched RTL.
 
 The detailed router reworks the whole die when every net has a routing
-guide, so the ECO routes only the new and changed nets. The router keeps the
-wire of a net that has no guide and routes only the nets that have one.
+guide, so the ECO routes only the new and changed nets. In its first
+iteration the router routes only the nets that have a guide and keeps the
+wires of the others. From the second on it also reworks a net without
+guides that lies in one of its markers, and in run make-signoff-13 it
+stopped there with DRT-1231 on a flop that the ECO had not touched.
 ``eco/held_route.tcl`` reads the ECO database's DEF into a scratch session,
 turns the wire of every other net into special wires with the same shapes
 and patches, and globally routes the listed nets, so that their guides avoid

@@ -6,9 +6,9 @@ build directory, in a folder beside the locked files, from 10:42. The
 commit routes the ECO's nets in the ECO database itself, on guides from the
 scratch session (runs/eco-saturation-probes.rst, fourth attempt). Earlier
 starts under this name, with the splice of the second attempt, were stopped
-before an ECO database and are described in that record. This run was
-stopped in the ECO's first routing round, so it gives no verdict on release
-1.4.
+before an ECO database and are described in that record. The ECO's first
+routing round stopped with an error, so this run gives no verdict on
+release 1.4.
 
 Release 1.3
 -----------
@@ -97,19 +97,31 @@ the block, and ended with 2,236 markers::
 The markers lie over the whole die. The router's own check finds markers of
 this kind in the start as well (385 in the box of the earlier router checks,
 and 621 at 30% of a first iteration with nothing changed in the reroute
-probe of release 1.1), where sign-off's routing check finds none, and it
-cannot clear them on nets without guides. Its second iteration went at
-about 20 minutes, still with 2,070 markers at 40%. The run was stopped at
-the end of the session in that iteration, before the router check against
-the start, which would have told the markers of the routed nets from those
-of the start.
+probe of release 1.1), where sign-off's routing check finds none. The second
+iteration reworked the workers with markers, 90% of them in 26 minutes, and
+then stopped on the scan input of a flop that the ECO had not touched, as
+the incremental routing of run make-signoff-10 had::
+
+    Completing 90% with 1798 violations.
+    elapsed time = 00:25:44, memory = 28520.11 (MB).
+    [ERROR DRT-1231] Pin u_residual_buffer.g_parity\[1\].g_subband\[0\].stored\[4\]$_DFF_P_/SI does not have access point
+    Error: guided_route.tcl, 83 DRT-1231
+    eco: route_1_1 failed
+
+So the router takes up a net without guides when it lies in a marker, and
+then cannot route it. Make went on to the ECO's sign-off and the own checks,
+which had no ECO database to read, and the run was stopped at 16:26, after
+the routed clock report of release 1.3 had passed.
 
 Diagnosis
 ---------
 
-Routing in the ECO database keeps every held wire as it is and lets the
-router judge the new wires by every rule, but the router's iterations cover
-the whole die whatever the number of guided nets. One round costs about 10
+Routing in the ECO database lets the router judge the new wires by every
+rule, but a held net keeps its wire only while it lies in no marker: from
+the second iteration on, the router also reworks nets without guides that
+lie in markers, and the start has markers of the router's own check all
+over the die. Its iterations also cover the whole die whatever the number
+of guided nets. One round costs about 10
 minutes of pin access, 33 minutes for the first iteration and some 20
 minutes for each further one, at 28 GB. The ECO needs two rounds when a new
 path gets a delay buffer, as on the first attempt, so the ECO stage alone
@@ -124,8 +136,8 @@ Not checked
 Whether the routed nets of this method leave markers that the start lacks
 was not seen, because the router check was not reached. No ECO database,
 ECO sign-off, own check of the ECO or gate-level run of the patched bench
-came out of this run. Two ways to shorten the round were not tried: fewer
-iterations (the router's later iterations only rework workers with
-markers, most of which it cannot clear), and the delay buffers placed
-before the first routing from timing on global-route parasitics, so that
-one round serves.
+came out of this run. Three changes were not tried: a single iteration,
+after which no net without guides is reworked but markers between the new
+and held wires may stay, the net of a DRT-1231 pin added to the routed list
+for the next try, and the delay buffers placed before the first routing
+from timing on global-route parasitics, so that one round serves.

@@ -344,8 +344,8 @@ at FF. Overflow and DRC count stay empty until routing.
      - 91,550
 
    * - make-signoff-13_
-     - d5621af from an empty build directory, stopped in the ECO's first routing round
-     - release 1.3 again with the same figures, SIGNOFF PASS; ECO routing in the ECO database took the router over the whole die (first iteration 33 min, 28 GB, 2,236 markers with those of the start); no ECO database
+     - d5621af from an empty build directory; the ECO stopped in its first routing round (DRT-1231)
+     - release 1.3 again with the same figures, SIGNOFF PASS; ECO routing in the ECO database took the router over the whole die (first iteration 33 min, 28 GB, 2,236 markers with those of the start), then DRT-1231 on an untouched flop in the second; no ECO database
      - +32.7
      - 0
      - +12.1

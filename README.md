@@ -22,9 +22,10 @@ and the clock targets, but its routing, with every other net held as
 special wires, left router markers (57 with 13 shorts), which
 signoff/pending lists. The ECO now routes its nets in the ECO database
 itself on guides from a scratch session. Run make-signoff-13 rebuilt
-release 1.3 with the same figures and SIGNOFF PASS and was stopped in that
-routing's first round, whose router runs over the whole die (33 minutes
-and 28 GB for its first iteration), so no `make signoff` run has reached
+release 1.3 with the same figures and SIGNOFF PASS, but that routing's
+router ran over the whole die (33 minutes and 28 GB for its first
+iteration) and stopped in its second with DRT-1231 on a flop that the ECO
+had not touched, so no `make signoff` run has reached
 the ECO's sign-off yet, and release 1.3 stays the hand-off (see Release 1.4
 below, runs/eco-saturation-probes.rst and runs/make-signoff-13.rst).
 
@@ -65,7 +66,7 @@ added, none removed or moved, 62 mW).
 | setup at SS, hold at FF | +32.7 ps in `func`, +564.6 ps in `shift`; +11.9 ps in both modes | first attempt, working build |
 | clock targets, power, IR drop | insertion 330.6 ps, skew 56.9 ps, offsets within 8.5 ps; 60.32 mW; 2.05% | first attempt, working build |
 | own checks | routed clock report, scan shift (chain 0 at 2,316 flops), four-state (stitched mode), views check: pass | first attempt, working build |
-| routing, LVS, DRC | 57 router markers, 13 shorts, 3 markers of M3.S.6: open | first attempt, working build; second attempt left 49 corner-spacing markers in its router check; fourth attempt not yet checked (make-signoff-13 stopped in its first round) |
+| routing, LVS, DRC | 57 router markers, 13 shorts, 3 markers of M3.S.6: open | first attempt, working build; second attempt left 49 corner-spacing markers in its router check; fourth attempt stopped with DRT-1231 in its first round (make-signoff-13) |
 
 The first attempt's figures come from `signoff run --only` on a working
 build and are not a release run. The held-nets routing has had three
@@ -76,8 +77,8 @@ start, then a rule of double spacing on the routed nets. The router did not
 judge corner spacing against the held special wires, and each attempt left
 markers. The fourth routes the listed nets in the ECO database itself, where
 the held nets keep their wires because they have no guides. Run
-make-signoff-13 was stopped in its first round before the router check
-(runs/make-signoff-13.rst). The plan's fallback, a full detailed routing of
+make-signoff-13 stopped in its first round with DRT-1231 on an untouched
+flop, before the router check (runs/make-signoff-13.rst). The plan's fallback, a full detailed routing of
 the ECO database followed by the routed ECO's passes, has not been run.
 
 ![ECO layout](doc/images/eco_saturation.png)
