@@ -87,9 +87,24 @@ own_checks = for check in $(1); do \
 	  fi; \
 	done
 
+# ECO_SATURATION=0 signs off release 1.3 alone: its sign-off runs beside its
+# own checks, and the ECO of release 1.4 is not built.
+ECO_SATURATION ?= 1
+
 signoff:
 	@echo "make signoff: release 1.3 stages from $$(date -u +%H:%M:%S)"
 	$(MAKE) final-report gds views ir-sources SRA_THREADS=8
+ifeq ($(ECO_SATURATION),0)
+	@status=0; mkdir -p build/signoff; \
+	echo "make signoff: release 1.3 sign-off beside its own checks from $$(date -u +%H:%M:%S)"; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record > build/signoff/sra_aligner.log 2>&1 & \
+	release_pid=$$!; \
+	$(call own_checks,$(OWN_CHECKS)); \
+	wait $$release_pid || status=1; \
+	cat build/signoff/sra_aligner.log; \
+	echo "make signoff: done at $$(date -u +%H:%M:%S)"; \
+	exit $$status
+else
 	@status=0; mkdir -p build/signoff; \
 	echo "make signoff: release 1.3 sign-off and the ECO from $$(date -u +%H:%M:%S)"; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record > build/signoff/sra_aligner.log 2>&1 & \
@@ -105,3 +120,4 @@ signoff:
 	cat build/signoff/sra_aligner.log build/signoff/sra_aligner_saturation.log; \
 	echo "make signoff: done at $$(date -u +%H:%M:%S)"; \
 	exit $$status
+endif

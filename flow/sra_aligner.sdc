@@ -125,15 +125,14 @@ foreach chain {0 1 2 3 4 5 6 7} {
 }
 
 # crossings between clocks
-# The clocks are asynchronous, so no crossing has a hold relation.
+# The clocks are asynchronous, so no crossing has a hold relation. Only the
+# three pairs below have crossings in the RTL. No register in ref_clk takes
+# data from core_clk or cfg_clk, and none in cfg_clk from ref_clk, so those
+# pairs have no exception and any path added between them is timed in full.
 
 # ref_clk to core_clk, FIFO write pointer through cdc_sync and words qualified by it
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk]
-
-# core_clk to ref_clk, FIFO read pointer through cdc_sync
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ref_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ref_clk]
 
 # cfg_clk to core_clk, request level through cdc_sync, address and data held while it is high
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
