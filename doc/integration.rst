@@ -326,8 +326,9 @@ constraints bound their paths to the synchronizers at 1 ns with no hold check.
        FIFO sides restart, and requests wait until the reset ends
    * - ``ref_rst_n``
      - 20 ns
-     - the FIFO write side. The read side primes again and sets its
-       underflow status, and ``canc_valid`` falls while the stream restarts
+     - the FIFO write side. The read side primes again and, if it was
+       delivering words, sets its underflow status. ``canc_valid`` falls
+       while the stream restarts
    * - ``cfg_rst_n``
      - 40 ns
      - the register port handshake, ``cfg_ack`` and ``cfg_rdata``. No

@@ -208,8 +208,11 @@ Register port handshake
    ``cfg_ack`` falls. After a write, ``cfg_rdata`` is zero.
 3. The host drops ``cfg_req``.
 4. The block drops ``cfg_ack``. The host may raise ``cfg_req`` again in the
-   cycle after it sees ``cfg_ack`` low. The block then performs the access as
-   soon as its previous acknowledge has fallen in the core.
+   cycle after it sees ``cfg_ack`` low. The block takes a request at the
+   first ``cfg_clk`` edge at which ``cfg_req`` is high, ``cfg_ack`` is low
+   and its synchronized copy of the core's acknowledge is low. That copy
+   falls two ``cfg_clk`` edges after ``cfg_ack``, so the earliest edge that
+   can take the next request is the third after the fall of ``cfg_ack``.
 
 ``cfg_ack`` does not rise while ``cfg_req`` is low or during a ``cfg_clk``
 reset.
@@ -275,7 +278,7 @@ zero.
      - ``fifo_underflow``
      - sticky
      - the FIFO read side finds it empty at a read, or is reset by the ref
-       reset
+       reset while it is delivering words
    * - 1
      - ``fifo_overflow``
      - sticky
@@ -397,12 +400,20 @@ When requests meet
        finished the handshake
      - the core may perform the access once more after the reset. Writes
        leave the same value, and reads have no side effects
-   * - write-1-to-clear of a ``STATUS`` or ``SATURATION`` bit in the frame
-       in which its event recurs
-     - the bit stays set
-   * - read of ``SATURATION`` while updates saturate
-     - the bits as they stand at the end of slot 7 of the serving frame,
-       as for ``STATUS``
+   * - status event or overrun beside an access
+     - the event counts from the core edge at which its register takes it,
+       up to three core cycles after its cause. A saturation event is taken
+       in the core frame after its update
+   * - write-1-to-clear of ``STATUS``, or of ``SATURATION`` in release 1.4,
+       beside an event
+     - every event taken at or after the serve edge (the core edge that
+       ends slot 0 of the serving frame) keeps its bit
+   * - write to ``OVERRUNS`` beside an overrun
+     - the overruns taken at or after the serve edge are counted
+   * - read of ``STATUS`` or ``OVERRUNS``, or of ``SATURATION`` in release
+       1.4, beside an event
+     - returns the bits and the count taken before the edge that ends slot 7
+       of the serving frame
    * - ``ref_valid`` low for some cycles after the stream has started
      - zero samples are written in place of the missing words at unchanged
        latency, and ``ref_gap`` is set when they are read
@@ -421,5 +432,7 @@ cfg reset alone leaves them.
 
 ``canc_valid`` is low from the core reset until the first block with FIFO
 data, which needs the FIFO to prime again. After a ref reset alone, the block
-keeps its configuration and weights, ``canc_valid`` falls while the FIFO
-primes again, and ``fifo_underflow`` is set.
+keeps its configuration and weights, and ``canc_valid`` falls while the FIFO
+primes again. The ref reset sets ``fifo_underflow`` only if the FIFO read side
+is delivering words when the reset reaches it. A ref reset before the FIFO has
+primed, or one that outlasts a core reset, does not set it.

@@ -134,14 +134,22 @@ Analysis bank
 
 Analysis frame ``f`` is core frame ``f``. Its four newest samples
 ``x[4f] .. x[4f+3]`` are the two FIFO words read in that frame (sample 0 of
-word ``2f`` first), or zeros when the FIFO delivered nothing in that frame.
+word ``2f`` first). Each word that the FIFO does not deliver reads as zeros.
 The prototype
 ``h[0 .. 8*TAPS-1]`` holds 16-bit coefficients that the committed generator
 ``model/coefficients.py`` writes into ``rtl/sra_coeffs_pkg.sv`` and
-``model/sra_coeffs.json``. The generator designs a windowed-sinc low-pass with
-its cutoff at half the subband spacing and scales it so that ``sum(h)`` is
-``2**15``. The synthesis prototype ``g`` is the same shape, scaled so that
-the whole chain has unity gain with unit weights.
+``model/sra_coeffs.json``. It is a sinc low-pass of ``8*TAPS``
+taps, centred between taps ``4*TAPS-1`` and ``4*TAPS``, with its cutoff at
+half the subband spacing (31.25 MHz), multiplied by a Kaiser window
+with beta 5. This shape is scaled to a target sum and each tap is rounded to
+the nearest integer. The difference between the target and the sum of the rounded
+taps is then put on the two centre taps one unit at a time, alternating and
+starting with tap ``4*TAPS-1``. The target sum of ``h`` is ``2**15``. The
+synthesis prototype ``g`` is the same shape with a target sum of 131,040,
+131,071 or 131,072 for ``TAPS`` 3, 4 or 5. Each is the integer nearest to
+``2**15`` divided by the gain that the chain would have for a constant input
+with unit weights and ``g`` equal to ``h``, computed without rounding, and it
+gives the chain a gain within 5 ppm of 1.
 
 With ``b0 = 4f + 4 - 8*TAPS``, the branch outputs of frame ``f`` are::
 
@@ -233,11 +241,15 @@ with ``W4**-1 = W8**-2 = +j`` (``u * j = -b + ja``) and the rounded products::
     u * W8**-1 = rnd((a - b) * C, 15) + j rnd((a + b) * C, 15)
     u * W8**-3 = rnd(-(a + b) * C, 15) + j rnd((a - b) * C, 15)
 
-``Z_f`` is saturated to 19 bits (``sat19``), a limit that only full-scale
-samples in most subbands at once can reach. The odd-frame rotation is undone,
-``v'_f[b] = Z_f[(b - 4 * (f mod 2)) mod 8]``, and frame ``f`` is spread over the
-output positions ``b0 + i`` (``i = 0 .. 8*TAPS-1``) with the synthesis
-prototype ``g``. The four samples that frame ``f`` completes are::
+``Z_f`` is saturated to 19 bits (``sat19``), a limit that no input reaches.
+With 12-bit input samples, ``|X|`` stays below about 7,200 and ``|y|`` below
+about 20,200 even with the weight at its limit, and ``|Z_f|`` therefore below
+``8 * 20,200 = 161,600``, under ``2**18``, at every ``TAPS`` from 3 to 5.
+
+The odd-frame rotation is undone, ``v'_f[b] = Z_f[(b - 4 * (f mod 2)) mod 8]``,
+and frame ``f`` is spread over the output positions ``b0 + i``
+(``i = 0 .. 8*TAPS-1``) with the synthesis prototype ``g``. The four samples
+that frame ``f`` completes are::
 
     out_f[r] = sat12(rnd(sum_{j=0}^{2*TAPS-1} g[r + 4j] * v'_{f-j}[(r + 4j) mod 8], 16))    r = 0..3
 
@@ -306,7 +318,8 @@ delay.
 
 ``loop_phase`` (0 to 7) turns the correlation by ``-45 * loop_phase`` degrees.
 It corrects the phase that the outer loop adds to a subband. A latency of
-``m`` input samples turns subband ``k`` by ``k * m * 45`` degrees, and LMS
+``m`` input samples turns a tone at the centre of subband ``k`` by
+``-k * m * 45`` degrees, which ``loop_phase = (-k * m) mod 8`` corrects. LMS
 diverges once the error passes 90 degrees, so the host sets ``loop_phase`` for
 each subband when it calibrates the loop. The frame parity of the analysis
 bank restarts with each core reset, so the parity against the channelizer can
@@ -438,8 +451,9 @@ FIFO has 16. From then on it reads one word in slots 0 and 4 of every frame.
 If it
 finds the FIFO empty at a read, it sets ``fifo_underflow`` and primes again.
 If it sees a level of 12 or more at a read, it sets ``fifo_overflow``, drops
-words until the level is 4 and reads on. The write side never waits for the
-read side, so no read pointer crosses back to ``ref_clk``. Starting on even frames keeps the
+words until the level is 4, reads the first word kept in that slot and reads
+on. The write side never waits for the read side, so no read pointer crosses
+back to ``ref_clk``. Starting on even frames keeps the
 frame parity of the first sample fixed, so the output does not depend on how
 long priming took.
 
@@ -494,13 +508,19 @@ at 10 ns with ``scan_en`` held at 1.
      - ``cfg_clk``
      - acknowledge level, held read data
      - 2-flop ``cdc_sync`` on the acknowledge, data held while it is high
-   * - each domain
-     - each other domain
-     - synchronized reset copies
-     - ``reset_sync``
+   * - reset pins
+     - the domains that each reset clears
+     - ``core_rst_n`` into ``core_clk``, ``ref_clk`` and ``cfg_clk``,
+       ``ref_rst_n`` into ``ref_clk`` and ``core_clk``, ``cfg_rst_n`` into
+       ``cfg_clk``
+     - ``reset_sync`` in each domain
 
-Every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of
-1.0 ns with ``set_false_path -hold``, and no clock groups are used.
+No register in ``ref_clk`` takes data from ``core_clk`` or ``cfg_clk``, and
+none in ``cfg_clk`` from ``ref_clk``. The paths from ``ref_clk`` and
+``cfg_clk`` to ``core_clk`` and from ``core_clk`` to ``cfg_clk``, and every
+path from a reset pin, are bounded by ``set_max_delay -ignore_clock_latency``
+of 1.0 ns with ``set_false_path -hold``. The other clock pairs have no
+exception, and no clock groups are used.
 
 
 Resets
@@ -531,8 +551,9 @@ enable.
      - 40 ns
    * - ``ref_rst_n``
      - FIFO write side
-     - FIFO read side resets and primes again, sets ``fifo_underflow``; the
-       rest of the core runs on with zero input, ``canc_valid`` low
+     - FIFO read side resets and primes again, and sets ``fifo_underflow``
+       if it was delivering words; the rest of the core runs on with zero
+       input, ``canc_valid`` low
      - 20 ns
    * - ``cfg_rst_n``
      - register port handshake, ``cfg_ack`` and ``cfg_rdata``
@@ -574,9 +595,12 @@ level falls, the core drops its acknowledge, and ``cfg_port`` drops
 ``cfg_ack`` and waits for the synchronized acknowledge to fall before it takes
 the next request. A whole access takes about 6 ``cfg_clk`` cycles.
 
-The core serves an access in slot 0 of a core frame, the first that comes 3
-or more core cycles after the ``cfg_clk`` edge at which ``cfg_port`` first
-sees ``cfg_req`` high (plus any wait for the core reset). A write is in force
+``cfg_port`` takes a request at the first ``cfg_clk`` edge at which
+``cfg_req`` is high, ``cfg_ack`` is low and its synchronized copy of the
+core's acknowledge is low. The core serves the access in slot 0 of the first
+core frame whose slot 0 starts at or after the second ``core_clk`` edge after
+that ``cfg_clk`` edge, or one frame later when the request synchronizer
+resolves late (plus any wait for the core reset). A write is in force
 from the next core frame. A read returns the values in force in the serving
 frame, captured at the end of its slot 7, and the acknowledge rises after
 that. The register map and the outcome of colliding requests are in the

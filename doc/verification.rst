@@ -87,10 +87,11 @@ Verilator rejects a mix.
 Every run begins with all three resets, and no check is made until 20 ns after
 the last one ends. The core reset is normally released 0.3 ns before a core
 edge chosen so that slot 0 falls 0.5 ns before a ``cfg_clk`` edge. A request
-seen at that edge is then served in slot 0 of the next frame, 7.5 cycles
-later, which leaves several cycles of margin against the rule of 3 cycles. The reset_min run
-releases the core reset at every phase, and the bench predicts the grid from
-the release time in that case.
+taken at that edge is then served in slot 0 of the next frame, 7.5 cycles
+later. A slot 0 that started at the second core edge after the request,
+1.5 cycles later, could already serve it, which leaves 6 cycles of margin.
+The reset_min run releases the core reset at every phase, and the bench
+predicts the grid from the release time in that case.
 
 The reference stream of a segment starts about 20 core cycles before an even
 core frame. The read side then sees a level of 0 or 1 at the even frame before
@@ -403,9 +404,11 @@ settle.
   acknowledge to fall before it serves the request.
 - ``weight_saturated`` is set when an update clips the weight or the phase
   rate.
-- The frame in which a sticky bit becomes readable is not defined, so no STATUS
-  or OVERRUNS read lies within two frames of its event, and OVERRUNS is never
-  written in a frame with an overrun.
+- The model takes every sticky bit and overrun in the frame of its event, not
+  at the core edge at which the register takes it (interface document, section
+  When requests meet). No STATUS or OVERRUNS read therefore lies within two
+  frames of its event, and OVERRUNS is never written in a frame with an
+  overrun.
 - A read served just before a core reset may be acknowledged with the old value
   or served again after the reset, so reset_min accepts either.
 
