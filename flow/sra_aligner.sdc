@@ -125,22 +125,35 @@ foreach chain {0 1 2 3 4 5 6 7} {
 }
 
 # crossings between clocks
-# The clocks are asynchronous, so no crossing has a hold relation. Only the
-# three pairs below have crossings in the RTL. No register in ref_clk takes
-# data from core_clk or cfg_clk, and none in cfg_clk from ref_clk, so those
-# pairs have no exception and any path added between them is timed in full.
+# The clocks are asynchronous, so no crossing has a hold relation. Each bound
+# starts at the registers that its reason names, so a path added later
+# between two clocks is timed in full until a reason is written for it. No
+# register in ref_clk takes data from core_clk or cfg_clk, and none in
+# cfg_clk from ref_clk.
 
 # ref_clk to core_clk, FIFO write pointer through cdc_sync and words qualified by it
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk]
+set ref_fifo_sources [get_cells {u_ref_fifo.write_gray* u_ref_fifo.g_entry*stored*}]
+set_max_delay 1000 -ignore_clock_latency -from $ref_fifo_sources -to [get_clocks core_clk]
+set_false_path -hold -from $ref_fifo_sources -to [get_clocks core_clk]
 
-# cfg_clk to core_clk, request level through cdc_sync, address and data held while it is high
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+# cfg_clk to core_clk, request level through cdc_sync, address, write flag and data held while it is high
+set request_sources [get_cells {u_cfg_port.request_level* u_cfg_port.request_addr* u_cfg_port.request_we* u_cfg_port.request_wdata*}]
+set_max_delay 1000 -ignore_clock_latency -from $request_sources -to [get_clocks core_clk]
+set_false_path -hold -from $request_sources -to [get_clocks core_clk]
 
 # core_clk to cfg_clk, acknowledge level through cdc_sync, read data held while it is high
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set ack_sources [get_cells {u_cfg_regs.ack_level* u_cfg_regs.ack_rdata*}]
+set_max_delay 1000 -ignore_clock_latency -from $ack_sources -to [get_clocks cfg_clk]
+set_false_path -hold -from $ack_sources -to [get_clocks cfg_clk]
+
+# scan_en into the ref_clk and cfg_clk scan chains
+# Both sign-off modes hold scan_en. The flow mode leaves it free and refers it
+# to core_clk, so its paths into the scan enables of the other two domains
+# cross clocks with no phase relation and are bounded like the crossings.
+if {$mode eq "flow"} {
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks {ref_clk cfg_clk}]
+  set_false_path -hold -from [get_ports scan_en] -to [get_clocks {ref_clk cfg_clk}]
+}
 
 # reset pins
 
