@@ -516,11 +516,13 @@ at 10 ns with ``scan_en`` held at 1.
      - ``reset_sync`` in each domain
 
 No register in ``ref_clk`` takes data from ``core_clk`` or ``cfg_clk``, and
-none in ``cfg_clk`` from ``ref_clk``. The paths from ``ref_clk`` and
-``cfg_clk`` to ``core_clk`` and from ``core_clk`` to ``cfg_clk``, and every
-path from a reset pin, are bounded by ``set_max_delay -ignore_clock_latency``
-of 1.0 ns with ``set_false_path -hold``. The other clock pairs have no
-exception, and no clock groups are used.
+none in ``cfg_clk`` from ``ref_clk``. The paths from the registers that the
+table names and from the reset pins are bounded by
+``set_max_delay -ignore_clock_latency`` of 1.0 ns with ``set_false_path -hold``.
+Every other path between two clocks is timed in full, and no clock groups are
+used. The flow's own mode, which leaves ``scan_en`` free and refers it to
+``core_clk``, bounds its paths into the ``ref_clk`` and ``cfg_clk`` scan
+enables in the same way. Both sign-off modes hold ``scan_en``.
 
 
 Resets
