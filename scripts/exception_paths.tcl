@@ -22,6 +22,11 @@ foreach vt {LVT SLVT RVT} {
 read_liberty $lib_dir/fakeram_256x64.lib
 read_db $::env(PATHS_ODB)
 
+# After the tree stage the constraints propagate the clocks.
+if {[info exists ::env(PATHS_TREE_BUILT)] && $::env(PATHS_TREE_BUILT)} {
+  set ::clock_tree_built 1
+}
+
 # The flow mode reads the block constraints with no sdc_mode set.
 if {$mode ne "flow"} {
   set sdc_mode $mode
