@@ -18,6 +18,16 @@ routing round with DRT-1231 on a flop that it had not touched
 (runs/make-signoff-13.rst). Release 1.3 below stays the
 hand-off until a release 1.4 run signs off.
 
+The hand-off SDC views of this release carry an exception from
+``core_clk`` to ``ref_clk`` whose reason, the FIFO read pointer, names a
+signal that the RTL does not have. In the sign-off modes it covers only the
+core reset pin's path into its ``ref_clk`` synchronizer, which the reset
+pins' bound already covers. The committed constraints (0193305) drop it and
+start each crossing bound at the registers that its reason names, with
+the same check and required time at every endpoint in both modes (run
+make-signoff-14). That run has not reached the sign-off yet, so the views
+below are still those of make-signoff-12.
+
 
 Release 1.3 hands ``sra_aligner`` to chip integration, signed off, at 60.3 mW
 instead of the 77.7 mW of release 1.2, with the same function, outline,
@@ -160,6 +170,14 @@ Known limits
      - The model leaves out the wire and pin behind each output buffer.
        Add the margin that the integration notes give, or time the block
        flat with its netlist and SPEF.
+   * - crossing exceptions in the SDC views
+     - a bound and a hold waiver from ``core_clk`` to ``ref_clk`` with no
+       crossing behind it, and the other crossing bounds on whole clocks
+     - Merged into the chip's constraints, they bound every path between
+       those clocks at 1 ns with no hold check, the chip's own paths
+       included. Take the constraints of 0193305, where each bound starts
+       at the registers that its reason names, once run make-signoff-14
+       has signed them off.
    * - timing tools with ``scan_en`` held at 1
      - the macro inputs and every gated register untimed in mode ``shift``
      - OpenSTA passes no clock through a gate whose test enable is held, so

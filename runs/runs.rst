@@ -353,6 +353,16 @@ at FF. Overflow and DRC count stay empty until routing.
      - 0 for release 1.3
      - 13,246
      - 91,480
+   * - make-signoff-14_
+     - 0193305 from an empty build directory, ``ECO_SATURATION=0``; stopped during detailed routing
+     - release 1.3 on the narrowed crossing constraints: placement to the hold buffers with make-signoff-12's figures at every stage; no routed database or sign-off
+     - +30.2 (global routing)
+     - 0
+     - +13.8 (global routing)
+     -
+     -
+     -
+     -
 
 .. _trial-taps4: trial-taps4.rst
 .. _trial-taps3: trial-taps3.rst
@@ -383,3 +393,4 @@ at FF. Overflow and DRC count stay empty until routing.
 .. _make-signoff-12: make-signoff-12.rst
 .. _eco-saturation-probes: eco-saturation-probes.rst
 .. _make-signoff-13: make-signoff-13.rst
+.. _make-signoff-14: make-signoff-14.rst

@@ -13,7 +13,7 @@ Routed layout (run make-signoff-12; wires and filler not drawn): logic west
 of centre, the eight ring macros in two rows at the east end, the weight
 engine between them.
 
-**Status: release 1.3 signed off; release 1.4 not signed off.** Release 1.4
+**Status: release 1.3 signed off on constraints that the committed ones replace, and not yet signed off again on the committed ones; release 1.4 not signed off.** Release 1.4
 adds the `SATURATION` register (one sticky saturation bit per subband) as a
 functional ECO on the routed database of release 1.3. Its patch, tests, ECO
 script and sign-off configuration have landed, and the one ECO database
@@ -41,6 +41,23 @@ the same build directory, where the content stamps kept every database
 against 77.7 mW in release 1.2, because each ring macro now takes a clock
 edge only when it is accessed (doc/release.rst). Release 1.2 was run
 make-signoff-11.
+
+Crossing constraints: make-signoff-12 signed off constraints with an
+exception from `core_clk` to `ref_clk` whose reason, the FIFO read pointer,
+names a signal that the RTL does not have. Since 0193305 each crossing
+bound starts at the registers that its reason names, that exception is
+gone, and `scan_en` has a bound of its own into the `ref_clk` and `cfg_clk`
+scan enables in the flow mode, which the old exceptions gave it unnamed.
+`scripts/exception_paths.tcl` lists every path into each clock with its
+check and required time, and the lists before and after the change are the
+same in `func`, `shift` and the flow mode, on the placed and on the
+globally routed database. Run make-signoff-14 rebuilt release 1.3 at
+0193305 from an empty build directory with make-signoff-12's figures at
+every stage up to the hold buffers, and was stopped during detailed
+routing, which ran at half the earlier speed, so the sign-off, the own
+checks and the hand-off views of the committed constraints are still to
+come (runs/make-signoff-14.rst). The hand-off views of make-signoff-12
+carry the old exceptions.
 
 ## Release 1.4
 
@@ -187,6 +204,8 @@ Open:
   margin there, but the stage itself has not been split.
 - Every path through a ring macro, and the macros' power, rests on the
   macro's single typical view, so those figures are estimates.
+- Release 1.3 on the committed constraints: the rest of run
+  make-signoff-14 (detailed routing to the sign-off and the own checks).
 - The own checks and the sign-off command of release 1.3 ran at a173984,
   the stages at c02dc02, on one build directory. The two commits differ in
   no input of any stage, only in the pending row of the power goal, a make
@@ -206,6 +225,8 @@ with NumPy.
 |---|---|
 | `make ci` | the test command: unit tests, case-file check, the proof of the ring 5 address-gate mutant, `signoff` lock, design, bench, mutants and coverage, the unit tests of the patched copy and the ECO configuration's lock, design and bench, the flow through placement, flow and floorplan checks, and `signoff --early` on the placed database |
 | `make signoff` | release 1.3 from synthesis to GDS and its views, its `signoff` run beside the ECO of release 1.4, the own checks on both databases, and the `signoff` run of the ECO configuration; both runs record runs/signoff.csv |
+| `make signoff ECO_SATURATION=0` | release 1.3 alone: the same stages, and its `signoff` run beside its own checks |
+| `openroad -no_init -exit scripts/exception_paths.tcl` | every path into each clock with its check and required time, for one mode and one copy of the constraints (`PATHS_ODB`, `PATHS_SDC`, `PATHS_MODE` of func, shift or flow, `PATHS_OUT`, and `PATHS_TREE_BUILT=1` after the tree stage), so that two copies can be compared |
 | `make bench` | the top-level testbench on the RTL |
 | `make unit` | the unit tests |
 | `make function` | `signoff run --only lock,design,bench,mutants,coverage` |
