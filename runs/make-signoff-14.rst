@@ -129,7 +129,12 @@ machine, the detailed router at about half the speed (trial routing at
      - 7 min
      - 13 min
 
-Detailed routing started at 03:08. At that pace it and the stages after it
+Detailed routing started at 03:08, and its first iteration ended at 04:28
+with the marker count of make-signoff-12::
+
+    [INFO DRT-0199]   Number of violations = 20997.
+
+At that pace it and the stages after it
 (routed ECO, filler, final database, GDS, views, IR sources) would have
 ended after 06:00, with the sign-off and the own checks after that, so the
 run was stopped during detailed routing. No routed database, sign-off or

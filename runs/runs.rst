@@ -355,7 +355,7 @@ at FF. Overflow and DRC count stay empty until routing.
      - 91,480
    * - make-signoff-14_
      - 0193305 from an empty build directory, ``ECO_SATURATION=0``; stopped during detailed routing
-     - release 1.3 on the narrowed crossing constraints: placement to the hold buffers with make-signoff-12's figures at every stage; no routed database or sign-off
+     - release 1.3 on the narrowed crossing constraints: placement to the hold buffers and the router's first iteration (20,997 markers) with make-signoff-12's figures at every stage; no routed database or sign-off
      - +30.2 (global routing)
      - 0
      - +13.8 (global routing)
