@@ -70,6 +70,14 @@ Hand-off views
 Each OpenROAD session checks what it has written and stops on a mismatch, so
 a view that is there was made completely.
 
+The views of release 1.3 are those of run make-signoff-15, built on the
+committed constraints. Every figure of it that was compared with run
+make-signoff-12 (sign-off timing, power, IR drop and size, the figures that
+sign-off records, the routed clock report, the scan shift times, and the
+layout picture, byte for byte) came out the same, except that sign-off
+counts two fewer exceptions. Figures below that name run make-signoff-12
+were not all read again in make-signoff-15.
+
 .. list-table::
    :header-rows: 1
 

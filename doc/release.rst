@@ -18,29 +18,15 @@ routing round with DRT-1231 on a flop that it had not touched
 (runs/make-signoff-13.rst). Release 1.3 below stays the
 hand-off until a release 1.4 run signs off.
 
-The hand-off SDC views of this release carry an exception from
-``core_clk`` to ``ref_clk`` whose reason, the FIFO read pointer, names a
-signal that the RTL does not have. In the sign-off modes it covers only the
-core reset pin's path into its ``ref_clk`` synchronizer, which the reset
-pins' bound already covers. The committed constraints (0193305) drop it and
-start each crossing bound at the registers that its reason names, with
-the same check and required time at every endpoint in both modes (run
-make-signoff-14). That run has not reached the sign-off yet, so the views
-below are still those of make-signoff-12.
-
-
 Release 1.3 hands ``sra_aligner`` to chip integration, signed off, at 60.3 mW
 instead of the 77.7 mW of release 1.2, with the same function, outline,
-pins, skew schedule and margins. Its database is that of run make-signoff-12,
-``make signoff`` in a fresh clone beside the locked files, on 8 threads, from
-an empty build directory. Every stage from synthesis to the hand-off views
-ran at commit c02dc02. ``signoff run --only power`` then found the power
-goal met on that database, so the run was stopped in its first own check,
-the goal's pending row was removed (a173984), and ``make signoff`` was
-started again from a checkout of a173984 on the same build directory. No
-input of any stage differs between the two commits, so make and the content
-stamps kept every database and view, and the own checks and the sign-off
-command ran at a173984.
+pins, skew schedule and margins. Its database is that of run make-signoff-15,
+``make signoff ECO_SATURATION=0`` in a fresh clone of 5a7cb96 beside the
+locked files, on 8 threads, from an empty build directory, where every stage,
+the own checks and the sign-off command ran. Each crossing bound of its
+constraints starts at the registers that its reason names or at the reset
+pins, and every other path between clocks is timed in full (specification,
+section Clocks).
 Later commits change documents and run records, and commit the figures that
 the run wrote (runs/signoff.csv). Release 1.2 was the database of run
 make-signoff-11.
@@ -49,7 +35,7 @@ Verdict
 -------
 
 The sign-off command gave SIGNOFF PASS (28 checks passed, none failed),
-with nothing in signoff/pending and the lock compared (3 of 3 items). The
+with no row for ``sra_aligner`` in signoff/pending and the lock compared (3 of 3 items). The
 project's own checks (the routed clock report, the scan shift simulation
 through all eight chains, the four-state check and the check of the
 hand-off views) pass. Power at TT on the workload run is 60.29 mW against
@@ -109,7 +95,7 @@ Main figures
 ------------
 
 All figures are from run make-signoff-11 (release 1.2) and run
-make-signoff-12 (release 1.3). Setup, hold, IR drop and power are the
+make-signoff-15 (release 1.3). Setup, hold, IR drop and power are the
 sign-off command's, the clock figures and shares the routed clock report's.
 
 .. list-table::
@@ -138,7 +124,7 @@ sign-off command's, the clock figures and shares the routed clock report's.
      - 47.5 / 22.5 ps
    * - Liberty clock-to-output against the netlist on its SPEF
      - 1.0 ps low at worst
-     - 0.9 ps low at worst
+     - 1.0 ps low at worst
    * - IR drop VDD, VSS
      - 1.85%, 2.78%
      - 1.39%, 2.05%
@@ -165,19 +151,11 @@ Known limits
      - Estimates, from the macro's single typical view. Time and measure
        them again once the SRAM has corner views and a power model.
    * - Liberty clock-to-output
-     - up to 0.9 ps below the netlist on its SPEF at SS and 11.52 fF
+     - up to 1.0 ps below the netlist on its SPEF at SS and 11.52 fF
        (limit 5 ps)
      - The model leaves out the wire and pin behind each output buffer.
        Add the margin that the integration notes give, or time the block
        flat with its netlist and SPEF.
-   * - crossing exceptions in the SDC views
-     - a bound and a hold waiver from ``core_clk`` to ``ref_clk`` with no
-       crossing behind it, and the other crossing bounds on whole clocks
-     - Merged into the chip's constraints, they bound every path between
-       those clocks at 1 ns with no hold check, the chip's own paths
-       included. Take the constraints of 0193305, where each bound starts
-       at the registers that its reason names, once run make-signoff-14
-       has signed them off.
    * - timing tools with ``scan_en`` held at 1
      - the macro inputs and every gated register untimed in mode ``shift``
      - OpenSTA passes no clock through a gate whose test enable is held, so

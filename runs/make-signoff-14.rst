@@ -142,6 +142,8 @@ own check came out of it, and release 1.3 is not yet signed off on the
 constraints of 0193305. Where its build directory is kept, ``make signoff
 ECO_SATURATION=0`` at 0193305 starts again at detailed routing, since the
 content stamps keep the databases up to the hold buffers.
+Run make-signoff-15 built the same commit's stages again from an empty
+build directory, to SIGNOFF PASS.
 
 Not checked
 -----------

@@ -363,6 +363,16 @@ at FF. Overflow and DRC count stay empty until routing.
      -
      -
      -
+   * - make-signoff-15_
+     - 5a7cb96 (stage inputs those of 0193305) from an empty build directory, ``ECO_SATURATION=0``
+     - SIGNOFF PASS with the lock compared, all four own checks pass: release 1.3 on the narrowed crossing constraints, every figure that of make-signoff-12 but 10 exceptions (12) and 636 excepted endpoints (648)
+     - +32.7
+     - 0
+     - +12.1
+     -
+     - 0 (20,997 after the first router pass)
+     - 13,246
+     - 91,480
 
 .. _trial-taps4: trial-taps4.rst
 .. _trial-taps3: trial-taps3.rst
@@ -394,3 +404,4 @@ at FF. Overflow and DRC count stay empty until routing.
 .. _eco-saturation-probes: eco-saturation-probes.rst
 .. _make-signoff-13: make-signoff-13.rst
 .. _make-signoff-14: make-signoff-14.rst
+.. _make-signoff-15: make-signoff-15.rst

@@ -4,8 +4,8 @@ sra_aligner,bench_cycles_per_output,2
 sra_aligner,cell_area_um2,13245.5
 sra_aligner,core_area_um2,30409.4
 sra_aligner,die_area_um2,31947.2
-sra_aligner,excepted_endpoints,648
-sra_aligner,exceptions,12
+sra_aligner,excepted_endpoints,636
+sra_aligner,exceptions,10
 sra_aligner,hold_slack_ns,0.012062
 sra_aligner,max_delays_ns,1
 sra_aligner,period_ns,1

@@ -9,11 +9,11 @@ flat block on ASAP7 at 1.0 GHz, with eight `fakeram_256x64` macros.
 
 ![Routed layout](doc/images/routed.png)
 
-Routed layout (run make-signoff-12; wires and filler not drawn): logic west
+Routed layout (run make-signoff-15; wires and filler not drawn): logic west
 of centre, the eight ring macros in two rows at the east end, the weight
 engine between them.
 
-**Status: release 1.3 signed off on constraints that the committed ones replace, and not yet signed off again on the committed ones; release 1.4 not signed off.** Release 1.4
+**Status: release 1.3 signed off on the committed constraints; release 1.4 not signed off.** Release 1.4
 adds the `SATURATION` register (one sticky saturation bit per subband) as a
 functional ECO on the routed database of release 1.3. Its patch, tests, ECO
 script and sign-off configuration have landed, and the one ECO database
@@ -29,35 +29,28 @@ had not touched, so no `make signoff` run has reached
 the ECO's sign-off yet, and release 1.3 stays the hand-off (see Release 1.4
 below, runs/eco-saturation-probes.rst and runs/make-signoff-13.rst).
 
-Release 1.3: Run make-signoff-12 (`make signoff`
-in a fresh clone beside the locked files, on 8 threads, from an empty build
-directory) gave SIGNOFF PASS with the lock compared and nothing in
-signoff/pending, and all four of the project's own checks passed. Every
-stage ran at c02dc02. A sign-off of the power alone then found the goal
-met, so the run was stopped in its first own check, the pending row was
-removed, and the own checks and the sign-off command ran from a173984 on
-the same build directory, where the content stamps kept every database
-(runs/make-signoff-12.rst). Release 1.3 draws 60.3 mW at TT
-against 77.7 mW in release 1.2, because each ring macro now takes a clock
-edge only when it is accessed (doc/release.rst). Release 1.2 was run
-make-signoff-11.
+Release 1.3: Run make-signoff-15 (`make signoff ECO_SATURATION=0` in a
+fresh clone of 5a7cb96 beside the locked files, on 8 threads, from an empty
+build directory) gave SIGNOFF PASS with the lock compared and nothing in
+signoff/pending for `sra_aligner`, and all four of the project's own checks
+passed (runs/make-signoff-15.rst). Release 1.3 draws 60.3 mW at TT against
+77.7 mW in release 1.2, because each ring macro now takes a clock edge only
+when it is accessed (doc/release.rst). Release 1.2 was run make-signoff-11.
 
-Crossing constraints: make-signoff-12 signed off constraints with an
-exception from `core_clk` to `ref_clk` whose reason, the FIFO read pointer,
-names a signal that the RTL does not have. Since 0193305 each crossing
-bound starts at the registers that its reason names, that exception is
-gone, and `scan_en` has a bound of its own into the `ref_clk` and `cfg_clk`
-scan enables in the flow mode, which the old exceptions gave it unnamed.
-`scripts/exception_paths.tcl` lists every path into each clock with its
-check and required time, and the lists before and after the change are the
-same in `func`, `shift` and the flow mode, on the placed and on the
-globally routed database. Run make-signoff-14 rebuilt release 1.3 at
-0193305 from an empty build directory with make-signoff-12's figures at
-every stage up to the hold buffers, and was stopped during detailed
-routing, which ran at half the earlier speed, so the sign-off, the own
-checks and the hand-off views of the committed constraints are still to
-come (runs/make-signoff-14.rst). The hand-off views of make-signoff-12
-carry the old exceptions.
+Crossing constraints: each crossing bound starts at the registers that its
+reason names (FIFO write pointer and entries, request registers,
+acknowledge registers) or at the reset pins, every other path between
+clocks is timed in full, and `scan_en` has a bound of its own into the
+`ref_clk` and `cfg_clk` scan enables in the flow mode. There is no
+exception from `core_clk` to `ref_clk`, since no `ref_clk` register takes
+data from `core_clk`. `scripts/exception_paths.tcl` lists every path into
+each clock with its check and required time; the listings of these
+constraints and of the ones that they replaced (signed off as run
+make-signoff-12) are the same in `func`, `shift` and the flow mode, on the
+placed and on the globally routed database (runs/make-signoff-14.rst), and
+run make-signoff-15 gave every figure of make-signoff-12 but the
+number of exceptions (10 against 12) and of excepted endpoints (636
+against 648) that the sign-off command counts.
 
 ## Release 1.4
 
@@ -121,7 +114,7 @@ reason from a report, a review or a failing test.
 
 ## Targets
 
-| target | limit | make-signoff-12 (release 1.3) | reported by |
+| target | limit | make-signoff-15 (release 1.3) | reported by |
 |---|---|---|---|
 | core_clk at SS, 0.63 V, 100 C | 1.000 ns | +32.7 ps in func, +564.4 ps in shift (10 ns) | sign-off |
 | hold at FF | no violation, +10 ps kept in the block | +12.1 ps in func and in shift | sign-off |
@@ -139,9 +132,9 @@ reason from a report, a review or a failing test.
 | static IR drop | at most 3% per rail | VDD 1.39%, VSS 2.05% | sign-off |
 | routing, DRC, LVS | no marker that a stock block lacks | 0 router markers, 0 DRC markers, LVS pass (metal and vias traced to the cell pins; the PDK has no LVS deck) | sign-off |
 | four-state check | no unknown output after the resets | 0 unknown samples in 1,391 valid cycles | the project's four-state check |
-| hand-off views | Liberty within 5 ps of the netlist on its SPEF | 0.9 ps at worst over 11 port arcs | the project's views check |
+| hand-off views | Liberty within 5 ps of the netlist on its SPEF | 1.0 ps at worst over 11 port arcs (0.9 ps at each output arc as printed) | the project's views check |
 
-Every figure is from run make-signoff-12, recorded with the other runs in
+Every figure is from run make-signoff-15, recorded with the other runs in
 [runs/runs.rst](runs/runs.rst). "Sign-off" is the report of the `signoff`
 command, and the table gives its figure wherever it reports one. The routed
 clock report, the four-state check and the views check are the project's
@@ -158,13 +151,13 @@ Closed:
   top-level testbench of 12 runs that passes bit for bit against the model.
   The testbench, its models and its case files are those of the locked
   release, and the lock check passes.
-- Mutants (sign-off of make-signoff-12): 30 of 30 over all modules and 20
+- Mutants (sign-off of make-signoff-15): 30 of 30 over all modules and 20
   of 20 in control logic caught, with one more in each proved equivalent by
   the command and one control mutant set aside by its rule. The earlier
   survivor (ring 5's address gate enabled in every cycle) is proved
   equivalent in functional operation by `make ring-address-gate`, which
   runs in CI. Coverage: 854 of 854 lines and 258 of 259 branches.
-- Run make-signoff-12: every check of `signoff` in both modes at SS, TT
+- Run make-signoff-15: every check of `signoff` in both modes at SS, TT
   and FF (setup, hold, port skew, clocks, electrical, routing,
   DRC, LVS, grid, IR drop, power, crossings, equivalence, gate-level runs,
   size, goals, lock and the rest), the routed clock report, the scan shift
@@ -187,7 +180,8 @@ Open:
   routing of the ECO database as a recorded run of its own.
 - `make signoff` now runs both configurations (release 1.3 and the ECO) and
   the own checks of both, but no run of it has reached the end since the
-  ECO was added.
+  ECO was added; `make signoff ECO_SATURATION=0` (run make-signoff-15)
+  signs off release 1.3 alone.
 - Detailed routing takes 1.3 to 3.5 hours, and the trial routing that plans
   the hold buffers adds about 52 min (runs make-signoff-9 to
   make-signoff-12). A trial of one router iteration plans a different set of
@@ -204,12 +198,6 @@ Open:
   margin there, but the stage itself has not been split.
 - Every path through a ring macro, and the macros' power, rests on the
   macro's single typical view, so those figures are estimates.
-- Release 1.3 on the committed constraints: the rest of run
-  make-signoff-14 (detailed routing to the sign-off and the own checks).
-- The own checks and the sign-off command of release 1.3 ran at a173984,
-  the stages at c02dc02, on one build directory. The two commits differ in
-  no input of any stage, only in the pending row of the power goal, a make
-  target, a report script and a run record.
 
 The block is one flat level, so there is no timing across a hierarchy to run.
 
